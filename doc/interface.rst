@@ -1,0 +1,408 @@
+.. ======================================================================
+.. interface.rst : ports, formats, registers and rules of LEYTE-PST
+.. ======================================================================
+
+=====================================
+LEYTE-PST Interface Specification
+=====================================
+
+1 Overview
+==========
+
+LEYTE-PST (pst_top) receives subreads on a 128-bit AXI4-Stream and emits one
+128-bit pass record per subread on a second stream. For each subread of a
+well it aligns the new head and tail windows against the windows of the
+previous subread of the same well, decides the orientation and the pass class,
+and updates the well's chain state. Configuration packets share the input
+stream and their readbacks share the output stream. Everything in this
+document is what can be seen at the ports, and it is the reference for the
+testbench and the reference model.
+
+The block has one clock (clk) and one synchronous, active-low reset (rst_n).
+All ports are sampled and driven on the rising edge of clk.
+
+The array size is set by the parameter CELLS_PER_TILE (C) of pst_tile. The
+array holds N = 16 x C cells, and this document writes N/2 for the band's half
+width. The value in the delivered design is given in the plan. The
+configuration register BAND reads N, so a test can be written for any C.
+
+2 Top-Level Ports
+=================
+
+The ports of pst_top are listed below.
+
+========================  =====  ========  ==========================================
+Port                      Dir    Width     Function
+========================  =====  ========  ==========================================
+clk                       in     1         functional and scan clock
+rst_n                     in     1         synchronous reset, active low
+s_axis_tdata              in     128       subread and configuration beats
+s_axis_tvalid             in     1         beat valid
+s_axis_tready             out    1         beat accepted when high with tvalid
+s_axis_tlast              in     1         last beat of a packet
+s_axis_tuser              in     1         1 on the first beat marks a configuration packet
+m_axis_tdata              out    128       pass records and readbacks
+m_axis_tvalid             out    1         beat valid
+m_axis_tready             in     1         beat taken when high with tvalid
+m_axis_tlast              out    1         always 1 with tvalid (one beat a packet)
+m_axis_tuser              out    1         1 for a readback, 0 for a pass record
+scan_en                   in     1         scan shift enable, 0 in functional mode
+scan_in                   in     4         scan chain inputs
+scan_out                  out    4         scan chain outputs
+========================  =====  ========  ==========================================
+
+A beat is transferred in a cycle in which tvalid and tready are both high. The
+block follows the AXI4-Stream rules: once m_axis_tvalid is high, m_axis_tdata,
+m_axis_tuser and m_axis_tlast hold until the beat is taken. s_axis_tready
+comes directly from a register.
+
+3 Bases and Windows
+===================
+
+A base is 2 bits: A = 0, C = 1, G = 2, T = 3. The complement of base b is
+3 - b (the bitwise inverse). A window is 128 bases, W[0] to W[127], carried in
+two beats. Beat 0 holds W[0] to W[63] and beat 1 holds W[64] to W[127]; base
+W[64 x k + m] of beat k lies in bits [2m+1:2m].
+
+The reverse complement of a window is rc(W)[j] = comp(W[127 - j]).
+
+4 Input Packets
+===============
+
+4.1 Subread packet
+------------------
+
+A subread packet has exactly five beats, with s_axis_tuser = 0 on the first
+beat and s_axis_tlast = 1 on the fifth beat only.
+
+====  ==================================================================
+Beat  Content
+====  ==================================================================
+0     header (table below)
+1     head window, bases 0 to 63
+2     head window, bases 64 to 127
+3     tail window, bases 0 to 63
+4     tail window, bases 64 to 127 (tlast = 1)
+====  ==================================================================
+
+The header fields are listed below. Bits not listed are ignored.
+
+=========  ===========  =========================================================
+Bits       Field        Meaning
+=========  ===========  =========================================================
+[8:0]      well         well number, 0 to 511
+[9]        first        1 marks the first subread of a new chain for the well
+[31:16]    subread_id   returned unchanged in the pass record
+=========  ===========  =========================================================
+
+4.2 Configuration packet
+------------------------
+
+A configuration packet is one beat with s_axis_tuser = 1 and s_axis_tlast = 1.
+
+=========  =========  ===============================================
+Bits       Field      Meaning
+=========  =========  ===============================================
+[0]        write      1 writes the register, 0 reads it
+[15:8]     address    register address (section 7)
+[63:32]    data       write data
+=========  =========  ===============================================
+
+Every configuration packet returns one readback (section 5.2).
+
+4.3 Malformed packets
+---------------------
+
+The tuser bit is read on the first beat of a packet only. A packet is
+malformed in the cases below. A malformed packet writes nothing, leaves the
+well-valid vector, the chain state and the configuration unchanged, returns no
+record or readback, and increments ERROR_COUNT once.
+
+* A subread packet whose tlast comes on beat 0 to 3. The packet ends there.
+* A subread packet with tlast = 0 on beat 4. Every later beat up to and
+  including the next beat with tlast = 1 belongs to the packet and is dropped.
+* A configuration packet with tlast = 0 on its first beat. Every later beat up
+  to and including the next beat with tlast = 1 is dropped.
+
+5 Output Packets
+================
+
+Each output packet is a single beat with m_axis_tlast = 1. Records and
+readbacks leave in exactly the order of their packets on s_axis.
+
+5.1 Pass record (m_axis_tuser = 0)
+----------------------------------
+
+The pass record format is listed below. Unused bits are 0.
+
+===========  ===============  ===================================================
+Bits         Field            Meaning
+===========  ===============  ===================================================
+[8:0]        well             from the header
+[9]          reversed         1 if the subread is reverse to the previous one
+[10]         strand           strand of this subread relative to the chain's first
+[12:11]      class            0 first, 1 full, 2 partial, 3 none
+[31:16]      subread_id       from the header
+[47:32]      passes           full passes in the chain, after the update
+[63:48]      subreads         subreads in the chain, after the update
+[79:64]      head_score       score of the chosen head alignment
+[95:80]      tail_score       score of the chosen tail alignment
+[103:96]     head_diagonal    end diagonal (column - row) of the head alignment
+[111:104]    tail_diagonal    end diagonal of the tail alignment
+[113:112]    head_move        move into the head alignment's end cell
+[115:114]    tail_move        move into the tail alignment's end cell
+===========  ===============  ===================================================
+
+Scores and diagonals are two's complement. For a first pass every field from
+bit 64 up is 0.
+
+5.2 Readback (m_axis_tuser = 1)
+-------------------------------
+
+===========  =========  =====================================================
+Bits         Field      Meaning
+===========  =========  =====================================================
+[0]          write      copied from the request
+[1]          error      1 for an unknown address, or a write to a read-only one
+[15:8]       address    copied from the request
+[63:32]      data       register value after the request (0 when error = 1)
+===========  =========  =====================================================
+
+6 Alignment
+===========
+
+6.1 The four alignments
+-----------------------
+
+Let Hn and Tn be the new head and tail windows, and Hp and Tp the windows of
+the previous subread of the same well, as stored by that subread's packet.
+
+=========  ==============  ==================
+Alignment  Query (rows i)  Reference (cols j)
+=========  ==============  ==================
+A0         Hn              rc(Tp)
+A1         Hn              Hp
+A2         Tn              rc(Hp)
+A3         Tn              Tp
+=========  ==============  ==================
+
+6.2 Banded semi-global recurrence
+---------------------------------
+
+Each alignment fills the cells (i, j), 0 <= i, j <= 127, whose diagonal
+d = j - i lies in the band -N/2 <= d <= N/2 - 1. All arithmetic is 16-bit two's
+complement with saturation to [-32768, 32767]; MIN is -32768. sat() below is
+the saturating sum or difference. The score of a base pair is s = +match if
+q[i] = r[j] and s = -mismatch otherwise.
+
+    E(i,j) = max( sat(H(i,j-1) - gap_open), sat(E(i,j-1) - gap_extend) )
+
+    F(i,j) = max( sat(H(i-1,j) - gap_open), sat(F(i-1,j) - gap_extend) )
+
+    D(i,j) = sat( H(i-1,j-1) + s )
+
+    H(i,j) = max( D(i,j), F(i,j), E(i,j) )
+
+The values outside the computed cells are listed below, in order of
+precedence.
+
+=================================  =======  =======  =======
+Neighbour                          H        E        F
+=================================  =======  =======  =======
+row -1, (i = -1)                   0        --       MIN
+column -1, (j = -1)                0        MIN      --
+outside the band                   MIN      MIN      MIN
+=================================  =======  =======  =======
+
+The diagonal neighbour (i-1, j-1) is either a computed cell or on row or
+column -1, where H is 0. A gap of length L therefore costs gap_open +
+(L - 1) x gap_extend.
+
+The move into a cell is 0 (diagonal) when H = D, else 1 (insertion, a query
+base against a gap) when H = F, else 2 (deletion, a reference base against a
+gap). Ties in the maximum resolve in that order.
+
+6.3 End cell and result
+-----------------------
+
+The end cells are the computed cells on row 127 or column 127. Each diagonal
+has exactly one: (127 - d, 127) for d >= 0 and (127, 127 + d) for d < 0. The
+result of an alignment is the end cell with the highest H. Among equal scores
+the lower move code wins, then the lower column, then the lower row. The
+result gives the score, the move into that cell and its diagonal d.
+
+7 Configuration Registers
+=========================
+
+The registers are listed below. Each is 32 bits wide; unlisted bits read 0 and
+ignore writes.
+
+=======  ==================  ====  ==========================================  =============
+Address  Name                Type  Fields                                      Reset
+=======  ==================  ====  ==========================================  =============
+0x00     SCORING             RW    [3:0] match, [7:4] mismatch,                0x0000_2442
+                                   [11:8] gap_open, [15:12] gap_extend
+0x01     FULL_THRESHOLD      RW    [15:0] signed threshold for a full end      0x0000_00A0
+0x02     PARTIAL_THRESHOLD   RW    [15:0] signed threshold for a partial end   0x0000_0028
+0x03     SUBREAD_COUNT       RO    [31:0] good subread packets ahead of        0
+                                   this request
+0x04     ERROR_COUNT         RO    [31:0] malformed packets ahead of this      0
+                                   request
+0x05     BAND                RO    [7:0] N, the number of array cells          N
+=======  ==================  ====  ==========================================  =============
+
+The reset scoring values are match 2, mismatch 4, gap_open 4 and gap_extend 2.
+Both counters wrap at 2^32 and count in packet order, so a readback shows
+exactly the packets that precede its request on s_axis.
+
+A write applies to every subread packet that follows it on s_axis and to no
+earlier one. The block achieves this by holding the request until every
+earlier subread has been launched, and by giving each batch its own copy of
+the scoring values and thresholds at launch.
+
+8 Decision and Chain State
+==========================
+
+8.1 Need for alignment
+----------------------
+
+A 512-bit well-valid vector records which wells have stored windows. A good
+subread packet is a first pass if its header has first = 1 or its well's valid
+bit is 0. Otherwise it is aligned against the stored windows. Either way its
+windows are stored and its well's valid bit is set.
+
+8.2 Orientation and class
+-------------------------
+
+From the results S0 to S3 of A0 to A3 the decision is made as follows.
+
+* reversed = 1 when S0 + S2 > S1 + S3, compared as 17-bit sums. A tie gives
+  reversed = 0.
+* The head alignment is A0 and the tail alignment A2 when reversed = 1, and
+  A1 and A3 otherwise.
+* The class is full (1) when both chosen scores are at least FULL_THRESHOLD,
+  else partial (2) when at least one is at least PARTIAL_THRESHOLD, else
+  none (3).
+
+8.3 Chain state
+---------------
+
+Each well has a 64-bit chain state, with the fields below.
+
+========  ===============  ============================================
+Bits      Field            Meaning
+========  ===============  ============================================
+[15:0]    passes           full passes since the chain started
+[31:16]   subreads         subreads in the chain, saturating at 65535
+[32]      strand           strand of the latest subread
+[40:33]   head_offset      head diagonal of the latest aligned subread
+[48:41]   tail_offset      tail diagonal of the latest aligned subread
+========  ===============  ============================================
+
+The update for each class is listed below. passes also saturates at 65535.
+
+==========  =======================================================================
+Class       New chain state
+==========  =======================================================================
+first       passes 0, subreads 1, strand 0, offsets 0
+none        passes 0, subreads 1, strand 0, offsets 0 (the chain starts again)
+full        passes + 1, subreads + 1, strand XOR reversed, offsets from this record
+partial     passes, subreads + 1, strand XOR reversed, offsets from this record
+==========  =======================================================================
+
+The record carries the state after the update. Decisions read and write the
+chain state in record order, so every decision sees the update of every
+earlier record of its well.
+
+9 Ordering, Admission and Shared Resources
+==========================================
+
+9.1 Order of outputs
+--------------------
+
+Before the header of any packet is accepted, the block reserves that packet's
+place in the output order. s_axis_tready stays low while all eight places are
+taken. A place is freed when its beat leaves on m_axis, or when the packet
+turns out malformed. No record or readback is ever dropped, and outputs never
+overtake each other.
+
+9.2 Admission
+-------------
+
+A subread that needs the array is admitted (its first window beat accepted)
+only when all of the following hold.
+
+* No earlier subread is still waiting to launch.
+* The array is idle, or the running batch is within 128 cycles of its last
+  step.
+* Fewer than two batches are running or holding results that the decision has
+  not taken.
+
+s_axis_tready is low while an admission waits. A configuration request waits
+in the same way until no subread is waiting to launch. A first-pass subread is
+admitted at once.
+
+9.3 Resources where requests meet
+---------------------------------
+
+The outcome wherever two requests can meet on one resource is listed below.
+
+==================  =======================================================================
+Resource            Outcome
+==================  =======================================================================
+window store        A packet's windows are written in the cycle after its last beat, and
+                    s_axis_tready is low in that cycle. The next packet's read therefore
+                    always returns the words of every earlier packet, including the one
+                    just before it for the same well.
+well-valid vector   Set in the same cycle as the store write, so the next header sees it.
+chain state         Read and written only by the decision, one record at a time in
+                    record order.
+output places       Reserved in packet order and drained in packet order.
+configuration       A write is ordered against subreads as section 7 states. A read
+                    returns the value after every earlier write.
+==================  =======================================================================
+
+10 Timing of the Streams
+========================
+
+With m_axis_tready always high and no backpressure, the following hold.
+
+* A sustained stream of subreads that all need the array is taken at one
+  subread per 1,024 cycles.
+* The latency from the last beat of a subread packet to its record on m_axis
+  is at most 1,250 cycles, back-to-back packets included.
+* A first-pass subread or configuration request behind no waiting alignment
+  returns its output within 40 cycles of its last beat.
+
+The testbench reports two figures, defined below.
+
+========================  ====================================================================
+Figure                    Definition
+========================  ====================================================================
+cycles_per_subread        In the workload run, the cycles between the records of the first
+                          and the last aligned subread, divided by the number of aligned
+                          subreads less one, rounded up.
+latency_cycles            In the latency run, the largest number of cycles over every
+                          subread from the transfer of its last beat to the transfer of its
+                          record, with m_axis_tready always high.
+========================  ====================================================================
+
+11 Reset
+========
+
+rst_n must be held low for at least 8 consecutive cycles. Reset drops every
+packet in flight, with its reserved output place, clears the well-valid vector,
+sets every configuration register and counter to its reset value and empties
+the array. The stored windows and chain states are kept but cannot be read,
+because every well is then a first pass. s_axis_tready is low while rst_n is
+low and for at most 16 cycles after rst_n rises, and m_axis_tvalid is low from
+the second cycle of reset until the first record after it.
+
+12 Scan
+=======
+
+In functional mode scan_en is 0 and scan_in is ignored. With scan_en = 1 every
+register of the block shifts along one of the top's four chains, from
+scan_in[k] to scan_out[k], at up to 200 MHz. ASAP7's scan flip-flop has an
+inverting output, so the data of a chain may leave inverted; the chain map is
+given with the netlist.

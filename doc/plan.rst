@@ -1,0 +1,270 @@
+.. ======================================================================
+.. plan.rst : LEYTE-PST design plan and microarchitecture
+.. ======================================================================
+
+=====================================
+LEYTE-PST Design Plan
+=====================================
+
+1 Design
+========
+
+LEYTE-PST is the subread orientation and pass stitcher of a long-read
+sequencer's analysis ASIC. Its ports, formats and rules are given in the
+LEYTE-PST Interface Specification. This plan gives the structure that
+implements them, the floorplan, the clocking and the budgets. It closes at
+1.35 GHz (740.7 ps) on ASAP7 at SS, 0.63 V, 100 C, with hold checked at SS and
+FF.
+
+The design has two levels. pst_tile holds CELLS_PER_TILE array cells and is
+hardened once and placed sixteen times. pst_top holds the strip logic, ten
+SRAM macros and the sixteen tile instances.
+
+2 Units
+=======
+
+The units and their places are listed below.
+
+=================  =====  ==================================================================
+Unit               Level  Function
+=================  =====  ==================================================================
+pst_ingress        top    packet checks, header and configuration decode, well-valid vector,
+                          admission, beat buffer and two staging buffers
+pst_window_store   top    eight pst_sram_256x128 banks
+pst_config         top    configuration registers and counters
+pst_feeder         top    batch launch, base streams into both chain ends, shadow fill
+pst_broadcast      top    equal-latency pipeline of scoring values and array control
+pst_reduce         top    merge of the sixteen tile results of each alignment
+pst_decide         top    in-order packet queue, decision, chain state (two pst_sram_256x64)
+pst_egress         top    m_axis output register
+pst_tile           tile   CELLS_PER_TILE pst_cell, pst_tile_reduce, receive and clone registers
+pst_cell           tile   one band diagonal for four interleaved alignments
+pst_tile_reduce    tile   running best end cell of each alignment
+pst_sram_256x128   top    wrapper of fakeram_256x128
+pst_sram_256x64    top    wrapper of fakeram_256x64
+pst_clock_gate     both   wrapper of ICGx1_ASAP7_75t_R
+=================  =====  ==================================================================
+
+3 Alignment Array
+=================
+
+3.1 Cells and diagonals
+-----------------------
+
+The array is a chain of N = 16 x CELLS_PER_TILE cells, p = 0 to N-1, from
+tile 0's west edge to tile 15's east edge. Cell p computes diagonal
+d = p - N/2 of every alignment. At anti-diagonal step k = i + j a cell computes
+the point (i, j) = ((k - d)/2, (k + d)/2) when both lie in 0 to 127, which
+happens on every second step. A batch runs steps 0 to 255; step 254 computes
+(127, 127) and step 255 drains the pipeline.
+
+3.2 Four-cycle step
+-------------------
+
+A step takes four cycles, one for each alignment. Cycle c of a batch has step
+k = c / 4 and phase c mod 4. Every cell has four register stages, and each
+stage holds one alignment. In a cycle of phase a, stage 1 of every cell takes
+alignment a; stage 2 holds alignment a-1, stage 3 a-2 and stage 4 a-3 (mod 4)
+until the edge.
+
+==========  ==========================================================================
+Stage       Logic ahead of the stage's registers
+==========  ==========================================================================
+1 (hop)     link wires from the neighbours' stage 4 (or the chain-end inputs);
+            boundary forcing of section 3.4; base-pair score select; swap select
+2           five saturating sums: H_left - gap_open, E_left - gap_extend,
+            H_up - gap_open, F_up - gap_extend, H_diag + s
+3           two-way maxima E and F
+4           three-way maximum with its tie order, and the move code
+==========  ==========================================================================
+
+The stage 4 registers are the cell's outputs: H and E go east, H and F go
+west, and H also returns to the cell's own stage 1 as the diagonal term of the
+step after next. A cell that does not compute in a step passes its stage 1
+value of H through the stages unchanged, so H always holds the cell's last
+computed value. Stage 1 therefore sees, in one cycle, the stage 4 outputs of
+its neighbours and itself for the same alignment at the previous step. There
+are exactly four registers from a cell's inputs to its neighbours' inputs,
+including every tile crossing. The stage registers are named stage1_ to
+stage4_ so that a script can group timing endpoints by stage.
+
+3.3 Bases
+---------
+
+Each base travels with the link as a 5-bit field: [1:0] base, [2] last,
+[3] first, [4] valid. Query bases move one cell east per step and reference
+bases one cell west. q[i] and r[j] meet in cell j - i at step i + j, so a cell
+computes exactly when stage 1 holds a valid query base and a valid reference
+base. A cell whose query or reference base has the last flag is at its end cell.
+
+3.4 Boundary forcing
+--------------------
+
+In stage 1 a valid first query base forces H_up to 0 and F_up to MIN; a valid
+first reference base forces H_left to 0 and E_left to MIN; either forces the
+diagonal term to 0. The chain ends are driven by the feeder at MIN for H, E
+and F, which is the value outside the band. No value of an earlier batch can
+reach a computed point, so the array needs no batch tag.
+
+3.5 Shadow chain and swap
+-------------------------
+
+Step 0 of a batch needs q[0] to q[N/4] in cells N/2, N/2-2, ..., 0 and r[0] to
+r[N/4-1] in cells N/2, N/2+2, ..., N-2. Every cell has a query and a reference
+shadow register of 10 bits each: [7:0] the bases of A0 to A3 (A0 in [1:0]),
+[8] first, [9] valid. The two shadow registers form chains that shift one cell
+per cycle (query east, reference west) in each cycle in which the broadcast
+shift strobe is set. The feeder pushes N/2 + 1 entries into each chain while
+the previous batch runs, or while the array is idle. In every cycle of step 0
+(the swap step) stage 1 takes its bases from the shadow registers, field a of
+each for phase a, in place of the link. From step 1 on the feeder streams the
+remaining bases into cell 0 and cell N-1 at the step rate.
+
+=============  =========================================  =================================
+Stream         Into the shadow chain                      Streamed at the chain end
+=============  =========================================  =================================
+query          q[i], i = 0 to N/4, cell N/2 - 2i          q[i] at step 2i - N/2
+reference      r[j], j = 0 to N/4 - 1, cell N/2 + 2j      r[j] at step 2j - N/2 + 1
+=============  =========================================  =================================
+
+3.6 End cells and tile reduction
+--------------------------------
+
+pst_tile_reduce takes the stage 4 outputs of its cells. In a cycle of phase a
+the stage 4 registers hold alignment a of the step before. At most one cell of
+a tile is at its end cell in any step, because the cells of a tile have
+distinct values of |d|. The reduce keeps one running best for each alignment,
+ordered by higher score, then lower move code, then the column and row rule of
+the interface specification. During step 255 it sends the result of alignment
+a on result_ in the cycle after phase a, and clears that running best.
+
+4 Tile Interface
+================
+
+All tile inputs are registered at the tile edge, except the chain links of
+stage 1. The broadcast and reset inputs pass a receive register and a clone
+register, so a value at a bcast_ pin in cycle t acts on the cells in cycle
+t + 2. No clone drives more than 32 sinks.
+
+The tile ports are listed below (C = CELLS_PER_TILE).
+
+======================  =====  =====  ======================================================
+Port                    Dir    Width  Function
+======================  =====  =====  ======================================================
+clk                     in     1      clock
+rst_n                   in     1      reset from the top's reset tree
+scan_en                 in     1      scan shift enable; also opens every cell clock gate
+scan_in                 in     2      scan chain inputs
+scan_out                out    2      scan chain outputs
+west_q_in               in     5      query base from the west neighbour's stage 4
+west_h_in               in     16     H from the west neighbour
+west_e_in               in     16     E from the west neighbour
+west_shadow_q_in        in     10     query shadow chain in
+west_r_out              out    5      reference base to the west neighbour
+west_h_out              out    16     H to the west neighbour
+west_f_out              out    16     F to the west neighbour
+west_shadow_r_out       out    10     reference shadow chain out
+east_r_in               in     5      reference base from the east neighbour
+east_h_in               in     16     H from the east neighbour
+east_f_in               in     16     F from the east neighbour
+east_shadow_r_in        in     10     reference shadow chain in
+east_q_out              out    5      query base to the east neighbour
+east_h_out              out    16     H to the east neighbour
+east_e_out              out    16     E to the east neighbour
+east_shadow_q_out       out    10     query shadow chain out
+bcast_run               in     1      cell clock gates open (array running)
+bcast_swap              in     1      step 0: stage 1 takes bases from the shadow registers
+bcast_drain             in     1      step 255: results leave the tile
+bcast_shift             in     1      shadow chains shift
+bcast_phase             in     2      alignment entering stage 1
+bcast_match             in     4      score of a match
+bcast_mismatch          in     4      penalty of a mismatch
+bcast_gap_open          in     4      gap-open penalty
+bcast_gap_extend        in     4      gap-extend penalty
+result_valid            out    1      one cycle for each alignment during drain
+result_alignment        out    2      alignment of the result
+result_score            out    16     best end-cell score of the tile
+result_move             out    2      move into that end cell
+result_cell             out    4      index of that cell in the tile, 0 at the west edge
+======================  =====  =====  ======================================================
+
+The chain links carry the same meaning at the top's chain ends: the feeder
+drives tile 0's west inputs and tile 15's east inputs, with H, E and F at MIN.
+The shadow outputs at the far ends (tile 15's east_shadow_q_out and tile 0's
+west_shadow_r_out) are not used.
+
+5 Clocking and Reset
+====================
+
+Each cell has one clock gate for its four stages and one for its two shadow
+registers. The stage gate is enabled by bcast_run, the shadow gate by
+bcast_shift, and both by the tile's reset clone; scan_en drives the gates'
+test enable. The gate's enable in cycle t lets through the edge at the end of
+cycle t.
+
+rst_n is registered at the top's west edge and reaches every tile through a
+register tree of equal depth. Inside the tile it passes the receive register
+and a clone register, which resets the cells and opens their clock gates.
+
+6 Strip Units
+=============
+
+6.1 Packet path
+---------------
+
+pst_ingress takes one packet at a time. It reserves an output place before it
+accepts a header (at most eight places), reads the header into a register,
+decodes it in the next cycle and then takes one of the paths below.
+
+* Configuration request: wait until the feeder reports that no subread waits
+  to launch, apply it in pst_config, and push a readback entry into the
+  decision queue.
+* First-pass subread: accept the four window beats at once.
+* Aligned subread: wait for the feeder's admission signal, pulse admit, read
+  the well's four words from the window store (prev head and tail), then
+  accept the four window beats.
+
+Window beats go into a 512-bit beat buffer. In the cycle after a good tlast
+the four words are written to the store, the well-valid bit is set, s_axis
+tready is low, a queue entry is pushed, and an aligned subread hands its four
+windows and the current scoring values to the feeder (launch). A malformed
+packet releases its place (and its admission, with admit_cancel) instead.
+
+The window store holds word w (0 head low, 1 head high, 2 tail low, 3 tail
+high) of well n in bank {w, n[0]} at address n[8:1].
+
+6.2 Internal interfaces
+-----------------------
+
+The signals between the strip units are listed below. All are registered at
+their source unless noted.
+
+=========================  ===============  ========  ==================================================
+Signal                     From, to         Width     Meaning
+=========================  ===============  ========  ==================================================
+admit_ready                feeder, ingress  1         the admission conditions of the interface hold
+config_ready               feeder, ingress  1         no subread is waiting to launch
+admit                      ingress, feeder  1         pulse: a subread is admitted; the feeder reserves
+                                                      its staging slot
+admit_cancel               ingress, feeder  1         pulse: the admitted subread was malformed
+launch_valid               ingress, feeder  1         pulse: windows and scoring of the admitted subread
+launch_windows             ingress, feeder  1024      {prev tail, prev head, new tail, new head},
+                                                      256 bits each, base 0 in the low bits
+launch_scoring             ingress, feeder  16        SCORING[15:0] at launch
+entry_valid                ingress, decide  1         pulse: push a queue entry
+entry_kind                 ingress, decide  2         0 first pass, 1 aligned, 2 readback
+entry_well                 ingress, decide  9         well
+entry_subread_id           ingress, decide  16        subread_id
+entry_full_threshold       ingress, decide  16        FULL_THRESHOLD at acceptance
+entry_partial_threshold    ingress, decide  16        PARTIAL_THRESHOLD at acceptance
+entry_readback             ingress, decide  64        readback bits [63:0]
+place_free                 egress, ingress  1         pulse: an output beat left on m_axis
+batch_result_valid         reduce, decide   1         pulse: results of the oldest unread batch
+batch_result               reduce, decide   4 x 26    per alignment a at [26a+25:26a]: score [15:0],
+                                                      move [17:16], diagonal [25:18]
+batch_result_taken         decide, feeder   1         pulse: the decision took a batch's results
+=========================  ===============  ========  ==================================================
+
+pst_reduce keeps up to two batch results. The feeder launches a batch only
+while fewer than two batches are running or holding results, and counts
+batch_result_taken to know it.

@@ -1,0 +1,29 @@
+# pst_tile: limits from the LEYTE-PST specification
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size: twice the 18,000-cell tile estimate
+cells = 36000
+
+[limits]
+# 3% static drop per rail, shared: 2.6% at pst_top, 0.4% inside the tile
+ir_drop_pct = 0.4
+
+[routing]
+# Tiles route signals on M1 to M6
+top_layer = "M6"
+
+# Functional clock, 1.35 GHz at SS 0.63 V 100 C
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.74074
+uncertainty_ns = [0.008, 0.022]
+
+# Scan shift, 200 MHz
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.022]
