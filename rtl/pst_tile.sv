@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module pst_tile #(
-  parameter int CELLS_PER_TILE = 8
+  parameter int CELLS_PER_TILE = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,
