@@ -1,0 +1,234 @@
+// ==========================================================================
+// pst_tb_pkg.sv : stimulus classes for the pst_top testbench
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+package pst_tb_pkg;
+
+  import pst_model_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Random numbers
+  // ------------------------------------------------------------------------
+
+  // A generator of its own keeps the stimulus identical in every simulator.
+  class pst_random;
+    logic [63:0] state;
+
+    function new(int unsigned seed);
+      state = {32'h9E37_79B9, seed} ^ 64'hD1B5_4A32_D192_ED03;
+      repeat (4) begin
+        void'(next());
+      end
+    endfunction
+
+    function logic [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
+    // uniform in low to high, both included
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+
+    function logic [127:0] bits128();
+      logic [127:0] result;
+      for (int k = 0; k < 4; k++) begin
+        result[32*k +: 32] = next();
+      end
+      return result;
+    endfunction
+
+    function window_t window();
+      window_t result;
+      for (int k = 0; k < 8; k++) begin
+        result[32*k +: 32] = next();
+      end
+      return result;
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------------
+  // Molecules and subread windows
+  // ------------------------------------------------------------------------
+
+  // One circular template. Forward subreads read its bases, reverse
+  // subreads read its reverse complement.
+  class pst_molecule;
+    logic [1:0] bases [$];
+
+    function new(pst_random random, int length);
+      for (int k = 0; k < length; k++) begin
+        bases.push_back(2'(random.next()));
+      end
+    endfunction
+
+    function logic [1:0] strand_base(bit reverse, int index);
+      if (reverse) begin
+        return ~bases[bases.size() - 1 - index];
+      end
+      return bases[index];
+    endfunction
+
+    // Read 128 bases from start with substitutions, insertions and
+    // deletions at error_per_mille; past the end of the strand the bases
+    // are random.
+    function window_t read(pst_random random, bit reverse, int start, int error_per_mille);
+      window_t    result;
+      int         position;
+      int         produced;
+      int         roll;
+      logic [1:0] base;
+
+      position = start;
+      produced = 0;
+      while (produced < WINDOW_BASES) begin
+        if (position >= bases.size()) begin
+          base = 2'(random.next());
+        end else begin
+          base = strand_base(reverse, position);
+        end
+        roll = int'(random.next() % 1000);
+        if (roll < error_per_mille / 3) begin
+          result[2*produced +: 2] = 2'(random.next());
+          produced++;
+        end else if (roll < 2 * error_per_mille / 3) begin
+          position++;
+        end else if (roll < error_per_mille) begin
+          result[2*produced +: 2] = base ^ 2'(random.range(1, 3));
+          produced++;
+          position++;
+        end else begin
+          result[2*produced +: 2] = base;
+          produced++;
+          position++;
+        end
+      end
+      return result;
+    endfunction
+
+    function window_t head(pst_random random, bit reverse, int jitter, int error_per_mille);
+      return read(random, reverse, jitter, error_per_mille);
+    endfunction
+
+    function window_t tail(pst_random random, bit reverse, int jitter, int error_per_mille);
+      return read(random, reverse, bases.size() - WINDOW_BASES - jitter, error_per_mille);
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------------
+  // Packet builders
+  // ------------------------------------------------------------------------
+
+  // noise lands only in header bits that the block ignores
+  function automatic logic [127:0] subread_header(int well, bit first, int subread_id,
+                                                  logic [127:0] noise);
+    logic [127:0] header;
+    header        = noise & ~128'h0000_FFFF_03FF;
+    header[8:0]   = 9'(well);
+    header[9]     = first;
+    header[31:16] = 16'(subread_id);
+    return header;
+  endfunction
+
+  function automatic pst_packet subread_packet(int well, bit first, int subread_id,
+                                               window_t head, window_t tail,
+                                               logic [127:0] noise = '0);
+    pst_packet packet;
+    packet = new();
+    packet.add_beat(subread_header(well, first, subread_id, noise), 0, 0);
+    packet.add_beat(head[127:0], 0, 0);
+    packet.add_beat(head[255:128], 0, 0);
+    packet.add_beat(tail[127:0], 0, 0);
+    packet.add_beat(tail[255:128], 0, 1);
+    packet.label = $sformatf("subread well %0d id 0x%04h", well, 16'(subread_id));
+    if (first) begin
+      packet.label = {packet.label, " first"};
+    end
+    return packet;
+  endfunction
+
+  function automatic logic [127:0] config_request(bit write, logic [7:0] address,
+                                                  logic [31:0] data, logic [127:0] noise);
+    logic [127:0] request;
+    request        = noise & ~128'hFFFF_FFFF_0000_FF01;
+    request[0]     = write;
+    request[15:8]  = address;
+    request[63:32] = data;
+    return request;
+  endfunction
+
+  function automatic pst_packet config_packet(bit write, logic [7:0] address,
+                                              logic [31:0] data = '0,
+                                              logic [127:0] noise = '0);
+    pst_packet packet;
+    packet = new();
+    packet.add_beat(config_request(write, address, data, noise), 1, 1);
+    if (write) begin
+      packet.label = $sformatf("write 0x%02h data 0x%08h", address, data);
+    end else begin
+      packet.label = $sformatf("read 0x%02h", address);
+    end
+    return packet;
+  endfunction
+
+  // Subread cut short: tlast on beat last_beat, 0 to 3
+  function automatic pst_packet short_subread_packet(int well, int subread_id, int last_beat,
+                                                     window_t head, window_t tail);
+    pst_packet full;
+    pst_packet packet;
+    full   = subread_packet(well, 0, subread_id, head, tail);
+    packet = new();
+    for (int k = 0; k <= last_beat; k++) begin
+      packet.add_beat(full.data[k], 0, k == last_beat);
+    end
+    packet.label = $sformatf("malformed subread well %0d ending on beat %0d", well, last_beat);
+    return packet;
+  endfunction
+
+  // Subread without tlast on beat 4, ended by extra beats; tuser on the
+  // extra beats must be ignored.
+  function automatic pst_packet long_subread_packet(int well, int subread_id, int extra_beats,
+                                                    window_t head, window_t tail,
+                                                    pst_random random);
+    pst_packet    packet;
+    logic [127:0] beat;
+    bit           user;
+    packet = subread_packet(well, 0, subread_id, head, tail);
+    packet.last[4] = 0;
+    for (int k = 0; k < extra_beats; k++) begin
+      beat = random.bits128();
+      user = random.chance(50);
+      packet.add_beat(beat, user, k == extra_beats - 1);
+    end
+    packet.label = $sformatf("malformed subread well %0d with %0d extra beats", well, extra_beats);
+    return packet;
+  endfunction
+
+  // Configuration request without tlast on its first beat
+  function automatic pst_packet long_config_packet(bit write, logic [7:0] address,
+                                                   logic [31:0] data, int extra_beats,
+                                                   pst_random random);
+    pst_packet    packet;
+    logic [127:0] beat;
+    bit           user;
+    packet = config_packet(write, address, data);
+    packet.last[0] = 0;
+    for (int k = 0; k < extra_beats; k++) begin
+      beat = random.bits128();
+      user = random.chance(50);
+      packet.add_beat(beat, user, k == extra_beats - 1);
+    end
+    packet.label = $sformatf("malformed %s with %0d extra beats", packet.label, extra_beats);
+    return packet;
+  endfunction
+
+endpackage
