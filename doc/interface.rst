@@ -394,9 +394,11 @@ rst_n must be held low for at least 8 consecutive cycles. Reset drops every
 packet in flight, with its reserved output place, clears the well-valid vector,
 sets every configuration register and counter to its reset value and empties
 the array. The stored windows and chain states are kept but cannot be read,
-because every well is then a first pass. s_axis_tready is low while rst_n is
-low and for at most 16 cycles after rst_n rises, and m_axis_tvalid is low from
-the second cycle of reset until the first record after it.
+because every well is then a first pass. s_axis_tready is low from the second
+cycle in which rst_n is low until at most 16 cycles after rst_n rises.
+m_axis_tvalid is low from the third cycle of reset until the first record after
+it, because the east edge sees the reset through the register at the west
+edge.
 
 12 Scan
 =======

@@ -5,6 +5,7 @@
 module pst_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         early_rst_n,
 
   input  logic         record_valid,
   output logic         record_ready,
@@ -36,8 +37,9 @@ module pst_egress (
   // Output and skid registers
   // ------------------------------------------------------------------------
 
+  // The output valid takes the reset one cycle ahead of the rest of the unit.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !early_rst_n) begin
       m_axis_tvalid <= 1'b0;
       skid_valid    <= 1'b0;
       place_free    <= 1'b0;

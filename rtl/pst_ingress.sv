@@ -7,6 +7,7 @@ module pst_ingress #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
 
   input  logic [127:0]  s_axis_tdata,
   input  logic          s_axis_tvalid,
@@ -200,7 +201,7 @@ module pst_ingress #(
       places_used   <= '0;
     end else begin
       state         <= state_next;
-      s_axis_tready <= tready_next;
+      s_axis_tready <= tready_next && port_rst_n;
       places_used   <= places_next;
       if (state == WAIT_RESET)
         wait_count <= wait_count + 4'd1;

@@ -90,6 +90,7 @@ module pst_top (
   ) u_ingress (
     .clk                     (clk),
     .rst_n                   (rst_ingress_n),
+    .port_rst_n              (rst_n),
     .s_axis_tdata            (s_axis_tdata),
     .s_axis_tvalid           (s_axis_tvalid),
     .s_axis_tready           (s_axis_tready),
@@ -134,6 +135,7 @@ module pst_top (
   pst_egress u_egress (
     .clk           (clk),
     .rst_n         (rst_egress_n),
+    .early_rst_n   (rst_west_n),
     .record_valid  (record_valid),
     .record_ready  (record_ready),
     .record_data   (record_data),
