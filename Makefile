@@ -1,0 +1,134 @@
+# ==========================================================================
+# Makefile : synthesis, layout and views of LEYTE-PST
+# ==========================================================================
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+BUILD         := build
+ASAP7         := $(FLOW_HOME)/platforms/asap7
+SYNTH_THREADS ?= 4
+PNR_THREADS   ?= 8
+PYTHON_EXE    ?= python3
+
+# ==========================================================================
+# Rule framework
+# ==========================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates:
+# each stage has a .sum file that is rewritten only when the checksums of its
+# inputs (and of the words given as settings) differ from the last run.
+FORCE:
+.PHONY: FORCE
+
+# stamp SUM_FILE, INPUT_FILES, SETTINGS_WORDS
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "settings $(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# Kit views of the slow corner, in the flavours that synthesis may use.
+liberty = $(foreach vt,$(1),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)))
+
+# synthesis_rules DESIGN, RTL_FILES, PARAMETERS
+define synthesis_rules
+$(BUILD)/$(1)/synth.sum: $(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(3))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_PARAMS="$(3)" SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_NETLIST=$$@ SYNTH_LIBS="$(call liberty,RVT LVT)" SIGNOFF_MODE=func THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/synth.log
+endef
+
+# layout_stage DESIGN, STAGE, PREVIOUS_OUTPUT
+define layout_stage
+$(BUILD)/$(1)/$(2).sum: $(3) flow/$(2).tcl flow/setup.tcl flow/$(1).settings.tcl constraints/$(1).sdc tools/tools.mk $(PNR_HOOKS) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1).sdc \
+	THREADS=$(PNR_THREADS) $(PNR) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log
+endef
+
+# layout_chain DESIGN, STAGES: each stage reads the database of the one before.
+define layout_chain
+$(eval previous := $(BUILD)/$(1)/synth.v)
+$(foreach stage,$(2),$(eval $(call layout_stage,$(1),$(stage),$(previous)))$(eval previous := $(BUILD)/$(1)/$(stage).odb))
+endef
+
+# picture DEF, PNG: drawn by OpenROAD without a display
+picture = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) openroad -no_init -no_splash -exit flow/image.tcl
+
+# stream DEF, DESIGN, GDS: the DEF merged with the cells' layouts
+stream = $(PYTHON_EXE) flow/gds.py $(1) $(2) $(3)
+
+# ==========================================================================
+# Top level
+# ==========================================================================
+
+# The top's own rules use the framework above.
+-include flow/top.mk
+
+# ==========================================================================
+# Tile
+# ==========================================================================
+
+TILE_RTL    := rtl/pst_clock_gate.sv rtl/pst_cell.sv rtl/pst_tile_reduce.sv rtl/pst_tile.sv
+TILE_PARAMS ?=
+TILE_STAGES := floorplan taps grid scan_swap place_global scan_stitch repair place_detail \
+               clock_tree route_global route_detail fill final
+TILE        := $(BUILD)/pst_tile
+
+$(eval $(call synthesis_rules,pst_tile,$(TILE_RTL),$(TILE_PARAMS)))
+$(eval $(call layout_chain,pst_tile,$(TILE_STAGES)))
+
+# The DEF files are written by the stages beside their databases, so what
+# is made from them depends on the database.
+$(TILE)/placed.png: $(TILE)/place_detail.odb flow/image.tcl
+	$(call picture,$(TILE)/placed.def,$@)
+
+$(TILE)/final.png: $(TILE)/final.odb flow/image.tcl
+	$(call picture,$(TILE)/final.def,$@)
+
+$(TILE)/final.gds: $(TILE)/final.odb flow/gds.py
+	$(call stream,$(TILE)/final.def,pst_tile,$@)
+
+# Views, one session a corner.
+$(TILE)/views.sum: $(TILE)/final.odb flow/views.tcl flow/setup.tcl constraints/pst_tile.sdc $(PNR_HOOKS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(TILE)/pst_tile.lef: $(TILE)/views.sum
+	for corner in SS TT FF; do \
+	  DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc VIEW_CORNER=$$corner \
+	  THREADS=$(PNR_THREADS) $(PNR) flow/views.tcl 2>&1 | tee $(TILE)/views_$$corner.log || exit 1; \
+	done
+
+all: tile
+
+tile-synth: $(TILE)/synth.v
+tile-place: $(TILE)/place_detail.odb $(TILE)/placed.png
+tile-route: $(TILE)/route_detail.odb
+tile: $(TILE)/final.gds $(TILE)/final.png $(TILE)/pst_tile.lef
+
+# Timing of one stage in one mode: make tile-report STAGE=place_detail MODE=func
+STAGE ?= place_detail
+MODE  ?= func
+tile-report: $(TILE)/$(STAGE).odb
+	DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc REPORT_STAGE=$(STAGE) REPORT_MODE=$(MODE) \
+	THREADS=$(PNR_THREADS) $(PNR) flow/report.tcl 2>&1 | tee $(TILE)/report_$(STAGE)_$(MODE).log
+
+# Fan-out of the receive and clone registers, counted through buffers.
+tile-check-fanout: $(TILE)/final.odb
+	DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc CHECK_STAGE=final FANOUT_LIMIT=32 \
+	THREADS=$(PNR_THREADS) $(PNR) flow/check_fanout.tcl 2>&1 | tee $(TILE)/check_fanout.log
+
+tile-clean:
+	rm -rf $(TILE)
+
+.PHONY: all tile-synth tile-place tile-route tile tile-report tile-check-fanout tile-clean

@@ -1,0 +1,45 @@
+# ==========================================================================
+# gds.py : final DEF merged with the kit's cell layouts
+# ==========================================================================
+
+import os
+import sys
+
+import pya
+
+definition, design, stream = sys.argv[1:4]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+flavours = ["R", "L", "SL"]
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# LEF paths are given in full, since the technology's own are relative to
+# the DEF's folder and vias would be lost without a warning.
+options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours
+]
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(definition, options)
+top = layout.cell(design)
+
+# Cell views from the LEF are emptied and filled from the kit's streams.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for flavour in flavours:
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(design).copy_tree(top)
+
+empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and not cell.name.startswith("VIA_")]
+if empty:
+    sys.exit(f"cells without a layout: {' '.join(sorted(empty))}")
+
+merged.write(stream)
+print(f"wrote {stream}")
