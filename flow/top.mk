@@ -1,0 +1,107 @@
+# ==========================================================================
+# top.mk : synthesis and layout rules of pst_top
+# ==========================================================================
+
+TOP_BUILD   := build/pst_top
+TILE_BUILD  := build/pst_tile
+TOP_KIT     := $(FLOW_HOME)/platforms/asap7
+
+TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64.sv \
+               rtl/pst_window_store.sv rtl/pst_config.sv rtl/pst_ingress.sv rtl/pst_feeder.sv \
+               rtl/pst_broadcast.sv rtl/pst_reduce.sv rtl/pst_decide.sv rtl/pst_egress.sv \
+               rtl/pst_top.sv
+TOP_SRAMS   := $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
+TOP_TILE    := $(TILE_BUILD)/pst_tile.lef $(TILE_BUILD)/pst_tile_SS.lib $(TILE_BUILD)/pst_tile_FF.lib \
+               $(TILE_BUILD)/pst_tile_TT.lib
+TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/snap.tcl constraints/pst_top.sdc tools/tools.mk
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# The tile is a black box, bound to its slow Liberty view. Macros' views go
+# last, because the first Liberty file sets the time unit.
+$(TOP_BUILD)/synth.sum: $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib constraints/pst_top.sdc \
+    tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
+	SYNTH_TOP=pst_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="" SYNTH_SDC=constraints/pst_top.sdc \
+	SYNTH_NETLIST=$@ SYNTH_LIBS="$(call liberty,RVT LVT) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib" \
+	SIGNOFF_MODE=func THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) 2>&1 | tee $(TOP_BUILD)/synth.log
+
+# ==========================================================================
+# Layout
+# ==========================================================================
+
+# top_stage STAGE, PREVIOUS_OUTPUT
+define top_stage
+$(TOP_BUILD)/$(1).sum: $(2) flow/top/$(1).tcl $(TOP_SCRIPTS) $(TOP_TILE) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(TOP_BUILD)/$(1).$(PNR_DB_EXT): $(TOP_BUILD)/$(1).sum
+	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) NETLIST=$(TOP_BUILD)/synth.v \
+	SDC_FILE=constraints/pst_top.sdc THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/$(1).tcl 2>&1 | tee $(TOP_BUILD)/$(1).log
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v))
+$(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.$(PNR_DB_EXT)))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.$(PNR_DB_EXT)))
+$(eval $(call top_stage,route_global,$(TOP_BUILD)/cts.$(PNR_DB_EXT)))
+$(eval $(call top_stage,route_detail,$(TOP_BUILD)/route_global.$(PNR_DB_EXT)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/route_detail.$(PNR_DB_EXT)))
+
+# Each stage writes a DEF beside its database for the other tools.
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.$(PNR_DB_EXT)
+$(TOP_BUILD)/place.def: $(TOP_BUILD)/place.$(PNR_DB_EXT)
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.$(PNR_DB_EXT)
+
+# Pictures, drawn without a display
+$(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png: $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE_BUILD) IMAGE_DEF=$< IMAGE_PNG=$@ \
+	openroad -no_init -no_splash -exit flow/top/image.tcl
+
+# The GDS takes the tiles' and the SRAMs' layouts in place of their abstracts.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py $(TILE_BUILD)/final.gds
+	$(PYTHON_EXE) flow/top/gds.py $< $(TILE_BUILD)/final.gds $@
+
+# Timing of one stage in one mode: make top-report TOP_STAGE=place MODE=func
+TOP_STAGE ?= place
+top-report: $(TOP_BUILD)/$(TOP_STAGE).$(PNR_DB_EXT)
+	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc \
+	REPORT_STAGE=$(TOP_STAGE) SIGNOFF_MODE=$(MODE) THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/report.tcl 2>&1 | tee $(TOP_BUILD)/report_$(TOP_STAGE)_$(MODE).log
+
+# ==========================================================================
+# Pin-access trial
+# ==========================================================================
+
+# One turned window-store SRAM with a register on every pin, routed, and an
+# upright one as the control.
+$(TOP_BUILD)/pin_access/summary.txt: flow/top/pin_access.tcl flow/top/snap.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) TRIAL_ORIENT=R90 THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/pin_access.tcl 2>&1 | tee $(dir $@)run.log
+
+$(TOP_BUILD)/pin_access_control/summary.txt: flow/top/pin_access.tcl flow/top/snap.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) TRIAL_ORIENT=R0 THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/pin_access.tcl 2>&1 | tee $(dir $@)run.log
+
+# ==========================================================================
+# Targets
+# ==========================================================================
+
+top-pin-access: $(TOP_BUILD)/pin_access/summary.txt $(TOP_BUILD)/pin_access_control/summary.txt
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.$(PNR_DB_EXT) $(TOP_BUILD)/floorplan.png
+top-place: $(TOP_BUILD)/place.$(PNR_DB_EXT) $(TOP_BUILD)/place.png
+top-route: $(TOP_BUILD)/route_detail.$(PNR_DB_EXT)
+top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+top-clean:
+	rm -rf $(TOP_BUILD)
+
+.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-report top-clean

@@ -1,0 +1,68 @@
+# ==========================================================================
+# cts.tcl : clock tree for registers, SRAMs and tiles, then repair
+# ==========================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+estimate_parasitics -placement
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the flops. Their clock pins are taken off before the tree and
+# hung on the register tree afterwards. The tiles stay on the tree, which
+# balances their clk pins with the insertion delay of their Liberty view.
+set sram_pins {}
+foreach sram $settings(srams) {
+  foreach inst [instances_of $sram] {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis \
+  -buf_list $settings(clock_buffers) \
+  -root_buf $settings(clock_root) \
+  -max_skew $settings(max_skew)
+
+# Each SRAM joins the clock net of the nearest flop of the tree.
+proc nearest_flop_clock {x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [[$best findITerm CLK] getNet]
+}
+foreach pin $sram_pins {
+  set box [$pin getBBox]
+  $pin connect [nearest_flop_clock [$box xMin] [$box yMin]]
+}
+
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -hold \
+  -setup_margin $settings(setup_margin) \
+  -hold_margin $settings(hold_margin)
+detailed_placement
+check_placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage cts

@@ -1,0 +1,53 @@
+# ==========================================================================
+# gds.py : top DEF merged with cell and tile layouts
+# ==========================================================================
+
+import os
+import sys
+
+import pya
+
+definition, tile_stream, stream = sys.argv[1:4]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+flavours = ["R", "L", "SL"]
+srams = ["fakeram_256x128", "fakeram_256x64"]
+tile_lef = os.path.join(os.path.dirname(tile_stream), "pst_tile.lef")
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# LEF paths are given in full, since the technology's own are relative to
+# the DEF's folder and vias would be lost without a warning.
+options.lefdef_config.lef_files = (
+    [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]
+    + [os.path.join(platform, "lef", f"{sram}.lef") for sram in srams]
+    + [tile_lef]
+)
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(definition, options)
+top = layout.cell("pst_top")
+
+# The SRAMs have no stream in the kit and keep their abstracts. Every other
+# cell view is emptied and filled from the kit's and the tile's streams.
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_") or cell.name in srams:
+        continue
+    cell.clear()
+for flavour in flavours:
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
+layout.read(tile_stream)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell("pst_top").copy_tree(top)
+
+empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and not cell.name.startswith("VIA_")]
+if empty:
+    sys.exit(f"cells without a layout: {' '.join(sorted(empty))}")
+
+merged.write(stream)
+print(f"wrote {stream}")

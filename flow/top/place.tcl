@@ -1,0 +1,180 @@
+# ==========================================================================
+# place.tcl : scan swap, placement, scan stitch and repair
+# ==========================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage floorplan
+
+set block [ord::get_db_block]
+set tech_db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# ==========================================================================
+# Scan swap
+# ==========================================================================
+
+# The twins have other pins (SE, SI), so each flop is made anew under its
+# own name and its nets are joined again. SI stays open until the stitch.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size suffix]} {
+    continue
+  }
+  set twin [$tech_db findMaster SDFHx${size}_$suffix]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan flops: $swapped"
+global_connect
+
+# ==========================================================================
+# Global placement
+# ==========================================================================
+
+set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+global_placement \
+  -timing_driven \
+  -density $settings(place_density) \
+  -random_seed $settings(seed)
+
+# ==========================================================================
+# Scan stitch
+# ==========================================================================
+
+# The die is cut into four columns, one chain each. A chain enters from its
+# port, runs through the chains of the four tiles above and below its
+# column, returns to the strip and visits the column's flops in bands of
+# four rows, west to east and back. A lockup latch (transparent while the
+# clock is low) stands wherever the chain crosses into or out of the tiles,
+# so that the tiles' later clock cannot cost hold at either crossing.
+set chains $settings(scan_chains)
+set die_width [[$block getDieArea] xMax]
+set column_width [expr {double($die_width) / $chains}]
+set band [expr {4 * 0.27 * $dbu}]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set flops($chain) {}
+  set tiles($chain) {}
+}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  set master [[$inst getMaster] getName]
+  if {$master eq "pst_tile"} {
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set chain [expr {min($chains - 1, int($center / $column_width))}]
+    regexp {(\d+)} [$inst getName] -> index
+    set key [expr {$index < 8 ? $index : 31 - $index}]
+    lappend tiles($chain) [list $key $inst]
+  } elseif {[string match SDFH* $master]} {
+    set chain [expr {min($chains - 1, int($x / $column_width))}]
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops($chain) [list $row $key $inst]
+  }
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set latch_master [$tech_db findMaster $settings(lockup_latch)]
+set buffer_master [$tech_db findMaster BUFx2_ASAP7_75t_R]
+
+proc lockup {name source near} {
+  set latch [odb::dbInst_create $::block $::latch_master $name]
+  [$latch findITerm D] connect $source
+  [$latch findITerm CLK] connect $::clock_net
+  set net [odb::dbNet_create $::block ${name}_q]
+  [$latch findITerm Q] connect $net
+  $latch setLocation {*}[$near getLocation]
+  $latch setPlacementStatus PLACED
+  return $net
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set tile_list [lmap entry [lsort -integer -index 0 $tiles($chain)] { lindex $entry 1 }]
+  set flop_list [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($chain)]] { lindex $entry 2 }]
+
+  # Into the tiles
+  set source [lockup scan_lockup_in_$chain $source [lindex $tile_list 0]]
+  foreach tile $tile_list {
+    foreach segment {0 1} {
+      set scan_in [$tile findITerm "scan_in\[$segment\]"]
+      $scan_in disconnect
+      $scan_in connect $source
+      set scan_out [$tile findITerm "scan_out\[$segment\]"]
+      set source [$scan_out getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "scan_tile_[$tile getId]_$segment"]
+        $scan_out connect $source
+      }
+    }
+  }
+
+  # Out of the tiles, through the column's flops
+  set source [lockup scan_lockup_out_$chain $source [lindex $tile_list end]]
+  foreach flop $flop_list {
+    [$flop findITerm SI] connect $source
+    set source [[$flop findITerm QN] getNet]
+  }
+
+  # The RTL ties scan_out low. The tie is cut and a buffer drives the port
+  # from the last flop.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $flop_list end] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "scan chain $chain: [llength $tile_list] tiles, [llength $flop_list] flops"
+}
+
+# Ties left with no load go.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} { continue }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr loads [llength [[$iterm getNet] getITerms]]
+      incr loads [llength [[$iterm getNet] getBTerms]]
+    }
+  }
+  if {$loads <= 1} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $settings(setup_margin)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew}
+
+save_stage place

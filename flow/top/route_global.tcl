@@ -1,0 +1,30 @@
+# ==========================================================================
+# route_global.tcl : global route and repair on its wires
+# ==========================================================================
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+foreach {layer share} $settings(layer_adjust) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+global_route -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -hold \
+  -setup_margin $settings(setup_margin) \
+  -hold_margin $settings(hold_margin)
+detailed_placement
+check_placement
+
+# Cells moved, so the routes are made again.
+global_route -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage route_global

@@ -1,0 +1,84 @@
+# ==========================================================================
+# settings.tcl : layout settings of the top, by stage
+# ==========================================================================
+
+# ==========================================================================
+# Libraries
+# ==========================================================================
+
+set settings(flavours)        {R L}
+set settings(repair_flavours) {R L SL}
+set settings(srams)           {fakeram_256x128 fakeram_256x64}
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+set settings(core_margin)     1.08
+set settings(tile_channel)    5.0
+set settings(tile_halo)       1.08
+set settings(signal_layers)   M2-M7
+set settings(clock_layers)    M4-M7
+
+# The SRAMs stand upright (R0 and MY): turned, their M4 pins could not be
+# reached without shorts to the macro's obstruction. The strip is one SRAM
+# high plus a band of rows on each side for the tile-facing registers.
+set settings(sram_orientation) upright
+set settings(strip_band)      5.4
+set settings(store_west)      40.0
+set settings(store_channel)   14.0
+set settings(store_gap)       10.0
+set settings(turn_room)       10.8
+set settings(sram_halo)       1.08
+
+# ==========================================================================
+# Taps and grid
+# ==========================================================================
+
+set settings(tap_distance)    25
+set settings(m5_width)        0.12
+set settings(m5_spacing)      0.072
+set settings(m5_pitch)        5.4
+set settings(m6_width)        0.288
+set settings(m6_spacing)      0.096
+set settings(m6_pitch)        5.4
+set settings(m7_width)        0.544
+set settings(m7_spacing)      0.5
+set settings(m7_pitch)        5.4
+set settings(sram_strap_pitch) 2.16
+
+# Bumps: VDD at (25 + 50i, 25 + 50j) and VSS at (50i, 50j), 16 um pads on M9.
+# The M8 and M9 straps of each net pass under every pad of that net.
+set settings(bump_pitch)      50.0
+set settings(mesh_width)      1.6
+set settings(mesh_pitch)      6.25
+set settings(m67_cut_pitch)   0.078
+set settings(m78_cut_pitch)   0.114
+set settings(m89_cut_pitch)   0.114
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+set settings(place_density)   0.62
+set settings(seed)            1
+set settings(scan_chains)     4
+set settings(lockup_latch)    DLLx1_ASAP7_75t_R
+
+# ==========================================================================
+# Repair and clock tree
+# ==========================================================================
+
+set settings(setup_margin)    10
+set settings(hold_margin)     10
+set settings(max_skew)        30
+set settings(clock_buffers)   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set settings(clock_root)      BUFx12f_ASAP7_75t_R
+
+# ==========================================================================
+# Routing and fill
+# ==========================================================================
+
+set settings(layer_adjust)    {M1 0.9 M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set settings(route_iterations) 64
+set settings(fill_cells)      {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
