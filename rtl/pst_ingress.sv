@@ -235,9 +235,13 @@ module pst_ingress #(
     end
   end
 
+  // Constant selects only: the netlist simulators read a register written at
+  // a variable offset differently.
   always_ff @(posedge clk) begin
-    if (state == WINDOWS)
-      beat_buffer[128*beat_index +: 128] <= s_axis_tdata;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (state == WINDOWS && beat_index == 2'(beat))
+        beat_buffer[128*beat +: 128] <= s_axis_tdata;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -247,8 +251,11 @@ module pst_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       well_valid <= '0;
-    else if (state == STORE)
-      well_valid[well] <= 1'b1;
+    else
+      for (int index = 0; index < 512; index++) begin
+        if (state == STORE && well == 9'(index))
+          well_valid[index] <= 1'b1;
+      end
   end
 
   // ------------------------------------------------------------------------

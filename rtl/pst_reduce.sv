@@ -146,9 +146,13 @@ module pst_reduce #(
     end
   end
 
+  // Each field is written by a constant select: the netlist simulators read a
+  // register written at a variable offset differently.
   always_ff @(posedge clk) begin
-    if (strip_best.order.valid)
-      assembly[26*strip_best.alignment +: 26] <= {strip_diagonal, strip_best.order.move, strip_best.order.score};
+    for (int alignment = 0; alignment < 4; alignment++) begin
+      if (strip_best.order.valid && strip_best.alignment == 2'(alignment))
+        assembly[26*alignment +: 26] <= {strip_diagonal, strip_best.order.move, strip_best.order.score};
+    end
   end
 
   // ========================================================================
