@@ -49,6 +49,15 @@ initialize_floorplan \
 
 source $platform/openRoad/make_tracks.tcl
 
+# M6 tracks in the phase of M4
+# The kit's M6 tracks (16 nm offset, 64 nm pitch) lie 4 nm off the M4 tracks
+# (12 nm, 48 nm) modulo 16 nm. A turned copy mirrors the pin heights, so no
+# position of it puts both layers' pins on the top's tracks. M6 is moved onto
+# the M4 phase, after which the top can snap R0 and R180 copies alike.
+set m6_layer [[ord::get_db_tech] findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6_layer]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $settings(m6_track_offset) -y_pitch 0.064
+
 # ==========================================================================
 # Chain pins, west and east
 # ==========================================================================

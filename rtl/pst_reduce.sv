@@ -48,10 +48,6 @@ module pst_reduce #(
     return a.rank < b.rank;
   endfunction
 
-  function automatic candidate_t pick(input candidate_t a, input candidate_t b);
-    return better(b.order, a.order) ? b : a;
-  endfunction
-
   // ========================================================================
   // Tile-side registers
   // ========================================================================
@@ -94,12 +90,74 @@ module pst_reduce #(
   // Merge tree
   // ========================================================================
 
-  // Level 1 pairs tile t with tile 15 - t, which sits beside it.
+  // Each level takes two cycles: the comparison is registered with both
+  // candidates, and the choice in the cycle after. The candidates of a level
+  // lie up to half the die apart, so a compare and a select with the wire
+  // between them do not fit in one period. Level 1 pairs tile t with tile
+  // 15 - t, which sits beside it.
+  candidate_t column_left  [8];
+  candidate_t column_right [8];
+  logic       column_take  [8];
   candidate_t column_best  [8];
+  candidate_t pair_left    [4];
+  candidate_t pair_right   [4];
+  logic       pair_take    [4];
   candidate_t pair_best    [4];
+  candidate_t half_left    [2];
+  candidate_t half_right   [2];
+  logic       half_take    [2];
   candidate_t half_best    [2];
+  candidate_t strip_left;
+  candidate_t strip_right;
+  logic       strip_take;
   candidate_t strip_best;
 
+  // Comparison
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int column = 0; column < 8; column++) begin
+        column_left[column].order.valid  <= 1'b0;
+        column_right[column].order.valid <= 1'b0;
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_left[pair].order.valid  <= 1'b0;
+        pair_right[pair].order.valid <= 1'b0;
+      end
+      for (int half = 0; half < 2; half++) begin
+        half_left[half].order.valid  <= 1'b0;
+        half_right[half].order.valid <= 1'b0;
+      end
+      strip_left.order.valid  <= 1'b0;
+      strip_right.order.valid <= 1'b0;
+    end else begin
+      for (int column = 0; column < 8; column++) begin
+        column_left[column]  <= tile_candidate[column];
+        column_right[column] <= tile_candidate[15-column];
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_left[pair]  <= column_best[2*pair];
+        pair_right[pair] <= column_best[2*pair+1];
+      end
+      for (int half = 0; half < 2; half++) begin
+        half_left[half]  <= pair_best[2*half];
+        half_right[half] <= pair_best[2*half+1];
+      end
+      strip_left  <= half_best[0];
+      strip_right <= half_best[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 8; column++)
+      column_take[column] <= better(tile_candidate[15-column].order, tile_candidate[column].order);
+    for (int pair = 0; pair < 4; pair++)
+      pair_take[pair] <= better(column_best[2*pair+1].order, column_best[2*pair].order);
+    for (int half = 0; half < 2; half++)
+      half_take[half] <= better(pair_best[2*half+1].order, pair_best[2*half].order);
+    strip_take <= better(half_best[1].order, half_best[0].order);
+  end
+
+  // Choice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int column = 0; column < 8; column++)
@@ -111,12 +169,12 @@ module pst_reduce #(
       strip_best.order.valid <= 1'b0;
     end else begin
       for (int column = 0; column < 8; column++)
-        column_best[column] <= pick(tile_candidate[column], tile_candidate[15-column]);
+        column_best[column] <= column_take[column] ? column_right[column] : column_left[column];
       for (int pair = 0; pair < 4; pair++)
-        pair_best[pair] <= pick(column_best[2*pair], column_best[2*pair+1]);
+        pair_best[pair] <= pair_take[pair] ? pair_right[pair] : pair_left[pair];
       for (int half = 0; half < 2; half++)
-        half_best[half] <= pick(pair_best[2*half], pair_best[2*half+1]);
-      strip_best <= pick(half_best[0], half_best[1]);
+        half_best[half] <= half_take[half] ? half_right[half] : half_left[half];
+      strip_best <= strip_take ? strip_right : strip_left;
     end
   end
 

@@ -54,10 +54,12 @@ initialize_floorplan \
 
 source $platform/openRoad/make_tracks.tcl
 
-# The top's M6 tracks take the phase of the tile's own, read from an M6 pin
-# of its abstract, so that tile pins on M4 and M6 can both land on tracks.
+# The top's M6 tracks take the phase of the tile's own, read from an M6
+# signal pin of its abstract, so that tile pins on M4 and M6 can both land on
+# tracks. The tile's supply pins keep the kit's phase and are passed over.
 proc pin_center_y {master_name layer_name} {
   foreach mterm [[$::tech_db findMaster $master_name] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
         if {[[$shape getTechLayer] getName] eq $layer_name} {
@@ -161,14 +163,19 @@ foreach inst [instances_of fakeram_256x64] {
 # ==========================================================================
 
 # Both streams enter within the strip's height, on the west and east edges.
+# The scan ports of a chain go to the edge nearer its column of the die,
+# because in functional mode they carry the subread budget both ways.
 set west_pins {}
 set east_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} { continue }
-  if {[string match m_axis_* [$bterm getName]]} {
-    lappend east_pins [$bterm getName]
+  set name [$bterm getName]
+  set east_chain [expr {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] \
+    && $chain >= $settings(scan_chains) / 2}]
+  if {[string match m_axis_* $name] || $east_chain} {
+    lappend east_pins $name
   } else {
-    lappend west_pins [$bterm getName]
+    lappend west_pins $name
   }
 }
 set pin_range [format "%.3f-%.3f" [expr {$strip_bottom + 1}] [expr {$strip_top - 1}]]

@@ -89,15 +89,25 @@ set clock_net [[$block findBTerm clk] getNet]
 set latch_master [$tech_db findMaster $settings(lockup_latch)]
 set buffer_master [$tech_db findMaster BUFx2_ASAP7_75t_R]
 
-proc lockup {name source near} {
+proc lockup {name source location} {
   set latch [odb::dbInst_create $::block $::latch_master $name]
   [$latch findITerm D] connect $source
   [$latch findITerm CLK] connect $::clock_net
   set net [odb::dbNet_create $::block ${name}_q]
   [$latch findITerm Q] connect $net
-  $latch setLocation {*}[$near getLocation]
+  $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
   return $net
+}
+
+proc port_location {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc distance {inst location} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -105,8 +115,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tile_list [lmap entry [lsort -integer -index 0 $tiles($chain)] { lindex $entry 1 }]
   set flop_list [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($chain)]] { lindex $entry 2 }]
 
+  # The chain ends at the flop nearest its scan_out port.
+  set out_location [port_location "scan_out\[$chain\]"]
+  set last 0
+  for {set index 1} {$index < [llength $flop_list]} {incr index} {
+    if {[distance [lindex $flop_list $index] $out_location] < [distance [lindex $flop_list $last] $out_location]} {
+      set last $index
+    }
+  }
+  set flop_list [concat [lreplace $flop_list $last $last] [list [lindex $flop_list $last]]]
+
   # Into the tiles
-  set source [lockup scan_lockup_in_$chain $source [lindex $tile_list 0]]
+  # The entry latch stands at the scan_in port: the port keeps the subread
+  # budget in functional mode, and the long wire on to the tile is a
+  # shift-only path.
+  set source [lockup scan_lockup_in_$chain $source [port_location "scan_in\[$chain\]"]]
   foreach tile $tile_list {
     foreach segment {0 1} {
       set scan_in [$tile findITerm "scan_in\[$segment\]"]
@@ -122,7 +145,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Out of the tiles, through the column's flops
-  set source [lockup scan_lockup_out_$chain $source [lindex $tile_list end]]
+  set source [lockup scan_lockup_out_$chain $source [[lindex $tile_list end] getLocation]]
   foreach flop $flop_list {
     [$flop findITerm SI] connect $source
     set source [[$flop findITerm QN] getNet]
@@ -139,7 +162,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $port_net
-  $buffer setLocation {*}[[lindex $flop_list end] getLocation]
+  $buffer setLocation {*}$out_location
   $buffer setPlacementStatus PLACED
   puts "scan chain $chain: [llength $tile_list] tiles, [llength $flop_list] flops"
 }
