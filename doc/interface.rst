@@ -320,9 +320,9 @@ earlier record of its well.
 9.1 Order of outputs
 --------------------
 
-Before the header of any packet is accepted, the block reserves that packet's
-place in the output order. s_axis_tready stays low while all eight places are
-taken. A place is freed when its beat leaves on m_axis, or when the packet
+Before the header of any packet is accepted at the pins, the block reserves
+that packet's place in the output order. s_axis_tready stays low for a header
+while all eight places are taken. A place is freed when its beat leaves on m_axis, or when the packet
 turns out malformed. No record or readback is ever dropped, and outputs never
 overtake each other.
 
@@ -338,9 +338,10 @@ only when all of the following hold.
 * Fewer than two batches are running or holding results that the decision has
   not taken.
 
-s_axis_tready is low while an admission waits. A configuration request waits
-in the same way until no subread is waiting to launch. A first-pass subread is
-admitted at once.
+While an admission waits, the two-beat input buffer at the pins takes at most
+two further beats, and s_axis_tready is then low. A configuration request
+waits in the same way until no subread is waiting to launch. A first-pass
+subread is admitted at once.
 
 9.3 Resources where requests meet
 ---------------------------------
@@ -351,7 +352,7 @@ The outcome wherever two requests can meet on one resource is listed below.
 Resource            Outcome
 ==================  =======================================================================
 window store        A packet's windows are written in the cycle after its last beat, and
-                    s_axis_tready is low in that cycle. The next packet's read therefore
+                    the ingress takes no beat in that cycle. The next packet's read therefore
                     always returns the words of every earlier packet, including the one
                     just before it for the same well.
 well-valid vector   Set in the same cycle as the store write, so the next header sees it.

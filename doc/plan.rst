@@ -28,8 +28,9 @@ The units and their places are listed below.
 =================  =====  ==================================================================
 Unit               Level  Function
 =================  =====  ==================================================================
+pst_stream_buffer  top    two-beat input buffer at the west pins, output-place reservation
 pst_ingress        top    packet checks, header and configuration decode, well-valid vector,
-                          admission, beat buffer and two staging buffers
+                          admission, beat buffer
 pst_window_store   top    eight pst_sram_256x128 banks
 pst_config         top    configuration registers and counters
 pst_feeder         top    batch launch, base streams into both chain ends, shadow fill
@@ -212,9 +213,13 @@ and a clone register, which resets the cells and opens their clock gates.
 6.1 Packet path
 ---------------
 
-pst_ingress takes one packet at a time. It reserves an output place before it
-accepts a header (at most eight places), reads the header into a register,
-decodes it in the next cycle and then takes one of the paths below.
+A two-beat buffer (pst_stream_buffer) takes the s_axis beats into registers
+beside the west pins, because the stream arrives 330 ps into the cycle. It
+reserves a packet's output place when it takes the header (at most eight
+places), and frees one when a beat leaves on m_axis or a packet turns out
+malformed. pst_ingress takes one packet at a time from the buffer, reads the
+header into a register, decodes it in the next cycle and then takes one of the
+paths below.
 
 * Configuration request: wait until the feeder reports that no subread waits
   to launch, apply it in pst_config, and push a readback entry into the
@@ -258,7 +263,8 @@ entry_subread_id           ingress, decide  16        subread_id
 entry_full_threshold       ingress, decide  16        FULL_THRESHOLD at acceptance
 entry_partial_threshold    ingress, decide  16        PARTIAL_THRESHOLD at acceptance
 entry_readback             ingress, decide  64        readback bits [63:0]
-place_free                 egress, ingress  1         pulse: an output beat left on m_axis
+place_free                 egress, buffer   1         pulse: an output beat left on m_axis
+place_release              ingress, buffer  1         pulse: a malformed packet gives back its place
 batch_result_valid         reduce, decide   1         pulse: results of the oldest unread batch
 batch_result               reduce, decide   4 x 26    per alignment a at [26a+25:26a]: score [15:0],
                                                       move [17:16], diagonal [25:18]

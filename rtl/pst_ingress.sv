@@ -7,7 +7,6 @@ module pst_ingress #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          port_rst_n,
 
   input  logic [127:0]  s_axis_tdata,
   input  logic          s_axis_tvalid,
@@ -31,15 +30,14 @@ module pst_ingress #(
   output logic [15:0]   entry_partial_threshold,
   output logic [63:0]   entry_readback,
 
-  input  logic          place_free
+  output logic          place_release
 );
 
   localparam logic [1:0] KIND_FIRST    = 2'd0;
   localparam logic [1:0] KIND_ALIGNED  = 2'd1;
   localparam logic [1:0] KIND_READBACK = 2'd2;
 
-  localparam logic [3:0] RESET_WAIT_LAST = 4'd11;
-  localparam logic [3:0] PLACES          = 4'd8;
+  localparam logic [3:0] RESET_WAIT_LAST = 4'd10;
 
   typedef enum logic [2:0] {
     WAIT_RESET,
@@ -55,8 +53,6 @@ module pst_ingress #(
   state_t         state;
   state_t         state_next;
   logic [3:0]     wait_count;
-  logic [3:0]     places_used;
-  logic [3:0]     places_next;
   logic           tready_next;
 
   logic [63:0]    header_data;
@@ -183,14 +179,12 @@ module pst_ingress #(
     endcase
   end
 
-  // Keep s_axis_tvalid out of the place arithmetic. With at most eight
-  // places in use, a free place exists next cycle exactly when one is free
-  // now or one is released in this cycle.
+  // Output places are reserved by the input buffer at the pins, which
+  // takes a header only while a place is free.
   always_comb begin
-    places_next = places_used + {3'd0, header_taken} - {3'd0, place_free} - {3'd0, malformed};
     tready_next = (state_next == WINDOWS)
                || (state_next == DRAIN)
-               || ((state_next == HEADER) && ((places_used != PLACES) || place_free || malformed));
+               || (state_next == HEADER);
   end
 
   always_ff @(posedge clk) begin
@@ -198,11 +192,9 @@ module pst_ingress #(
       state         <= WAIT_RESET;
       s_axis_tready <= 1'b0;
       wait_count    <= '0;
-      places_used   <= '0;
     end else begin
       state         <= state_next;
-      s_axis_tready <= tready_next && port_rst_n;
-      places_used   <= places_next;
+      s_axis_tready <= tready_next;
       if (state == WAIT_RESET)
         wait_count <= wait_count + 4'd1;
     end
@@ -325,6 +317,8 @@ module pst_ingress #(
       count_error   <= malformed;
     end
   end
+
+  assign place_release = count_error;
 
   pst_config #(
     .CELLS_PER_TILE (CELLS_PER_TILE)

@@ -85,17 +85,47 @@ module pst_top (
   logic [127:0]  record_data;
   logic          record_user;
 
+  // ------------------------------------------------------------------------
+  // Input buffer at the west pins
+  // ------------------------------------------------------------------------
+
+  logic [127:0] stream_data;
+  logic         stream_valid;
+  logic         stream_ready;
+  logic         stream_last;
+  logic         stream_user;
+  logic         place_release;
+
+  // s_axis arrives 330 ps into the cycle, so its beats are taken into
+  // registers beside the pins before the ingress sees them.
+  pst_stream_buffer u_stream_buffer (
+    .clk           (clk),
+    .rst_n         (rst_ingress_n),
+    .port_rst_n    (rst_n),
+    .in_data       (s_axis_tdata),
+    .in_valid      (s_axis_tvalid),
+    .in_ready      (s_axis_tready),
+    .in_last       (s_axis_tlast),
+    .in_user       (s_axis_tuser[0]),
+    .out_data      (stream_data),
+    .out_valid     (stream_valid),
+    .out_ready     (stream_ready),
+    .out_last      (stream_last),
+    .out_user      (stream_user),
+    .place_free    (place_free),
+    .place_release (place_release)
+  );
+
   pst_ingress #(
     .CELLS_PER_TILE (CELLS_PER_TILE)
   ) u_ingress (
     .clk                     (clk),
     .rst_n                   (rst_ingress_n),
-    .port_rst_n              (rst_n),
-    .s_axis_tdata            (s_axis_tdata),
-    .s_axis_tvalid           (s_axis_tvalid),
-    .s_axis_tready           (s_axis_tready),
-    .s_axis_tlast            (s_axis_tlast),
-    .s_axis_tuser            (s_axis_tuser[0]),
+    .s_axis_tdata            (stream_data),
+    .s_axis_tvalid           (stream_valid),
+    .s_axis_tready           (stream_ready),
+    .s_axis_tlast            (stream_last),
+    .s_axis_tuser            (stream_user),
     .admit_ready             (admit_ready),
     .config_ready            (config_ready),
     .admit                   (admit),
@@ -110,7 +140,7 @@ module pst_top (
     .entry_full_threshold    (entry_full_threshold),
     .entry_partial_threshold (entry_partial_threshold),
     .entry_readback          (entry_readback),
-    .place_free              (place_free)
+    .place_release           (place_release)
   );
 
   pst_decide u_decide (
