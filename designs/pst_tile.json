@@ -28,6 +28,7 @@
       "rtl/pst_sram_256x64.sv",
       "rtl/pst_window_store.sv",
       "rtl/pst_config.sv",
+      "rtl/pst_stream_buffer.sv",
       "rtl/pst_ingress.sv",
       "rtl/pst_feeder.sv",
       "rtl/pst_broadcast.sv",

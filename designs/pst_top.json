@@ -9,6 +9,7 @@
     "rtl/pst_tile.sv",
     "rtl/pst_config.sv",
     "rtl/pst_window_store.sv",
+    "rtl/pst_stream_buffer.sv",
     "rtl/pst_ingress.sv",
     "rtl/pst_feeder.sv",
     "rtl/pst_broadcast.sv",

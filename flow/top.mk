@@ -7,7 +7,7 @@ TILE_BUILD  := build/pst_tile
 TOP_KIT     := $(FLOW_HOME)/platforms/asap7
 
 TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64.sv \
-               rtl/pst_window_store.sv rtl/pst_config.sv rtl/pst_ingress.sv rtl/pst_feeder.sv \
+               rtl/pst_window_store.sv rtl/pst_config.sv rtl/pst_stream_buffer.sv rtl/pst_ingress.sv rtl/pst_feeder.sv \
                rtl/pst_broadcast.sv rtl/pst_reduce.sv rtl/pst_decide.sv rtl/pst_egress.sv \
                rtl/pst_top.sv
 TOP_SRAMS   := $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
