@@ -84,12 +84,13 @@ module pst_tile #(
   // Clone registers
   // ========================================================================
 
-  // Reset has about 30 sinks in a cell, so every cell gets its own clone.
+  // Reset, swap and phase each have 17 to 30 sinks in a cell, so every cell
+  // gets its own clone of them. The other controls are shared by a pair.
   logic [CELLS-1:0] reset_clone;
   logic [PAIRS-1:0] run_clone;
-  logic [PAIRS-1:0] swap_clone;
+  logic [CELLS-1:0] swap_clone;
   logic [PAIRS-1:0] shift_clone;
-  logic [1:0]       phase_clone      [PAIRS];
+  logic [1:0]       phase_clone      [CELLS];
   logic [3:0]       match_clone      [PAIRS];
   logic [3:0]       mismatch_clone   [PAIRS];
   logic [3:0]       gap_open_clone   [PAIRS];
@@ -97,19 +98,19 @@ module pst_tile #(
 
   logic             reduce_reset_clone;
   logic             reduce_run_clone;
-  logic             reduce_drain_clone;
+  logic [2:0]       reduce_drain_clone;
   logic [1:0]       reduce_phase_clone;
   logic [3:0]       reduce_alignment_clone;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < CELLS; index++) begin
       reset_clone[index] <= ~rst_n_receive;
+      swap_clone[index]  <= swap_receive;
+      phase_clone[index] <= phase_receive;
     end
     for (int pair = 0; pair < PAIRS; pair++) begin
       run_clone[pair]        <= run_receive;
-      swap_clone[pair]       <= swap_receive;
       shift_clone[pair]      <= shift_receive;
-      phase_clone[pair]      <= phase_receive;
       match_clone[pair]      <= match_receive;
       mismatch_clone[pair]   <= mismatch_receive;
       gap_open_clone[pair]   <= gap_open_receive;
@@ -117,7 +118,7 @@ module pst_tile #(
     end
     reduce_reset_clone <= ~rst_n_receive;
     reduce_run_clone   <= run_receive;
-    reduce_drain_clone <= drain_receive;
+    reduce_drain_clone <= {3{drain_receive}};
     reduce_phase_clone <= phase_receive;
     for (int a = 0; a < 4; a++) begin
       reduce_alignment_clone[a] <= phase_receive == 2'(a);
@@ -160,8 +161,8 @@ module pst_tile #(
       .reset        (reset_clone[index]),
       .run          (run_clone[index/2]),
       .shift        (shift_clone[index/2]),
-      .swap         (swap_clone[index/2]),
-      .phase        (phase_clone[index/2]),
+      .swap         (swap_clone[index]),
+      .phase        (phase_clone[index]),
       .match        (match_clone[index/2]),
       .mismatch     (mismatch_clone[index/2]),
       .gap_open     (gap_open_clone[index/2]),

@@ -8,7 +8,7 @@ module pst_tile_reduce #(
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          run,
-  input  logic                          drain,
+  input  logic [2:0]                    drain,
   input  logic [1:0]                    phase,
   input  logic [3:0]                    alignment,
 
@@ -22,6 +22,17 @@ module pst_tile_reduce #(
   output logic [1:0]                    result_move,
   output logic [3:0]                    result_cell
 );
+
+  // Drain arrives as three equal copies, so that no clone drives more than
+  // 32 sinks. Copy 0 serves the state and the narrow results, copies 1 and 2
+  // the two halves of the score.
+  logic drain_state;
+  logic drain_score_low;
+  logic drain_score_high;
+
+  assign drain_state      = drain[0];
+  assign drain_score_low  = drain[1];
+  assign drain_score_high = drain[2];
 
   // ========================================================================
   // Candidate of this cycle
@@ -104,7 +115,7 @@ module pst_tile_reduce #(
     for (int a = 0; a < 4; a++) begin
       if (reset)
         best_occupied[a] <= 1'b0;
-      else if (alignment[a] && drain)
+      else if (alignment[a] && drain_state)
         best_occupied[a] <= 1'b0;
       else if (alignment[a] && replace)
         best_occupied[a] <= 1'b1;
@@ -129,13 +140,16 @@ module pst_tile_reduce #(
     if (reset)
       result_valid <= 1'b0;
     else
-      result_valid <= drain;
-    if (drain) begin
+      result_valid <= drain_state;
+    if (drain_state) begin
       result_alignment <= phase;
-      result_score     <= merged_score;
       result_move      <= merged_move;
       result_cell      <= merged_cell;
     end
+    if (drain_score_low)
+      result_score[7:0] <= merged_score[7:0];
+    if (drain_score_high)
+      result_score[15:8] <= merged_score[15:8];
   end
 
 endmodule
