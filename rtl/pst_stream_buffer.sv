@@ -83,10 +83,13 @@ module pst_stream_buffer (
   // Entries
   // ------------------------------------------------------------------------
 
+  // The free entry takes the pins in every ready cycle, whether or not a beat
+  // comes, to keep s_axis_tvalid off the 260 enables. Only a push moves the
+  // write pointer past it.
   always_ff @(posedge clk) begin
-    if (push && !write_pointer)
+    if (in_ready && !write_pointer)
       entry_0 <= {in_user, in_last, in_data};
-    if (push && write_pointer)
+    if (in_ready && write_pointer)
       entry_1 <= {in_user, in_last, in_data};
   end
 
