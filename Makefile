@@ -132,3 +132,28 @@ tile-clean:
 	rm -rf $(TILE)
 
 .PHONY: all tile-synth tile-place tile-route tile tile-report tile-check-fanout tile-clean
+
+# ==========================================================================
+# Checks, sign-off and hand-off
+# ==========================================================================
+
+# The checks of every landing.
+ci:
+	bash scripts/ci.sh
+
+# Every level from the committed sources to GDS, then the sign-off runs.
+# The tile is judged first, because the top's levels check reads its run.
+signoff: tile top
+	signoff run signoff/pst_tile.toml -j $(PNR_THREADS)
+	signoff run signoff/pst_top.toml -j $(PNR_THREADS)
+
+# Views for chip integration.
+handoff: tile top
+
+.PHONY: ci signoff handoff
+
+# ==========================================================================
+# Equivalence
+# ==========================================================================
+
+include tools/equivalence.mk

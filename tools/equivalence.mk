@@ -1,0 +1,63 @@
+# ==========================================================================
+# equivalence.mk : eqcheck of each level's last netlist
+# ==========================================================================
+
+EQUIVALENCE_BUDGET  ?= 3600
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_JOB     := tools/equivalence.yaml
+EQUIVALENCE_LIBERTY  = $(call liberty,RVT LVT SLVT)
+
+TILE_EQUIVALENCE ?= $(TILE)/equivalence
+TOP_EQUIVALENCE  ?= $(TOP_BUILD)/equivalence
+
+# The top is compared on its routed netlist once its final stage has run.
+TOP_NETLIST        = $(if $(wildcard $(TOP_BUILD)/final.v),$(TOP_BUILD)/final.v,$(TOP_BUILD)/synth.v)
+TOP_NETLIST_SOURCE = $(if $(wildcard $(TOP_BUILD)/final.v),$(TOP_BUILD)/final.$(PNR_DB_EXT),$(TOP_BUILD)/synth.v)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ==========================================================================
+# Proof recipe
+# ==========================================================================
+
+# prove FOLDER, TOP, RTL_FILES, PARAMETERS, BOX_LIBERTY, NETLIST, SCAN_OUTPUTS, CONSTANTS
+#
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real path of FOLDER and reads FOLDER/inputs.
+# The scan outputs are taken off the reference and off a copy of the netlist,
+# because the RTL ties them low and the layout stitches the chains.
+define prove
+	$(if $(strip $(1)),,$(error the equivalence folder of $(2) is not set))
+	rm -rf $(1)/inputs $(1)/job.yaml $(1)/report.json $(1)/eqcheck.log $(1)/run.log
+	mkdir -p $(1)/inputs
+
+	$(GATESYN) ref --top $(2) $(addprefix -G ,$(4)) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY) $(5)) \
+	  $(addprefix --remove-port ,$(7)) --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(3) \
+	  2>&1 | tee $(1)/reference.log
+
+	cp $(6) $(1)/inputs/netlist.v
+	$(foreach port,$(7),sed -i -e '/^module $(2) (/,/);/{/^ *$(port),$$/d}' \
+	  -e 's/^ *output \(\[[0-9:]*\] \)\{0,1\}$(port);/ wire \1$(port);/' $(1)/inputs/netlist.v && \
+	  ! grep -q '^ *output .*\<$(port);' $(1)/inputs/netlist.v &&) true
+
+	sed -e "s|@TOP@|$(2)|" \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(realpath $(EQUIVALENCE_LIBERTY) $(5))))|" \
+	  -e "s|@CONSTANTS@|$(8)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" \
+	  $(EQUIVALENCE_JOB) > $(1)/job.yaml
+
+	cd "$$(realpath $(1))" && $(EQUIVALENT) job.yaml 2>&1 | tee run.log
+endef
+
+# ==========================================================================
+# Targets
+# ==========================================================================
+
+tile-equivalence: $(TILE)/final.odb $(TILE_RTL) $(EQUIVALENCE_JOB)
+	$(call prove,$(TILE_EQUIVALENCE),pst_tile,$(TILE_RTL),$(TILE_PARAMS),,$(TILE)/final.v,scan_out,scan_en: 0)
+
+top-equivalence: $(TOP_NETLIST_SOURCE) $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib $(EQUIVALENCE_JOB)
+	$(call prove,$(TOP_EQUIVALENCE),pst_top,$(TOP_RTL),,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib,$(TOP_NETLIST),,)
+
+.PHONY: tile-equivalence top-equivalence
