@@ -140,9 +140,12 @@ module pst_tb;
   longint          last_aligned_cycle = -1;
   int              aligned_records = 0;
   int              max_latency = 0;
+  int              last_record_latency = 0;
   int              max_quick_latency = 0;
   int              quick_checked = 0;
   int              reversed_seen [2] = '{0, 0};
+  bit              diagonal_won [int];
+  int              moves_won [4] = '{0, 0, 0, 0};
   int              classes_seen [4] = '{0, 0, 0, 0};
 
   // head fields worked out by hand, by subread_id
@@ -281,6 +284,7 @@ module pst_tb;
 
     // figures
     if (expectation.subread) begin
+      last_record_latency = latency;
       if (latency > max_latency) begin
         max_latency = latency;
       end
@@ -291,6 +295,10 @@ module pst_tb;
         last_aligned_cycle = cycle;
         aligned_records++;
         reversed_seen[expectation.data[9]]++;
+        diagonal_won[int'($signed(expectation.data[103:96]))] = 1;
+        diagonal_won[int'($signed(expectation.data[111:104]))] = 1;
+        moves_won[expectation.data[113:112]]++;
+        moves_won[expectation.data[115:114]]++;
       end
       classes_seen[expectation.data[12:11]]++;
     end
@@ -612,6 +620,8 @@ module pst_tb;
     $display("SUMMARY aligned records %0d (reversed %0d, forward %0d), classes first %0d full %0d partial %0d none %0d",
              aligned_records, reversed_seen[1], reversed_seen[0], classes_seen[0],
              classes_seen[1], classes_seen[2], classes_seen[3]);
+    $display("SUMMARY winning end cells on %0d diagonals, moves diagonal %0d insertion %0d deletion %0d",
+             diagonal_won.num(), moves_won[0], moves_won[1], moves_won[2]);
     $display("SUMMARY m_axis stalled %0d cycles with the beat held, s_axis stalled %0d cycles, output places peak %0d of %0d",
              stalled_cycles, input_stall_cycles, outstanding_peak, PLACES);
     if (quick_checked > 0) begin
@@ -939,6 +949,12 @@ module pst_tb;
   task automatic run_reset();
     pst_molecule molecule;
     int          mark;
+    int          half;
+    int          latency;
+    window_t     previous_head;
+    window_t     previous_tail;
+    window_t     head;
+    window_t     tail;
 
     molecule = new(random, 400);
     write_register(ADDRESS_SCORING, 32'h0000_3553);
@@ -987,6 +1003,36 @@ module pst_tb;
     read_all_registers();
     drain();
     send_pass(5, 0, molecule, 0, 0, 10);
+    drain();
+
+    // Reset after tile 0 has seen its end cells and before the drain. The
+    // tile keeps no stale best, so random windows after the reset must not
+    // report the high scores of the interrupted batch.
+    half          = model.band / 2;
+    previous_head = random.window();
+    previous_tail = random.window();
+    send_subread(6, 0, previous_head, previous_tail);
+    head = path_query(random, previous_head, 4 - half, half, 0);
+    tail = path_query(random, previous_tail, 6 - half, half, 0);
+    send_subread(6, 0, head, tail);
+    drain();
+    latency = last_record_latency;
+    mark    = packets_sent;
+    head    = path_query(random, head, 4 - half, half, 0);
+    tail    = path_query(random, tail, 6 - half, half, 0);
+    send_subread(6, 0, head, tail);
+    while (packets_sent == mark) begin
+      @(negedge clk);
+    end
+    wait_cycles(latency - 150);
+    if (expected.size() == 0) begin
+      report_error("the late reset found no record pending");
+    end
+    $display("INFO cycle %0d: reset of %0d cycles late in the batch, %0d cycles after the last beat",
+             cycle, RESET_CYCLES, latency - 150);
+    apply_reset(RESET_CYCLES);
+    send_unrelated(6);
+    send_unrelated(6);
     drain();
   endtask
 
@@ -1322,6 +1368,110 @@ module pst_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // End diagonal swept across the band
+  // ------------------------------------------------------------------------
+
+  // Record n ends its head alignment on diagonal n - N/2 and its tail
+  // alignment on diagonal n, so every cell of the array holds a winning end
+  // cell once. Odd records are reversed, which moves the paths to A0 and A2.
+  task automatic run_sweep();
+    localparam int WELL_COUNT = 8;
+    localparam int CHUNK      = 8;
+    int          half;
+    int          wells [WELL_COUNT];
+    window_t     previous_head [WELL_COUNT];
+    window_t     previous_tail [WELL_COUNT];
+    window_t     head;
+    window_t     tail;
+    window_t     head_reference;
+    window_t     tail_reference;
+    int          slot;
+    int          head_target;
+    int          tail_target;
+    bit          head_gap;
+    bit          tail_gap;
+    logic [3:0]  match;
+    logic [3:0]  mismatch;
+    logic [3:0]  gap_open;
+    logic [3:0]  gap_extend;
+    int          open_cost;
+
+    half             = model.band / 2;
+    ready_always_run = 0;
+    for (int k = 0; k < WELL_COUNT; k++) begin
+      wells[k]         = (73 * k + 9) % WELLS;
+      previous_head[k] = random.window();
+      previous_tail[k] = random.window();
+      send_subread(wells[k], 1, previous_head[k], previous_tail[k]);
+    end
+    drain();
+
+    for (int n = 0; n < half; n++) begin
+      slot        = n % WELL_COUNT;
+      head_target = n - half;
+      tail_target = n;
+      head_gap    = n % 3 == 1;
+      tail_gap    = n % 2 == 0 && tail_target > 0;
+
+      // Every bit of every scoring value. A gap costs from one to two
+      // matches: cheaper gaps let a random pair wander off the planned path,
+      // dearer ones let it skip the path's gaps.
+      match      = 4'((n * 7) % 15 + 1);
+      mismatch   = 4'(n * 5 + 3);
+      open_cost  = int'(match) + (n * 3 + 1) % (int'(match) + 1);
+      gap_open   = 4'((open_cost > 15) ? 15 : open_cost);
+      gap_extend = 4'(n * 11 + 2);
+      if ((head_gap || tail_gap) && mismatch <= gap_open) begin
+        if (gap_open == 4'hF) begin
+          gap_open = 4'hE;
+        end
+        mismatch = gap_open + 4'd1;
+      end
+      write_register(ADDRESS_SCORING, {16'h0, gap_extend, gap_open, mismatch, match});
+
+      if (n % 2 == 1) begin
+        head_reference = reverse_complement(previous_tail[slot]);
+        tail_reference = reverse_complement(previous_head[slot]);
+      end else begin
+        head_reference = previous_head[slot];
+        tail_reference = previous_tail[slot];
+      end
+      head = path_query(random, head_reference, head_target, half, head_gap);
+      tail = path_query(random, tail_reference, tail_target, half, tail_gap);
+      send_subread(wells[slot], 0, head, tail);
+      previous_head[slot] = head;
+      previous_tail[slot] = tail;
+
+      // m_axis pattern of each chunk, set once its packets are queued
+      if (n % CHUNK == CHUNK - 1) begin
+        case ((n / CHUNK) % 3)
+          0: begin
+            // A long stall fills both result slots of the reduce and the
+            // egress skid entry before m_axis opens again.
+            ready_mode = READY_LOW;
+            wait_cycles((n < CHUNK) ? 4500 : 1500);
+            ready_mode    = READY_RANDOM;
+            ready_percent = 50;
+          end
+          1: begin
+            ready_mode    = READY_RANDOM;
+            ready_percent = 70;
+          end
+          default: begin
+            ready_mode = READY_ALWAYS;
+          end
+        endcase
+        wait_sent();
+      end
+    end
+    read_all_registers();
+    drain();
+    ready_mode = READY_ALWAYS;
+    $display("CHECK sweep ended winning alignments on %0d of %0d diagonals", diagonal_won.num(),
+             model.band);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run selection
   // ------------------------------------------------------------------------
 
@@ -1350,6 +1500,7 @@ module pst_tb;
       "backpressure": run_backpressure();
       "scoring":      run_scoring();
       "random":       run_random();
+      "sweep":        run_sweep();
       default:        finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

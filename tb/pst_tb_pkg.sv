@@ -125,6 +125,132 @@ package pst_tb_pkg;
   endclass
 
   // ------------------------------------------------------------------------
+  // Queries with a planned alignment path
+  // ------------------------------------------------------------------------
+
+  function automatic logic [1:0] other_base(pst_random random, logic [1:0] base);
+    return base ^ 2'(random.range(1, 3));
+  endfunction
+
+  // a base unlike reference bases index to index + 2, where that can be had
+  function automatic logic [1:0] free_base(pst_random random, window_t reference, int index);
+    bit         used [4];
+    logic [1:0] base;
+
+    used = '{0, 0, 0, 0};
+    base = other_base(random, base_at(reference, index));
+    used[base_at(reference, index)] = 1;
+    for (int k = index + 1; k <= index + 2 && k < WINDOW_BASES; k++) begin
+      if (!used[base_at(reference, k)] && (used[0] + used[1] + used[2] + used[3]) < 3) begin
+        used[base_at(reference, k)] = 1;
+      end
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      if (!used[2'(base + offset)]) begin
+        return 2'(base + offset);
+      end
+    end
+    return base;
+  endfunction
+
+  // Query whose best alignment against reference ends on diagonal target.
+  // The path visits target + 1 and target - 1 on the way, so the target
+  // cells take both an insertion and a deletion. With gap_end set the end
+  // cell itself is entered through a gap, which wins only when gap_open is
+  // below mismatch.
+  function automatic window_t path_query(pst_random random, window_t reference, int target,
+                                         int half, bit gap_end);
+    int         offsets [5];
+    int         diagonals [6];
+    int         segments;
+    int         widest;
+    int         usable;
+    int         boundary [6];
+    int         segment;
+    int         moves;
+    int         delta;
+    int         i;
+    int         j;
+    window_t    query;
+    logic [1:0] reference_base;
+
+    offsets = '{1, 0, 1, -1, 0};
+    if (target - 2 < -half) begin
+      offsets = '{1, 0, 2, 1, 0};
+    end else if (target + 2 > half - 1) begin
+      offsets = '{-1, 0, -2, -1, 0};
+    end
+    segments = 5;
+    foreach (offsets[k]) begin
+      diagonals[k] = target + offsets[k];
+    end
+    if (gap_end) begin
+      diagonals[5] = (target >= 0) ? target - 1 : target + 1;
+      segments = 6;
+    end
+
+    // path length on the widest diagonal bounds every segment
+    widest = 0;
+    for (int k = 0; k < segments; k++) begin
+      if (diagonals[k] < 0 && -diagonals[k] > widest) begin
+        widest = -diagonals[k];
+      end else if (diagonals[k] > widest) begin
+        widest = diagonals[k];
+      end
+    end
+    usable = WINDOW_BASES - widest - 8;
+    for (int k = 0; k < segments; k++) begin
+      boundary[k] = (k * usable) / segments + random.range(0, 2);
+    end
+
+    // walk the path
+    for (int k = 0; k < WINDOW_BASES; k++) begin
+      query[2*k +: 2] = 2'(random.next());
+    end
+    i       = (diagonals[0] < 0) ? -diagonals[0] : 0;
+    j       = (diagonals[0] > 0) ? diagonals[0] : 0;
+    moves   = 0;
+    segment = 0;
+    while (i < WINDOW_BASES && j < WINDOW_BASES) begin
+      if (segment < segments - 1 && moves >= boundary[segment + 1]) begin
+        delta = diagonals[segment + 1] - diagonals[segment];
+        segment++;
+        if (delta > 0) begin
+          j += delta;
+        end else begin
+          for (int k = 0; k < -delta && i < WINDOW_BASES; k++) begin
+            query[2*i +: 2] = other_base(random, base_at(reference, j));
+            i++;
+          end
+        end
+      end else begin
+        reference_base = base_at(reference, j);
+
+        // Gap end on column 127: no later query base may match the last
+        // reference base, or an insertion and a match would beat the deletion.
+        if (gap_end && segment == segments - 1 && target >= 0 && j == WINDOW_BASES - 1) begin
+          for (int k = i; k < WINDOW_BASES; k++) begin
+            query[2*k +: 2] = other_base(random, reference_base);
+          end
+          break;
+        end
+
+        // Gap end on row 127: the last query base also differs from the next
+        // reference bases, which a deletion and a match would reach.
+        if (gap_end && segment == segments - 1 && target < 0 && i == WINDOW_BASES - 1) begin
+          query[2*i +: 2] = free_base(random, reference, j);
+          break;
+        end
+        query[2*i +: 2] = reference_base;
+        i++;
+        j++;
+        moves++;
+      end
+    end
+    return query;
+  endfunction
+
+  // ------------------------------------------------------------------------
   // Packet builders
   // ------------------------------------------------------------------------
 
