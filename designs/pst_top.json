@@ -51,7 +51,8 @@
       "+test=backpressure +seed=1",
       "+test=scoring +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

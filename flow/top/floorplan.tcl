@@ -148,14 +148,15 @@ foreach inst [instances_of fakeram_256x128] {
 }
 
 # The chain state stands at the east end, pins west towards pst_decide,
-# with the turn of the chain east of it.
+# with the turn of the chain east of it. The two banks stand a gap apart,
+# because abutted their edge pins left a short the router could not open.
 set x [expr {$die_width - $margin - $settings(turn_room) - $state_width}]
 set y $sram_y
 foreach inst [instances_of fakeram_256x64] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   snap_macro_to_tracks [$inst getName]
   $inst setPlacementStatus FIRM
-  set y [expr {$y + $state_height}]
+  set y [expr {$y + $state_height + $settings(state_gap)}]
 }
 
 # ==========================================================================

@@ -45,7 +45,10 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell("pst_top").copy_tree(top)
 
-empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and not cell.name.startswith("VIA_")]
+# The kit ships no stream of its fakeram macros, so they stay empty cells
+# that sign-off treats as black boxes.
+empty = [cell.name for cell in merged.each_cell()
+         if cell.is_empty() and not cell.name.startswith("VIA_") and cell.name not in srams]
 if empty:
     sys.exit(f"cells without a layout: {' '.join(sorted(empty))}")
 

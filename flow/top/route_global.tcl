@@ -14,7 +14,10 @@ foreach {layer share} $settings(layer_adjust) {
 
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+
+# No design repair on routed estimates: where a few channels read as closed,
+# it buffered 140,000 nets round them and left the route congested. Slew and
+# load were repaired at placement.
 repair_timing -setup -hold \
   -setup_margin $settings(setup_margin) \
   -hold_margin $settings(hold_margin)

@@ -29,6 +29,7 @@ set settings(store_west)      40.0
 set settings(store_channel)   14.0
 set settings(store_gap)       10.0
 set settings(turn_room)       10.8
+set settings(state_gap)       1.08
 set settings(sram_halo)       1.08
 
 # ==========================================================================

@@ -1,0 +1,102 @@
+.. ======================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ======================================================================
+
+=====================================
+LEYTE-PST Plan Review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements alone by working concrete cases
+through it. Each finding below gives the failing case, its severity, the change
+made to the plan, and the test or run that covers it. A covering item marked
+"open" has not yet been run to a pass.
+
+The findings of the first review are listed below.
+
+====  ==============================================  ========  =============================================  ==========================================
+No.   Failing case                                    Severity  Fix                                            Covered by
+====  ==============================================  ========  =============================================  ==========================================
+R1    A batch that ends with H(127,127) = 256 in      high      Every base carries first and last flags; a     bench run ``test=corner``: two batches,
+      cell d = 0 carries it into the next batch's               first query base forces H_up = 0 and F_up =    the first on identical windows, and the
+      (0,0). Cell d = -64 computes (64,0) with a                MIN, a first reference base forces H_left =    band-corner case, both against the model
+      feeder MIN on column -1: with mismatch 4,                 0 and E_left = MIN, either forces the
+      gap-open 3, gap-extend 1 and q[65..127] =                 diagonal term to 0 (Interface Specification
+      r[1..63] the end cell (127,63) scores 122                 6.2, Design Plan 3.4)
+      in place of 123
+R2    Packet P1's store write in the cycle after      high      the ingress takes no beat in the cycle after   bench run ``test=hazard``: back-to-back
+      tlast meets P2's store read of the same                   each good tlast (Interface Specification 9.3)  packets of one well and of two wells with
+      banks; P2 of the same well sees the valid                                                                equal n[0], against the model
+      bit still clear and is recorded as a first
+      pass
+R3    A streamed fill takes 256 cycles, giving a      high      Shadow base chains filled at one cell a cycle  bench runs ``test=workload`` (FIGURE
+      latency of at least 1,311 cycles; a subread               during the running batch; admission only       cycles_per_subread) and ``test=latency``
+      accepted behind another waits about 2,140                 within 128 cycles of the running batch's last  (FIGURE latency_cycles), against the
+      cycles                                                    step (Design Plan 3.5, Interface 9.2)           specification's goals
+R4    After reset the array mode is idle, every       high      The tile's reset clone opens the cell clock    bench run ``test=reset``: reset of minimum
+      cell clock gate is closed, and the                        gates and clears valid bits, flags, carried    length in mid-batch and in mid-packet,
+      synchronous reset changes nothing; a stale                H and shadow valid bits; minimum reset length  then a packet in the first cycle after
+      batch survives a reset in mid-batch                       8 cycles (Interface 11, Design Plan 5)         reset; four-state check of control
+                                                                                                               outputs after reset (open)
+R5    The platform's fakeram model ORs a write into   medium    The project's own macro models replace the     bench run ``test=hazard``: three subreads of
+      the old word: 0x1 then 0x2 reads back 0x3                 word and return the old word on a read during  one well, on RTL and on netlists through
+                                                                a write; sign-off names them as the models     gate simulation (open)
+R6    Upright SRAMs set a strip of about 94 um and a  high      Turned (R90) SRAMs in two rows of four, if a   run record R6 pin-access trial; the
+      die near 3:1, a third of it empty                         routed trial reaches every pin cleanly         floorplan check's aspect, channel and
+                                                                                                               orientation figures
+R7    The top's 2.25% IR budget is too small for      medium    pst_top 2.6%, pst_tile 0.4%; the bump grid     sign-off ir at both levels from the
+      3 W/mm2 with 50 um bumps, while the tile uses             (VDD and VSS on a 50 um grid, 16 um pads on    workload's activity (open)
+      little of its 0.75%                                       M9) is given to sign-off as power sources
+R8    The stage budget assumed 80 ps clock-to-output  low       540 ps of logic per stage; the chain-port      flat timing across the hierarchy on the
+      and ignored the crossing's unshared clock                 budgets add 25 ps of derate and a neighbour    hop paths, and the routed tile's stage
+      path                                                      skew limit (Design Plan, budgets)              balance figure (open)
+====  ==============================================  ========  =============================================  ==========================================
+
+2 Second Review
+===============
+
+A second review of the plan found the cases below. Each was settled in the
+specification before the RTL was written.
+
+====  ==============================================  ========  =============================================  ==========================================
+No.   Failing case                                    Severity  Fix                                            Covered by
+====  ==============================================  ========  =============================================  ==========================================
+S1    Only batches checked for record space. Twenty   high      Every packet reserves its output place before  bench run ``test=backpressure``: long
+      first-pass records behind a waiting aligned               its header is accepted, eight places in all,   m_axis backpressure with first passes
+      subread fill the record FIFO, the aligned one             and s_axis_tready is low while none is free    behind aligned subreads; nothing lost or
+      never launches, and the block hangs; or                   (Interface Specification 9.1)                  reordered
+      records are lost
+S2    With the array idle, S2's header is accepted    high      A subread that needs the array is admitted     bench run ``test=latency``: back-to-back
+      behind S1, its latency is about 2,140 cycles,             only when no earlier subread waits to launch   subreads, FIGURE latency_cycles
+      and S3 overwrites staged bases                            (Interface Specification 9.2)
+S3    No rule turned the four scores into an          high      Orientation by the sums S0 + S2 against        bench run ``test=workload``: full, partial,
+      orientation and a class: A0 = 200, A2 = 20,               S1 + S3, class by both chosen ends against     none and first passes against the model
+      A1 = A3 = 120 reads as reversed by the best               the thresholds, chain update for each class
+      alignment and as same by the sums                         (Interface Specification 8)
+====  ==============================================  ========  =============================================  ==========================================
+
+3 Changes to the Plan
+=====================
+
+The changes below were made while the specification was written, and were
+reviewed in the same way.
+
+====  ==============================================  ========  =============================================  ==========================================
+No.   Change and the case checked                     Severity  Outcome                                        Covered by
+====  ==============================================  ========  =============================================  ==========================================
+C1    The batch tag was dropped. Case checked: a      none      Every working base is replaced at step 0 and   bench run ``test=corner``
+      base of batch n meeting one of batch n+1. The             no earlier value reaches a computed point, so
+      swap of step 0 replaces every working base of             a tag would add registers and no function
+      every cell, so no such meeting exists
+C2    Step 0 takes its bases from the shadow chain    none      1,024 cycles a batch, as planned               bench run ``test=workload``
+      and step 255 drains the pipeline, in place of
+      a separate swap step. Case checked: the last
+      end cell (127,127) leaves stage 4 during step
+      255, before the clock gates close
+C3    Admission is taken at the first window beat     none      Latency, counted from the last beat, is        bench run ``test=latency``
+      rather than at the header, because                        unchanged
+      s_axis_tready must come from a register and
+      cannot depend on the header's well bit
+====  ==============================================  ========  =============================================  ==========================================
