@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh : checks run on every landing
+# ==========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=()
+failures=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log" 2>&1; then
+    results+=("ok    $name ($((SECONDS - start)) s)")
+  else
+    results+=("FAIL  $name ($((SECONDS - start)) s), see $log")
+    failures=$((failures + 1))
+    tail -n 25 "$log"
+  fi
+}
+
+# step_open KEY NAME COMMAND: a failure that signoff/pending lists under KEY is
+# an open item, not a failed landing.
+step_open() {
+  local key=$1
+  shift
+  local before=$failures
+  step "$@"
+  if [ "$failures" -gt "$before" ] && grep -q "^$key[[:space:]]" signoff/pending 2> /dev/null; then
+    failures=$before
+    results[-1]="open  $1 (listed in signoff/pending as $key)"
+  fi
+}
+
+mkdir -p build/ci
+
+# --------------------------------------------------------------------------
+# Tools
+# --------------------------------------------------------------------------
+
+step tools bash scripts/require_tools.sh
+
+# --------------------------------------------------------------------------
+# Sign-off of the sources
+# --------------------------------------------------------------------------
+
+step lock signoff lock
+step top_function signoff run signoff/pst_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
+
+# --------------------------------------------------------------------------
+# Layout at full size
+# --------------------------------------------------------------------------
+
+step tile_flow make tile
+step tile_floorplan python3 scripts/check_floorplan.py tile build/pst_tile/placed.def flow/pst_tile.settings.tcl
+step tile_early signoff run signoff/pst_tile.toml --early build/pst_tile/placed.def --out build/ci/signoff_tile_early
+step tile_route python3 scripts/check_route.py pst_tile build/pst_tile
+step tile_targets python3 scripts/check_tile_targets.py pst_tile build/pst_tile/final.log build/pst_tile/final.def
+step_open pst_tile_fanout tile_fanout make tile-check-fanout
+step tile_equivalence make tile-equivalence
+
+step top_place make top-place
+step_open pst_top_route top_flow make top-route top
+step top_floorplan python3 scripts/check_floorplan.py top build/pst_top/place.def flow/top/settings.tcl --tile-lef build/pst_tile/pst_tile.lef
+step top_early signoff run signoff/pst_top.toml --early build/pst_top/place.def --out build/ci/signoff_top_early
+step_open pst_top_route top_route python3 scripts/check_route.py pst_top build/pst_top
+step top_equivalence make top-equivalence
+
+# --------------------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------------------
+
+printf '%s\n' "${results[@]}"
+echo "$(( ${#results[@]} - failures )) passed, $failures failed"
+[ "$failures" -eq 0 ]
