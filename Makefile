@@ -150,7 +150,12 @@ signoff: tile top
 # Views for chip integration.
 handoff: tile top
 
-.PHONY: ci signoff handoff
+# Small layout pictures for the documents, scaled from the routed views.
+doc-images: $(TILE)/final.png build/pst_top/final.png
+	convert $(TILE)/final.png -resize 600x doc/images/pst_tile.png
+	convert build/pst_top/final.png -resize 1200x doc/images/pst_top.png
+
+.PHONY: ci signoff handoff doc-images
 
 # ==========================================================================
 # Equivalence
