@@ -49,7 +49,7 @@ step tools bash scripts/require_tools.sh
 # --------------------------------------------------------------------------
 
 step lock signoff lock
-step top_function signoff run signoff/pst_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+step top_function signoff run signoff/pst_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
 
 # --------------------------------------------------------------------------
