@@ -34,7 +34,7 @@ R2    Packet P1's store write in the cycle after      high      the ingress take
 R3    A streamed fill takes 256 cycles, giving a      high      Shadow base chains filled at one cell a cycle  bench runs ``test=workload`` (FIGURE
       latency of at least 1,311 cycles; a subread               during the running batch; admission only       cycles_per_subread) and ``test=latency``
       accepted behind another waits about 2,140                 within 128 cycles of the running batch's last  (FIGURE latency_cycles), against the
-      cycles                                                    step (Design Plan 3.5, Interface 9.2)           specification's goals
+      cycles                                                    step (Design Plan 3.5, Interface 9.2)          specification's goals
 R4    After reset the array mode is idle, every       high      The tile's reset clone opens the cell clock    bench run ``test=reset``: reset of minimum
       cell clock gate is closed, and the                        gates and clears valid bits, flags, carried    length in mid-batch and in mid-packet,
       synchronous reset changes nothing; a stale                H and shadow valid bits; minimum reset length  then a packet in the first cycle after
@@ -51,7 +51,7 @@ R7    The top's 2.25% IR budget is too small for      medium    pst_top 2.6%, ps
       little of its 0.75%                                       M9) is given to sign-off as power sources
 R8    The stage budget assumed 80 ps clock-to-output  low       540 ps of logic per stage; the chain-port      flat timing across the hierarchy on the
       and ignored the crossing's unshared clock                 budgets add 25 ps of derate and a neighbour    hop paths, and the routed tile's stage
-      path                                                      skew limit (Design Plan, budgets)              balance figure (open)
+      path                                                      skew limit (Design Plan 7)                     balance figure (open)
 ====  ==============================================  ========  =============================================  ==========================================
 
 2 Second Review

@@ -21,16 +21,16 @@ that matters most.
 The views that `make handoff` builds are listed below. Every view is built
 from the committed sources, and none is committed.
 
-======================  ==============================================  =======================
-View                    Level                                           Built by
-======================  ==============================================  =======================
-GDS                     pst_tile, pst_top (tiles and SRAMs merged)       make tile, make top
-LEF abstract            pst_tile, pst_top                                make tile, make top
-Liberty SS, TT, FF      pst_tile, pst_top, one session each corner       make tile, make top
-netlist                 pst_tile, pst_top                                make tile, make top
-SPEF                    pst_tile, pst_top                                make signoff
-SDC                     constraints/pst_tile.sdc, constraints/pst_top.sdc  committed
-======================  ==============================================  =======================
+======================  ==================================================  ===================
+View                    Level                                               Built by
+======================  ==================================================  ===================
+GDS                     pst_tile, pst_top (tiles and SRAMs merged)          make tile, make top
+LEF abstract            pst_tile, pst_top                                   make tile, make top
+Liberty SS, TT, FF      pst_tile, pst_top, one session each corner          make tile, make top
+netlist                 pst_tile, pst_top                                   make tile, make top
+SPEF                    pst_tile, pst_top                                   make signoff
+SDC                     constraints/pst_tile.sdc, constraints/pst_top.sdc   committed
+======================  ==================================================  ===================
 
 The SRAMs are the kit's fakeram_256x128 and fakeram_256x64. They have
 abstract views and a typical-only timing model, so every figure that rests on

@@ -16,9 +16,9 @@ implements them, the floorplan, the clocking and the budgets. It closes at
 1.35 GHz (740.7 ps) on ASAP7 at SS, 0.63 V, 100 C, with hold checked at SS and
 FF.
 
-The design has two levels. pst_tile holds CELLS_PER_TILE array cells and is
-hardened once and placed sixteen times. pst_top holds the strip logic, ten
-SRAM macros and the sixteen tile instances.
+The design has two levels. pst_tile holds CELLS_PER_TILE array cells (nine
+in this design) and is hardened once and placed sixteen times. pst_top holds
+the strip logic, ten SRAM macros and the sixteen tile instances.
 
 2 Units
 =======
@@ -54,10 +54,14 @@ pst_clock_gate     both   wrapper of ICGx1_ASAP7_75t_R
 
 The array is a chain of N = 16 x CELLS_PER_TILE cells, p = 0 to N-1, from
 tile 0's west edge to tile 15's east edge. Cell p computes diagonal
-d = p - N/2 of every alignment. At anti-diagonal step k = i + j a cell computes
-the point (i, j) = ((k - d)/2, (k + d)/2) when both lie in 0 to 127, which
-happens on every second step. A batch runs steps 0 to 255; step 254 computes
-(127, 127) and step 255 drains the pipeline.
+d = p - N/2 of every alignment. With CELLS_PER_TILE = 9 the array has
+N = 144 cells and covers diagonals -72 to 71. At anti-diagonal step k = i + j
+a cell computes the point (i, j) = ((k - d)/2, (k + d)/2) when both lie in
+0 to 127, which happens on every second step.
+
+A batch runs steps 0 to 255 in 1,024 cycles. Step 0 takes its bases from the
+shadow registers (section 3.5), step 254 computes (127, 127) and step 255
+drains the pipeline.
 
 3.2 Four-cycle step
 -------------------
@@ -86,8 +90,8 @@ value of H through the stages unchanged, so H always holds the cell's last
 computed value. Stage 1 therefore sees, in one cycle, the stage 4 outputs of
 its neighbours and itself for the same alignment at the previous step. There
 are exactly four registers from a cell's inputs to its neighbours' inputs,
-including every tile crossing. The stage registers are named stage1_ to
-stage4_ so that a script can group timing endpoints by stage.
+including every tile crossing. The stage registers are named ``stage1_`` to
+``stage4_`` so that a script can group timing endpoints by stage.
 
 3.3 Bases
 ---------
@@ -105,7 +109,7 @@ In stage 1 a valid first query base forces H_up to 0 and F_up to MIN; a valid
 first reference base forces H_left to 0 and E_left to MIN; either forces the
 diagonal term to 0. The chain ends are driven by the feeder at MIN for H, E
 and F, which is the value outside the band. No value of an earlier batch can
-reach a computed point, so the array needs no batch tag.
+reach a computed point, and batches carry no tag.
 
 3.5 Shadow chain and swap
 -------------------------
@@ -116,10 +120,10 @@ shadow register of 10 bits each: [7:0] the bases of A0 to A3 (A0 in [1:0]),
 [8] first, [9] valid. The two shadow registers form chains that shift one cell
 per cycle (query east, reference west) in each cycle in which the broadcast
 shift strobe is set. The feeder pushes N/2 + 1 entries into each chain while
-the previous batch runs, or while the array is idle. In every cycle of step 0
-(the swap step) stage 1 takes its bases from the shadow registers, field a of
-each for phase a, in place of the link. From step 1 on the feeder streams the
-remaining bases into cell 0 and cell N-1 at the step rate.
+the previous batch runs, or while the array is idle. Step 0 is the swap step.
+In every cycle of it stage 1 takes its bases from the shadow registers, field
+a of each for phase a, in place of the link. From step 1 on the feeder streams
+the remaining bases into cell 0 and cell N-1 at the step rate.
 
 =============  =========================================  =================================
 Stream         Into the shadow chain                      Streamed at the chain end
@@ -134,18 +138,34 @@ reference      r[j], j = 0 to N/4 - 1, cell N/2 + 2j      r[j] at step 2j - N/2 
 pst_tile_reduce takes the stage 4 outputs of its cells. In a cycle of phase a
 the stage 4 registers hold alignment a of the step before. At most one cell of
 a tile is at its end cell in any step, because the cells of a tile have
-distinct values of |d|. The reduce keeps one running best for each alignment,
+distinct values of \|d\|. The reduce keeps one running best for each alignment,
 ordered by higher score, then lower move code, then the column and row rule of
 the interface specification. During step 255 it sends the result of alignment
-a on result_ in the cycle after phase a, and clears that running best.
+a on the ``result_`` ports in the cycle after phase a, and clears that
+running best.
+
+3.7 Batch rate
+--------------
+
+A new batch can start in the cycle after the last cycle of step 255, once
+its shadow fill is complete, so a stream of aligned subreads is taken at one
+subread per 1,024 cycles. The testbench figures of the LEYTE-PST Interface Specification,
+section 10, are listed below with their limits.
+
+==================  ============  ============
+Figure              Measured      Limit
+==================  ============  ============
+cycles_per_subread  1,024         1,024
+latency_cycles      1,176         1,250
+==================  ============  ============
 
 4 Tile Interface
 ================
 
 All tile inputs are registered at the tile edge, except the chain links of
 stage 1. The broadcast and reset inputs pass a receive register and a clone
-register, so a value at a bcast_ pin in cycle t acts on the cells in cycle
-t + 2. No clone drives more than 32 sinks.
+register, so a value at a ``bcast_`` pin in cycle t acts on the cells in
+cycle t + 2. No clone drives more than 32 sinks.
 
 The tile ports are listed below (C = CELLS_PER_TILE).
 
@@ -203,9 +223,10 @@ bcast_shift, and both by the tile's reset clone; scan_en drives the gates'
 test enable. The gate's enable in cycle t lets through the edge at the end of
 cycle t.
 
-rst_n is registered at the top's west edge and reaches every tile through a
-register tree of equal depth. Inside the tile it passes the receive register
-and a clone register, which resets the cells and opens their clock gates.
+rst_n is registered at the top's west edge and reaches every tile through the
+broadcast pipeline of section 6.3, which has equal depth to every tile. Inside
+the tile it passes the receive register and a clone register, which resets
+the cells and opens their clock gates.
 
 6 Strip Units
 =============
@@ -274,3 +295,242 @@ batch_result_taken         decide, feeder   1         pulse: the decision took a
 pst_reduce keeps up to two batch results. The feeder launches a batch only
 while fewer than two batches are running or holding results, and counts
 batch_result_taken to know it.
+
+6.3 Array control
+-----------------
+
+The feeder's sequencer counts the cycles of a batch and drives the array
+control (run, swap, drain, shift and phase) and the scoring values from its
+own output registers. The top's broadcast pipeline adds three register levels
+(root, four groups, one register per tile) and the tile adds two (receive and
+clone). The sequencer therefore runs six cycles ahead of the cells it
+controls. The register levels from the sequencer to the cells are listed
+below.
+
+===================  =====  ====================================================
+Register             Level  Copies
+===================  =====  ====================================================
+feeder output        top    1
+broadcast root       top    1
+broadcast group      top    4, each for the four tiles of two floorplan columns
+broadcast tile       top    16, one for each tile
+receive              tile   1, at the tile edge
+clone                tile   by fan-out, as section 4 limits it
+===================  =====  ====================================================
+
+7 Tile Port Budgets
+===================
+
+The tile is hardened once and timed alone, so its port delays stand for
+everything outside it. All budgets count from the mean clock arrival at the
+tile's registers, at SS, with the clock uncertainty of 22 ps (setup) and 8 ps
+(hold) and the 5% early and late derate that every path carries. The period
+is 740.7 ps, which leaves 718.7 ps for a path between two registers.
+
+7.1 Chain crossing
+------------------
+
+A chain link runs from a stage 4 register of one tile to a stage 1 register
+of its neighbour. The neighbour is the same hardened tile, so the launch part
+of the crossing is this tile's own clock-to-pin time and the capture part its
+own pin-to-register time. The longest crossing is the east turn between tile
+7's east edge and tile 8's west edge. The terms of the crossing are listed
+below.
+
+====================  =======  ==========================================================
+Term                  Value    Basis
+====================  =======  ==========================================================
+launch                280 ps   stage 4 register to an east or west output pin, with the
+                               16 fF load of the turn
+turn wire             20 ps    about 80 um: the 50 um strip, twice the 11 um pin band and
+                               a jog; M4 and M6 at 20 and 12 ohm/um, 0.19 fF/um
+unshared derate       25 ps    5% on each side of about 250 ps of the top's clock
+                               branches that two tiles do not share
+tile skew             15 ps    limit between the clock pins of neighbouring tiles, to be
+                               met by the top's tree
+capture               330 ps   input pin to a stage 1 register, setup included
+====================  =======  ==========================================================
+
+The terms add up to 670 ps, which leaves 48.7 ps in the crossing when both
+sides just meet their parts. The derate on the tiles' own trees is not among
+them, because the timer already charges it inside the tile: the input delay
+counts from the late arrival at the reference register, and the capturing
+register takes its early arrival. The input delay of a chain input is the launch
+plus the three outside terms (340 ps), and the output delay of a chain output
+is the capture plus the same terms (390 ps). A stage 1 register behind a
+chain input therefore shows the slack of the whole crossing, less the error in
+the launch estimate, and the stage balance can be read from the tile alone.
+The true slack of the crossing is the slack at the inputs plus the slack at
+the outputs, less 48.7 ps.
+
+7.2 Broadcast, reset and result
+-------------------------------
+
+The ``bcast_`` and rst_n inputs and the ``result_`` outputs meet registers of
+the top's broadcast pipeline and reduce, placed in the channel between the
+tile rows. Inside the tile each of these ports meets a receive register or leaves
+from a result register, so most of the period is given to the top. The terms
+are listed below.
+
+====================  =======  ==========================================================
+Term                  Value    Basis
+====================  =======  ==========================================================
+top launch            60 ps    clock to output of the top's pipeline register
+channel wire          200 ps   up to 300 um of buffered wire to the tile's south edge
+top setup             25 ps    setup of the top's reduce register
+margin                40 ps    unshared derate and tile skew, as in section 7.1
+====================  =======  ==========================================================
+
+7.3 Port delays
+---------------
+
+The port delays of the tile are listed below. Every minimum delay is 0 ps.
+The skew and derate are carried once, on the maximum delays, so hold at a
+crossing is judged at the capturing side with its own hold buffers. Inputs
+are driven by BUFx4_ASAP7_75t_R, except when the timing views are written.
+
+================================  ============  ============  ======
+Ports                             Input delay   Output delay  Load
+================================  ============  ============  ======
+west_*_in, east_*_in              340 ps
+west_*_out, east_*_out                          390 ps        16 fF
+bcast_*, rst_n                    300 ps
+result_*                                        265 ps        10 fF
+scan_in, scan_out (functional)    300 ps        265 ps        10 fF
+scan_in, scan_out (shift, 5 ns)   2000 ps       2000 ps       10 fF
+================================  ============  ============  ======
+
+scan_en is held at 0 in functional mode and at 1 in shift mode. In the layout
+flow it is left free with a 300 ps input delay, so that repair sees the shift
+paths and gives them hold buffers.
+
+7.4 Outline and supply
+----------------------
+
+The tile's core is sized from its netlist, with every flop counted as its
+scan twin and 4% added for taps, the clock tree and repair, at a utilization
+of 72% and a width of 1.5 times the height. The resulting sizes at
+CELLS_PER_TILE = 9 are listed below. The outline is within 2% of 3:2.
+
+===========================  ===================
+Item                         Value
+===========================  ===================
+cell area, scan flops        1,833 um2
+core                         62.856 x 42.12 um
+die (1.08 um margin)         65.016 x 44.28 um
+placed utilization           71%
+chain pin band               2.1 to 11.0 um
+chain pin pitch              0.192 um a layer
+M5 straps                    0.312 um, 2.16 um pitch
+M6 straps and supply pins    0.288 um, 5.4 um pitch, from 13.1 um
+===========================  ===================
+
+The supply is fed at the M6 pins, and the tile's own share of the static
+drop is 0.4%. Most of the drop lies in the M1 and M2 rails between the M5
+straps, so the straps are wide and close. No M6 strap crosses the band of
+chain pins, which use M6 too.
+
+7.5 Check on the routed tile
+----------------------------
+
+The routed tile (CELLS_PER_TILE = 9) was timed with extracted parasitics in
+functional mode at SS. The parts of the chain crossing it shows, as the timer
+counts them (derate on the tile's own tree included), are listed below.
+
+===========================  ==========  =========
+Part                         Budget      Routed
+===========================  ==========  =========
+launch, clock to pin         280 ps      303 ps
+capture, pin to register     330 ps      327 ps
+slack at chain inputs                    52.1 ps
+slack at chain outputs                   25.8 ps
+true crossing slack                      29.2 ps
+===========================  ==========  =========
+
+The launch runs over its estimate, so the slack at the chain inputs is about
+23 ps better than the crossing's own. The worst setup slack of each loop
+stage in the same run is listed below.
+
+=======  ==============  ==============
+Stage    Placed          Routed
+=======  ==============  ==============
+1        96.9 ps         52.1 ps
+2        34.7 ps         34.5 ps
+3        136.8 ps        21.9 ps
+4        52.1 ps         16.2 ps
+=======  ==============  ==============
+
+The four stages lie within 36 ps of one another after routing, against a
+limit of 60 ps. Before the clock tree they spread by 102 ps, mostly because
+stage 3 is short. The worst stage 1 endpoint is behind a chain input
+(east_r_in to stage1_score).
+
+8 Size and Floorplan
+====================
+
+8.1 Array size
+--------------
+
+The requirements allow CELLS_PER_TILE from 5 to 9 and estimate 18,000 cells
+a tile. Synthesis with RVT and LVT cells gave the tile sizes below, scan flops
+and clock gates included.
+
+==============  ==============
+CELLS_PER_TILE  Cells a tile
+==============  ==============
+8               9,228
+9               10,278
+==============  ==============
+
+An array cell costs about 1,090 cells and the rest of the tile about 550.
+No value from 5 to 9 can reach the estimate, and 9 is the value nearest it.
+The design is not padded to meet the estimate. The planned sizes are
+corrected to those below, in place of the earlier 320,000 placed cells.
+
+===========================  ========================================
+Item                         Placed cells
+===========================  ========================================
+tile                         about 10,600
+strip logic                  about 22,000
+block                        16 x 10,600 + 22,000, about 192,000
+===========================  ========================================
+
+8.2 Floorplan
+-------------
+
+The die holds two rows of eight tiles with the strip between them. Tiles 0
+to 7 stand north of the strip at R0, west to east, and tiles 8 to 15 south of
+it at R180, east to west. Both rows face the strip with their south edges,
+and the chain turns at the east end. Both streams enter on the die's west and
+east edges within the strip's height.
+
+The strip's data path starts with the two-beat input buffer of section 6.1,
+placed beside the west pins. The eight window-store banks stand upright in
+four pairs at the west end of the strip. The even bank of a pair is at MY and
+the odd bank at R0, and the 14 um channel between them holds both banks'
+registers. The banks were not turned (R90), because a turned bank left 602
+router violations at its pins against none upright (R6 Pin-Access Trial,
+section 2). The two chain-state SRAMs stand at the east end, west of the
+chain's turn, 1.08 um apart. Abutted, they left shorts between their edge
+pins.
+
+The main sizes are listed below.
+
+===========================  ===========================
+Item                         Value
+===========================  ===========================
+tile                         65.016 x 44.28 um
+channel between tiles        5 um
+strip height                 95.04 um
+die                          568.3 x 185.8 um
+aspect                       3.06:1
+===========================  ===========================
+
+The upright window store sets the strip at one bank (84 um) plus a band of
+rows on each side. The die's aspect of 3.06:1 misses the 4:1 of the
+requirements, and this remains open. A turned window store would need a
+macro view whose obstruction leaves room for a via landing at each pin.
+
+The turn wire of section 7.1 was budgeted for the 50 um strip of a turned
+window store. The upright strip makes that wire about 45 um longer, and the
+crossing at the turn is checked in the top's own timing.
