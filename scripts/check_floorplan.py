@@ -293,10 +293,15 @@ def check_top(arguments):
     check("macro orientation", len(srams) == 10 and all(orientation in wanted for _name, orientation in srams),
           "%d SRAMs, %s as the floorplan decided" % (len(srams), settings["sram_orientation"]))
 
-    west = [name for name in pins if name.startswith(("s_axis_", "scan_")) or name in ("clk", "rst_n")]
+    west = [name for name in pins if name.startswith("s_axis_") or name in ("clk", "rst_n")]
     east = [name for name in pins if name.startswith("m_axis_")]
-    off = [name for name in west if abs(pins[name][1] - die[0]) > 0.5] + [name for name in east if abs(pins[name][1] - die[2]) > 0.5]
-    check("pin sides", not off and west and east, "%d pins on the west edge, %d on the east edge (%d off)" % (len(west), len(east), len(off)))
+    scan = [name for name in pins if name.startswith("scan_")]
+    off = [name for name in west if abs(pins[name][1] - die[0]) > 0.5] \
+        + [name for name in east if abs(pins[name][1] - die[2]) > 0.5] \
+        + [name for name in scan if min(abs(pins[name][1] - die[0]), abs(pins[name][1] - die[2])) > 0.5]
+    check("pin sides", not off and west and east,
+          "%d stream, clock and reset pins on the west edge, %d on the east edge, %d scan pins on either end (%d off)"
+          % (len(west), len(east), len(scan), len(off)))
     check("routing layers", settings.get("signal_layers", "").endswith("M7"), "signal layers %s (limit M1 to M7)" % settings.get("signal_layers"))
     trace_chains(components, nets, int(settings.get("scan_chains", "4")), extra_ports=("pst_tile",))
 
