@@ -132,7 +132,9 @@ if {$mode eq "flow"} {
 
 # The tiles' scan inputs are read only in shift, and their Liberty view
 # cannot see the tile's scan_en held low. In functional mode the paths into
-# them are false. The flow keeps their hold check for the shift paths.
+# them are false: the tile's equivalence proof with scan_en held at 0 (make
+# tile-equivalence) shows that no register or output of the tile depends on
+# scan_in. The flow keeps their hold check for the shift paths.
 set tile_scan_inputs [get_pins -hierarchical gen_tile*/scan_in*]
 if {$mode eq "func"} {
   set_false_path -to $tile_scan_inputs

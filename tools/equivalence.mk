@@ -17,17 +17,22 @@ TOP_NETLIST_SOURCE = $(if $(wildcard $(TOP_BUILD)/final.v),$(TOP_BUILD)/final.$(
 empty :=
 space := $(empty) $(empty)
 comma := ,
+close := )
+apostrophe := '"'"'
 
 # ==========================================================================
 # Proof recipe
 # ==========================================================================
 
-# prove FOLDER, TOP, RTL_FILES, PARAMETERS, BOX_LIBERTY, NETLIST, SCAN_OUTPUTS, CONSTANTS
+# prove FOLDER, TOP, RTL_FILES, PARAMETERS, BOX_LIBERTY, NETLIST, SCAN_OUTPUTS, CONSTANTS, BOX_SCAN_INPUTS
 #
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real path of FOLDER and reads FOLDER/inputs.
 # The scan outputs are taken off the reference and off a copy of the netlist,
-# because the RTL ties them low and the layout stitches the chains.
+# because the RTL ties them low and the layout stitches the chains. A port
+# may stand last in the module's header, where the comma before it goes too.
+# The scan inputs of hardened blocks are tied low in the netlist copy as in
+# the RTL, since with scan_en at 0 no block reads them.
 define prove
 	$(if $(strip $(1)),,$(error the equivalence folder of $(2) is not set))
 	rm -rf $(1)/inputs $(1)/job.yaml $(1)/report.json $(1)/eqcheck.log $(1)/run.log
@@ -38,7 +43,9 @@ define prove
 	  2>&1 | tee $(1)/reference.log
 
 	cp $(6) $(1)/inputs/netlist.v
-	$(foreach port,$(7),sed -i -e '/^module $(2) (/,/);/{/^ *$(port),$$/d}' \
+	$(foreach pin,$(9),perl -0pi -e 's/\.$(pin)\x28(?:\{[^}]*\}|[^\x28\x29]*)\x29/.$(pin)\x282$(apostrophe)b00\x29/g' $(1)/inputs/netlist.v &&) true
+	$(foreach port,$(7),perl -0pi -e 's/,\s*\n\s*$(port)\$(close)\s*;/$(close);/' $(1)/inputs/netlist.v && \
+	  sed -i -e '/^module $(2) (/,/);/{/^ *$(port),$$/d}' \
 	  -e 's/^ *output \(\[[0-9:]*\] \)\{0,1\}$(port);/ wire \1$(port);/' $(1)/inputs/netlist.v && \
 	  ! grep -q '^ *output .*\<$(port);' $(1)/inputs/netlist.v &&) true
 
@@ -58,6 +65,6 @@ tile-equivalence: $(TILE)/final.odb $(TILE_RTL) $(EQUIVALENCE_JOB)
 	$(call prove,$(TILE_EQUIVALENCE),pst_tile,$(TILE_RTL),$(TILE_PARAMS),,$(TILE)/final.v,scan_out,scan_en: 0)
 
 top-equivalence: $(TOP_NETLIST_SOURCE) $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib $(EQUIVALENCE_JOB)
-	$(call prove,$(TOP_EQUIVALENCE),pst_top,$(TOP_RTL),,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib,$(TOP_NETLIST),,)
+	$(call prove,$(TOP_EQUIVALENCE),pst_top,$(TOP_RTL),,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib,$(TOP_NETLIST),scan_out,scan_en: 0,scan_in)
 
 .PHONY: tile-equivalence top-equivalence

@@ -71,7 +71,10 @@ set settings(lockup_latch)    DLLx1_ASAP7_75t_R
 # ==========================================================================
 
 set settings(setup_margin)    10
-set settings(hold_margin)     10
+
+# The flow times SS alone; the hold margin stands for the fast corner, where
+# the SRAM write-data pins and the s_axis input registers missed by 16 ps.
+set settings(hold_margin)     30
 set settings(max_skew)        30
 set settings(clock_buffers)   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(clock_root)      BUFx12f_ASAP7_75t_R
