@@ -30,4 +30,5 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
 11    top       entries off s_axis_tvalid  global route  stopped     --         --        yes       --      --           top_input_buffer.rst
 12    top       no design repair at        final         0.0         0          +0.7      0         1       --           top_input_buffer.rst
                 global route
+13    top       hold margin 30 ps          final         0.0         0          +23.2     0         1       --           top_signoff_layout.rst
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
