@@ -1,5 +1,5 @@
 # ==========================================================================
-# setup.tcl : kit, settings and stage helpers for every step
+# setup.tcl : kit, settings and stage procedures for every step
 # ==========================================================================
 
 set design   $::env(DESIGN)

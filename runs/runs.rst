@@ -11,24 +11,24 @@ LEYTE-PST Runs
 
 The runs that decided something are listed below, in order. WNS, TNS and hold
 are at SS in functional mode from the flow's own report, unless the stage says
-sign-off. Overflow is that of global routing, and DRC is the router's count
+sign-off. The last column names the run record that describes the run. Overflow is that of global routing, and DRC is the router's count
 after detailed routing. A dash marks a figure that the run did not reach.
 
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
 No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   Hold      Overflow  DRC     Area (um2)   Record
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
-1     tile      first full flow, 8 cells   final         +18.5       0          +30.4     0         0       1,726        tile_first.rst
-2     tile      nine cells a tile          final         +17.8       0          +10.8     0         0       1,876        tile_first.rst
-3     top       R90 SRAM pin trial         detail route  --          --         --        0         602     --           r6_pin_access.rst
-4     top       first placement            placement     -44.1       -345       --        --        --      4,336        top_first_route.rst
-5     top       first global route         global route  -109.9      -12,770    +1.9      0         --      --           top_first_route.rst
-6     tile      M6 tracks in step with M4  final         +19.4       0          +10.5     0         0       1,976        top_first_route.rst
-7     top       two-cycle reduce levels    global route  -120.0      -9,210     +20.9     0         --      --           top_first_route.rst
-8     tile      clone per cell             final         +19.4       0          +10.5     0         0       1,976        tile_fanout.rst
-9     top       input buffer at the pins   global route  -47.3       -596       +19.3     0         3       --           top_input_buffer.rst
-10    top       chain-state SRAMs apart    global route  -46.3       --         +18.4     0         1       --           top_input_buffer.rst
-11    top       entries off s_axis_tvalid  global route  stopped     --         --        yes       --      --           top_input_buffer.rst
-12    top       no design repair at        final         0.0         0          +0.7      0         1       --           top_input_buffer.rst
+1     tile      first full flow, 8 cells   final         +18.5       0          +30.4     0         0       1,726        Tile First Runs
+2     tile      nine cells a tile          final         +17.8       0          +10.8     0         0       1,876        Tile First Runs
+3     top       R90 SRAM pin trial         detail route  --          --         --        0         602     --           R6 Pin-Access Trial
+4     top       first placement            placement     -44.1       -345       --        --        --      4,336        Top First-Route Run
+5     top       first global route         global route  -109.9      -12,770    +1.9      0         --      --           Top First-Route Run
+6     tile      M6 tracks in step with M4  final         +19.4       0          +10.5     0         0       1,976        Top First-Route Run
+7     top       two-cycle reduce levels    global route  -120.0      -9,210     +20.9     0         --      --           Top First-Route Run
+8     tile      clone per cell             final         +19.4       0          +10.5     0         0       1,976        Tile Fan-Out Run
+9     top       input buffer at the pins   global route  -47.3       -596       +19.3     0         3       --           Top Input Buffer
+10    top       chain-state SRAMs apart    global route  -46.3       --         +18.4     0         1       --           Top Input Buffer
+11    top       entries off s_axis_tvalid  global route  stopped     --         --        yes       --      --           Top Input Buffer
+12    top       no design repair at        final         0.0         0          +0.7      0         1       --           Top Input Buffer
                 global route
-13    top       hold margin 30 ps          final         0.0         0          +23.2     0         1       --           top_signoff_layout.rst
+13    top       hold margin 30 ps          final         0.0         0          +23.2     0         1       --           Top Layout Checks
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================

@@ -1,5 +1,5 @@
 # ==========================================================================
-# setup.tcl : kit, macro views and stage helpers of the top
+# setup.tcl : kit, macro views and stage procedures of the top
 # ==========================================================================
 
 set build      $::env(TOP_BUILD)
