@@ -39,19 +39,20 @@ R4    After reset the array mode is idle, every       high      The tile's reset
       cell clock gate is closed, and the                        gates and clears valid bits, flags, carried    length in mid-batch and in mid-packet,
       synchronous reset changes nothing; a stale                H and shadow valid bits; minimum reset length  then a packet in the first cycle after
       batch survives a reset in mid-batch                       8 cycles (Interface 11, Design Plan 5)         reset; four-state check of control
-                                                                                                               outputs after reset (open)
+                                                                                                               outputs, which passes in the four-state
+                                                                                                               simulator (no script of its own yet)
 R5    The platform's fakeram model ORs a write into   medium    The project's own macro models replace the     bench run ``test=hazard``: three subreads of
       the old word: 0x1 then 0x2 reads back 0x3                 word and return the old word on a read during  one well, on RTL and on netlists through
-                                                                a write; sign-off names them as the models     gate simulation (open)
+                                                                a write; sign-off names them as the models     gate simulation: tile passed, top open
 R6    Upright SRAMs set a strip of about 94 um and a  high      Turned (R90) SRAMs in two rows of four, if a   run record R6 pin-access trial; the
       die near 3:1, a third of it empty                         routed trial reaches every pin cleanly         floorplan check's aspect, channel and
                                                                                                                orientation figures
 R7    The top's 2.25% IR budget is too small for      medium    pst_top 2.6%, pst_tile 0.4%; the bump grid     sign-off ir at both levels from the
-      3 W/mm2 with 50 um bumps, while the tile uses             (VDD and VSS on a 50 um grid, 16 um pads on    workload's activity (open)
-      little of its 0.75%                                       M9) is given to sign-off as power sources
+      3 W/mm2 with 50 um bumps, while the tile uses             (VDD and VSS on a 50 um grid, 16 um pads on    workload's activity: tile 0.27%, top
+      little of its 0.75%                                       M9) is given to sign-off as power sources     2.07% (estimate, abstract SRAMs)
 R8    The stage budget assumed 80 ps clock-to-output  low       540 ps of logic per stage; the chain-port      flat timing across the hierarchy on the
       and ignored the crossing's unshared clock                 budgets add 25 ps of derate and a neighbour    hop paths, and the routed tile's stage
-      path                                                      skew limit (Design Plan 7)                     balance figure (open)
+      path                                                      skew limit (Design Plan 7)                     balance figure: 27.6 ps; flat timing open
 ====  ==============================================  ========  =============================================  ==========================================
 
 2 Second Review
