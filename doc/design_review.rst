@@ -49,7 +49,7 @@ R6    Upright SRAMs set a strip of about 94 um and a  high      Turned (R90) SRA
                                                                                                                orientation figures
 R7    The top's 2.25% IR budget is too small for      medium    pst_top 2.6%, pst_tile 0.4%; the bump grid     sign-off ir at both levels from the
       3 W/mm2 with 50 um bumps, while the tile uses             (VDD and VSS on a 50 um grid, 16 um pads on    workload's activity: tile 0.27%, top
-      little of its 0.75%                                       M9) is given to sign-off as power sources     2.07% (estimate, abstract SRAMs)
+      little of its 0.75%                                       M9) is given to sign-off as power sources      2.07% (estimate, abstract SRAMs)
 R8    The stage budget assumed 80 ps clock-to-output  low       540 ps of logic per stage; the chain-port      flat timing across the hierarchy on the
       and ignored the crossing's unshared clock                 budgets add 25 ps of derate and a neighbour    hop paths, and the routed tile's stage
       path                                                      skew limit (Design Plan 7)                     balance figure: 27.6 ps; flat timing open
