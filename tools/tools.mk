@@ -16,6 +16,11 @@ PNR        = $(LAYPNR) -no_init -no_splash -exit
 SIMULATE   = $(POPPY) sim
 EQUIVALENT = $(EQCHECK) --config
 
+# Gate-level runs of routed netlists, from the kit's cell models and with
+# their specify blocks off: the netlists carry no delays to check.
+SIM_THREADS      ?= 4
+SIMULATE_NETLIST  = $(SIMULATE) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # Options of laypnr's own, given to the flow's steps
 export PNR_HOOKS = tools/pnr_hooks.tcl
 
