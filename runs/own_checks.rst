@@ -31,3 +31,24 @@ make top-equivalence                 one AND2 of the netlist changed to OR2     
 
 The top floorplan check has run only on good layouts, where it reports the
 open aspect item.
+
+3 Scan Shift
+============
+
+scripts/scan_shift.py was run on two damaged copies of the routed tile, which
+``make scan-shift-broken`` makes under build/scan/ from the middle flop of
+chain 0 (SCAN_DAMAGE=si or se). It was also run with its inputs or its
+simulator taken away. Every run failed, and make stopped with an error. The
+results are listed below.
+
+===================================  ==========================================  ===================================================
+Check                                Damage                                      Result
+===================================  ==========================================  ===================================================
+make scan-shift-broken               SI of reset_clone[1] on its own D net       FAIL, 749 flops in no chain, lengths sum to 2445
+make scan-shift-broken               SE of reset_clone[1] left open              FAIL, pattern not seen at scan_out[0]
+make scan-shift-tile                 simulator command not on the path           FAIL, simulator command not found
+make scan-shift-tile                 a command that exits 0 with no response     FAIL, simulation ended early, 0 of 1757 cycles
+make scan-shift-tile                 netlist path that does not exist            FAIL, netlist missing
+make scan-shift-tile                 one '(' of the netlist changed to '['       FAIL, netlist not read
+make scan-shift-top                  SCAN_TIMEOUT=2                              FAIL, time-out, 7351 of 15798 cycles recorded
+===================================  ==========================================  ===================================================
