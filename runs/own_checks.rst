@@ -50,5 +50,5 @@ make scan-shift-tile                 simulator command not on the path          
 make scan-shift-tile                 a command that exits 0 with no response     FAIL, simulation ended early, 0 of 1757 cycles
 make scan-shift-tile                 netlist path that does not exist            FAIL, netlist missing
 make scan-shift-tile                 one '(' of the netlist changed to '['       FAIL, netlist not read
-make scan-shift-top                  SCAN_TIMEOUT=2                              FAIL, time-out, simulation ended early       
+make scan-shift-top                  SCAN_TIMEOUT=2                              FAIL, time-out, simulation ended early
 ===================================  ==========================================  ===================================================
