@@ -11,7 +11,7 @@ definition, tile_stream, stream = sys.argv[1:4]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 flavours = ["R", "L", "SL"]
 srams = ["fakeram_256x128", "fakeram_256x64"]
-tile_lef = os.path.join(os.path.dirname(tile_stream), "pst_tile.lef")
+tile_lef = os.path.abspath(os.path.join(os.path.dirname(tile_stream), "pst_tile.lef"))
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -40,6 +40,19 @@ for cell in layout.each_cell():
 for flavour in flavours:
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
 layout.read(tile_stream)
+
+# A tile missing from the LEF files is placed as an empty dummy, turned
+# about its origin instead of its outline.
+with open(definition) as source:
+    for line in source:
+        if line.startswith("DIEAREA"):
+            numbers = [float(word) for word in line.replace("(", " ").replace(")", " ").split()[1:5]]
+            break
+units = 1000.0
+die = pya.DBox(*(number / units for number in numbers))
+for instance in top.each_inst():
+    if instance.cell.name == "pst_tile" and not instance.dbbox().inside(die):
+        sys.exit(f"{instance.cell.name} placed outside the die at {instance.dcplx_trans}")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
