@@ -6,10 +6,16 @@ include = "signoff/pst_top.limits.toml"
 design  = "designs/pst_top.json"
 patience = 3
 
+# The builds that are judged: -D top=FOLDER -D tile=FOLDER judges a copy, so
+# that a long run is not disturbed by the next layout run.
+[vars]
+top  = "build/pst_top"
+tile = "build/pst_tile"
+
 [files]
-synth = "build/pst_top/synth.v"
-def   = "build/pst_top/final.def"
-gds   = "build/pst_top/final.gds"
+synth = "$top/synth.v"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
 
 # ==========================================================================
 # Modes
@@ -31,9 +37,9 @@ vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "pst_tile"
-lef  = "build/pst_tile/pst_tile.lef"
-gds  = "build/pst_tile/final.gds"
-lib  = { slow = "build/pst_tile/pst_tile_SS.lib", typical = "build/pst_tile/pst_tile_TT.lib", fast = "build/pst_tile/pst_tile_FF.lib" }
+lef  = "$tile/pst_tile.lef"
+gds  = "$tile/final.gds"
+lib  = { slow = "$tile/pst_tile_SS.lib", typical = "$tile/pst_tile_TT.lib", fast = "$tile/pst_tile_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
