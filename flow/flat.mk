@@ -1,0 +1,99 @@
+# ==========================================================================
+# flat.mk : flat timing of the top with every tile from its gates
+# ==========================================================================
+
+FLAT         := $(BUILD)/flat
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS TT FF
+FLAT_THREADS ?= 2
+
+# ==========================================================================
+# Inputs
+# ==========================================================================
+
+# Each run reads copies, so that a layout rebuilt meanwhile cannot mix two
+# sets. A file is copied only when it differs, so unchanged inputs keep their
+# date. A netlist older than its database means that the final stage is
+# being rerun, and the copy stops.
+FLAT_TILE_FILES := final.odb final.v pst_tile.lef pst_tile_SS.lib pst_tile_TT.lib pst_tile_FF.lib
+FLAT_TOP_FILES  := final.odb final.v
+
+# flat_copy LEVEL, FILES
+define flat_copy
+	@mkdir -p $(FLAT)/inputs/$(1)
+	@if [ $(BUILD)/$(1)/final.v -ot $(BUILD)/$(1)/final.odb ]; then \
+	  echo "$(BUILD)/$(1): netlist older than database, final stage running"; exit 1; fi
+	@for file in $(2); do \
+	  cmp -s $(BUILD)/$(1)/$$file $(FLAT)/inputs/$(1)/$$file || \
+	  { cp $(BUILD)/$(1)/$$file $(FLAT)/inputs/$(1)/$$file && echo "copied $(BUILD)/$(1)/$$file"; } || exit 1; \
+	done
+endef
+
+$(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) &: FORCE
+	$(call flat_copy,pst_tile,$(FLAT_TILE_FILES))
+
+$(addprefix $(FLAT)/inputs/pst_top/,$(FLAT_TOP_FILES)) &: FORCE
+	$(call flat_copy,pst_top,$(FLAT_TOP_FILES))
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+
+$(FLAT)/%.spef: $(FLAT)/inputs/%/final.odb flow/flat_spef.tcl
+	FLAT_DB=$< FLAT_SPEF=$@.new THREADS=$(FLAT_THREADS) \
+	$(PNR) flow/flat_spef.tcl 2>&1 | tee $(FLAT)/$*_spef.log && mv $@.new $@
+
+# ==========================================================================
+# Timing, one session a mode and corner
+# ==========================================================================
+
+FLAT_INPUTS := $(FLAT)/pst_top.spef $(FLAT)/pst_tile.spef $(FLAT)/inputs/pst_top/final.v \
+               $(FLAT)/inputs/pst_tile/final.v flow/flat_timing.tcl constraints/pst_top.sdc
+
+# A run that crashes keeps its log for the summary, dated back so that the
+# next make runs it again.
+# flat_run MODE, CORNER
+define flat_run
+$(FLAT)/$(1)_$(2).log: $(FLAT_INPUTS)
+	{ FLAT_DIR=$(FLAT) FLAT_CORNER=$(2) SIGNOFF_MODE=$(1) SDC_FILE=constraints/pst_top.sdc \
+	  THREADS=$(FLAT_THREADS) $(PNR) flow/flat_timing.tcl; echo "exit status $$$$?"; } > $$@ 2>&1
+	@tail -n 2 $$@
+	@grep -q "^exit status 0$$$$" $$@ || touch -d @0 $$@
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).log))
+
+flat-timing: $(FLAT_LOGS)
+	$(PYTHON_EXE) scripts/check_flat_timing.py $(FLAT)/summary.txt $(FLAT_LOGS)
+
+# ==========================================================================
+# Comparison with the top's own timing
+# ==========================================================================
+
+# The top's report on the tile's abstract views, and the tile's own report,
+# both on the copies that the flat runs read.
+# flat_abstract MODE, CORNER
+define flat_abstract
+$(FLAT)/abstract_$(1)_$(2).log: $(addprefix $(FLAT)/inputs/pst_top/,$(FLAT_TOP_FILES)) \
+    $(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) flow/top/report.tcl $(TOP_SCRIPTS)
+	TOP_BUILD=$(FLAT)/inputs/pst_top TILE_BUILD=$(FLAT)/inputs/pst_tile SDC_FILE=constraints/pst_top.sdc \
+	REPORT_STAGE=final REPORT_CORNER=$(2) SIGNOFF_MODE=$(1) THREADS=$(FLAT_THREADS) \
+	$(PNR) flow/top/report.tcl 2>&1 | tee $$@.new && mv $$@.new $$@
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_abstract,$(mode),$(corner)))))
+
+$(FLAT)/tile_alone_%.log: $(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) flow/report.tcl flow/setup.tcl \
+    flow/pst_tile.settings.tcl constraints/pst_tile.sdc
+	DESIGN=pst_tile BUILD_DIR=$(FLAT)/inputs/pst_tile SDC_FILE=constraints/pst_tile.sdc REPORT_STAGE=final \
+	REPORT_MODE=$* THREADS=$(FLAT_THREADS) $(PNR) flow/report.tcl 2>&1 | tee $@.new && mv $@.new $@
+
+flat-compare: $(foreach mode,$(FLAT_MODES),$(FLAT)/tile_alone_$(mode).log \
+    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/abstract_$(mode)_$(corner).log))
+
+flat-clean:
+	rm -rf $(FLAT)
+
+.PHONY: flat-timing flat-compare flat-clean
