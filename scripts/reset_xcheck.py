@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# reset_xcheck.py : four-state reset run of pst_top, RTL or netlist
+# ==========================================================================
+
+import argparse
+import glob
+import json
+import os
+import re
+import shlex
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+parser = argparse.ArgumentParser()
+parser.add_argument("source", choices=["rtl", "netlist"])
+parser.add_argument("--work", required=True)
+parser.add_argument("--design", default="designs/pst_top.json")
+parser.add_argument("--bench", default="tb/pst_reset_xcheck.sv")
+parser.add_argument("--sram-models", nargs="+", required=True)
+parser.add_argument("--top-netlist")
+parser.add_argument("--tile-netlist")
+parser.add_argument("--cell-models", required=True)
+parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--plusargs", nargs="*", default=[])
+arguments = parser.parse_args()
+
+BENCH_TOP = "pst_reset_xcheck"
+FLAVOURS = ("L", "SL")
+PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(R|L|SL)$")
+
+
+def fail(message):
+    print("FAIL: %s" % message)
+    print("reset xcheck %s: FAIL" % arguments.source)
+    sys.exit(1)
+
+
+simulator = shlex.split(os.environ.get("XCHECK_SIMULATOR", ""))
+if not simulator:
+    fail("no simulator command in XCHECK_SIMULATOR")
+if shutil.which(simulator[0]) is None:
+    fail("simulator command %s not found" % simulator[0])
+
+os.makedirs(arguments.work, exist_ok=True)
+for path in arguments.sram_models + [arguments.bench]:
+    if not os.path.isfile(path):
+        fail("%s missing" % path)
+
+# ==========================================================================
+# Sources
+# ==========================================================================
+
+library = []
+sources = []
+
+if arguments.source == "rtl":
+    design = json.load(open(arguments.design))
+    if design.get("inc"):
+        fail("include folders of %s are not handled" % arguments.design)
+    for path in design["files"]:
+        if not os.path.isfile(path):
+            fail("RTL file %s missing" % path)
+    sources = list(design["files"])
+
+    # The clock gate wrapper instantiates the kit's gate cell.
+    library = glob.glob(os.path.join(arguments.cell_models, "asap7sc7p5t_SEQ_RVT_*.v"))
+    if len(library) != 1:
+        fail("expected one SEQ RVT cell model file in %s, found %d" % (arguments.cell_models, len(library)))
+else:
+    netlists = {"pst_top": arguments.top_netlist, "pst_tile": arguments.tile_netlist}
+    if not all(netlists.values()):
+        fail("the netlist run needs --top-netlist and --tile-netlist")
+
+    # The layout folders are rebuilt meanwhile, so the run reads copies.
+    for design, path in netlists.items():
+        if not os.path.isfile(path):
+            fail("netlist %s missing" % path)
+        copy = os.path.join(arguments.work, design + ".v")
+        shutil.copyfile(path, copy)
+        sources.append(copy)
+
+    kit = sorted(glob.glob(os.path.join(arguments.cell_models, "asap7sc7p5t_*_RVT_*.v")))
+    if len(kit) != 5:
+        fail("expected five RVT cell model files in %s, found %d" % (arguments.cell_models, len(kit)))
+
+    # The kit models only the R flavour. The L and SL cells get renamed
+    # copies of it, and cells without pins get empty modules.
+    used = set()
+    for path in sources:
+        used.update(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+\S+\s*\(", open(path).read(), re.M))
+    blocks = {}
+    for path in kit:
+        for match in re.finditer(r"^\s*module\s+(\w+)_ASAP7_75t_R\b.*?^\s*endmodule", open(path).read(), re.S | re.M):
+            blocks[match.group(1)] = match.group(0)
+
+    lines = []
+    for cell in sorted(used):
+        base, flavour = re.match(r"(\w+)_ASAP7_75t_(R|L|SL)$", cell).groups()
+        if PHYSICAL.match(cell):
+            lines += ["module %s;" % cell, "endmodule"]
+        elif base not in blocks:
+            fail("no model for cell %s" % cell)
+        elif flavour in FLAVOURS:
+            lines += ["`timescale 1ns/10ps", "`celldefine",
+                      blocks[base].replace("_ASAP7_75t_R", "_ASAP7_75t_" + flavour), "`endcelldefine"]
+    twins = os.path.join(arguments.work, "cells_flavours.v")
+    open(twins, "w").write("\n".join(lines) + "\n")
+    library = kit + [twins]
+
+file_list = os.path.join(arguments.work, "files.f")
+with open(file_list, "w") as file:
+    for path in library:
+        file.write("-v %s\n" % os.path.abspath(path))
+    for path in sources + arguments.sram_models + [arguments.bench]:
+        file.write("%s\n" % os.path.abspath(path))
+
+# ==========================================================================
+# Simulation
+# ==========================================================================
+
+log_path = os.path.join(arguments.work, "simulation.log")
+command = simulator + ["-f", os.path.abspath(file_list), "--top", BENCH_TOP] + arguments.plusargs
+start = time.time()
+with open(log_path, "w") as log:
+    log.write(" ".join(command) + "\n")
+    log.flush()
+    # A group of its own, so that a time-out also ends what the simulator started
+    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=arguments.work,
+                               start_new_session=True)
+    try:
+        status = process.wait(timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        status = "time-out after %d s" % arguments.timeout
+seconds = time.time() - start
+
+# ==========================================================================
+# Result
+# ==========================================================================
+
+text = open(log_path, errors="replace").read()
+for line in text.splitlines():
+    if re.match(r"(reset held|cycle 1:|error in cycle|s_axis_tready rose|\d+ readbacks|PASS|FAIL)", line):
+        print(line)
+print("simulation: %.1f s, exit %s, log %s" % (seconds, status, log_path))
+
+verdict = re.search(r"^(PASS|FAIL): (\d+) errors", text, re.M)
+if status != 0:
+    fail("simulator exit %s" % status)
+if verdict is None:
+    fail("the bench gave no verdict")
+if verdict.group(1) != "PASS":
+    fail("%s errors" % verdict.group(2))
+print("reset xcheck %s: PASS" % arguments.source)
