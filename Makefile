@@ -74,6 +74,7 @@ stream = $(PYTHON_EXE) flow/gds.py $(1) $(2) $(3)
 
 # The top's own rules use the framework above.
 -include flow/top.mk
+-include flow/checks.mk
 -include flow/flat.mk
 -include flow/scan.mk
 

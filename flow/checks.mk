@@ -1,0 +1,83 @@
+# ==========================================================================
+# checks.mk : link depth and four-state reset checks
+# ==========================================================================
+
+LOOP_BUILD     := build/loop
+XCHECK_BUILD   := build/xcheck
+CHECK_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_SRAMS    := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+CHECK_THREADS  ?= 2
+CHECK_TIMEOUT  ?= 1800
+
+# The targets read the routed netlists as they stand and never rebuild them,
+# because the layout folders belong to the flow. Each run copies them into
+# its own folder first.
+
+# ==========================================================================
+# Link depth
+# ==========================================================================
+
+LOOP_BYPASS  := g_cell[4].u_cell.stage1_h_left[5]$$_DFF_P_
+LOOP_EXTRA   := --instance gen_tile[8].u_tile --pin west_h_in --bit 7
+
+# loop_depth LEVEL, FOLDER, NETLIST, OPTIONS
+define loop_depth
+	sha256sum $(2)/*.v | tee $(2)/report.txt
+	$(PYTHON_EXE) scripts/check_loop_depth.py $(1) $(3) $(4) --kit $(CHECK_NLDM) 2>&1 | tee -a $(2)/report.txt
+endef
+
+check-loop-depth-tile:
+	mkdir -p $(LOOP_BUILD)/tile
+	cp build/pst_tile/final.v $(LOOP_BUILD)/tile/pst_tile.v
+	$(call loop_depth,tile,$(LOOP_BUILD)/tile,$(LOOP_BUILD)/tile/pst_tile.v)
+
+check-loop-depth-top:
+	mkdir -p $(LOOP_BUILD)/top
+	cp build/pst_tile/final.v $(LOOP_BUILD)/top/pst_tile.v
+	cp build/pst_top/final.v $(LOOP_BUILD)/top/pst_top.v
+	$(call loop_depth,top,$(LOOP_BUILD)/top,$(LOOP_BUILD)/top/pst_top.v,--tile-netlist $(LOOP_BUILD)/top/pst_tile.v)
+
+# Expected to fail: one stage 1 register of g_cell[4] replaced by an inverter.
+check-loop-depth-bypass:
+	mkdir -p $(LOOP_BUILD)/bypass
+	cp build/pst_tile/final.v $(LOOP_BUILD)/bypass/final.v
+	$(PYTHON_EXE) scripts/damage_netlist.py bypass $(LOOP_BUILD)/bypass/final.v $(LOOP_BUILD)/bypass/pst_tile.v \
+	  --instance '$(LOOP_BYPASS)'
+	$(call loop_depth,tile,$(LOOP_BUILD)/bypass,$(LOOP_BUILD)/bypass/pst_tile.v)
+
+# Expected to fail: a register added at the turn, from tile 7 into tile 8.
+check-loop-depth-extra:
+	mkdir -p $(LOOP_BUILD)/extra
+	cp build/pst_tile/final.v $(LOOP_BUILD)/extra/pst_tile.v
+	cp build/pst_top/final.v $(LOOP_BUILD)/extra/final.v
+	$(PYTHON_EXE) scripts/damage_netlist.py insert $(LOOP_BUILD)/extra/final.v $(LOOP_BUILD)/extra/pst_top.v $(LOOP_EXTRA)
+	$(call loop_depth,top,$(LOOP_BUILD)/extra,$(LOOP_BUILD)/extra/pst_top.v,--tile-netlist $(LOOP_BUILD)/extra/pst_tile.v)
+
+.PHONY: check-loop-depth-tile check-loop-depth-top check-loop-depth-bypass check-loop-depth-extra
+
+# ==========================================================================
+# Four-state reset
+# ==========================================================================
+
+XCHECK_RESET_CYCLES ?= 7
+
+# xcheck SOURCE, FOLDER, OPTIONS
+define xcheck
+	@mkdir -p $(XCHECK_BUILD)
+	XCHECK_SIMULATOR="$(SIMULATE_NETLIST)" $(PYTHON_EXE) scripts/reset_xcheck.py $(1) --work $(XCHECK_BUILD)/$(2) \
+	  --cell-models $(CHECK_CELLS) --sram-models $(CHECK_SRAMS) --timeout $(CHECK_TIMEOUT) $(3) \
+	  2>&1 | tee $(XCHECK_BUILD)/$(2).log
+endef
+
+check-xstate check-xstate-short-reset: SIM_THREADS = $(CHECK_THREADS)
+
+check-xstate:
+	$(call xcheck,rtl,rtl)
+	$(call xcheck,netlist,netlist,--top-netlist build/pst_top/final.v --tile-netlist build/pst_tile/final.v)
+
+# Expected to fail: rst_n low for one cycle less than the minimum.
+check-xstate-short-reset:
+	$(call xcheck,rtl,short_reset,--plusargs +reset_cycles=$(XCHECK_RESET_CYCLES))
+
+.PHONY: check-xstate check-xstate-short-reset
