@@ -52,3 +52,51 @@ make scan-shift-tile                 netlist path that does not exist           
 make scan-shift-tile                 one '(' of the netlist changed to '['       FAIL, netlist not read
 make scan-shift-top                  SCAN_TIMEOUT=2                              FAIL, time-out, simulation ended early
 ===================================  ==========================================  ===================================================
+
+4 Link Depth
+============
+
+scripts/check_loop_depth.py was run on damaged copies of the routed
+netlists, which ``make check-loop-depth-bypass`` and ``make
+check-loop-depth-extra`` make under build/loop/. The other rows were damaged
+by hand in the same folder. Every run failed, and make stopped with an error.
+The results are listed below.
+
+===================================  ==========================================  ===================================================
+Check                                Damage                                      Result
+===================================  ==========================================  ===================================================
+make check-loop-depth-bypass         stage1_h_left[5] of g_cell[4] replaced by   FAIL g_cell[3] -> g_cell[4] and g_cell[5] ->
+                                     an inverter                                 g_cell[4], 3 to 4 registers
+make check-loop-depth-extra          a flop and an inverter into tile 8's        FAIL gen_tile[7] -> gen_tile[8] east, 4 to 5
+                                     west_h_in[7], at the turn                   registers, loop_extra_flop outside the cell
+check_loop_depth.py top              tile 8's west_h_in tied to 16'h8000         FAIL turn crossing east, 21 of 37 links reach
+check_loop_depth.py tile             netlist cut after line 52,000               FAIL unparsed netlist line 52000
+check_loop_depth.py tile             an assign put inside an instance's pins     FAIL unparsed netlist line 60001
+check_loop_depth.py tile             netlist path that does not exist            FAIL no such file
+check_loop_depth.py tile             kit folder without SEQ views                FAIL no SEQ Liberty view
+===================================  ==========================================  ===================================================
+
+5 Four-State Reset
+==================
+
+tb/pst_reset_xcheck.sv was run with a reset one cycle short of the minimum,
+which ``make check-xstate-short-reset`` does (XCHECK_RESET_CYCLES, 7 by
+default), and with its simulator or inputs taken away. Every run failed. The
+7-cycle run fails on the bench's own reset-length rule alone, because the
+design's outputs stay known down to a 2-cycle reset. The unknown-output
+checks were seen to fail with a 1-cycle reset and on scan_out. The results
+are listed below.
+
+===================================  ==========================================  ===================================================
+Check                                Damage                                      Result
+===================================  ==========================================  ===================================================
+make check-xstate-short-reset        rst_n low for 7 cycles (RTL)                FAIL rst_n held low for 7 cycles, below 8
+reset_xcheck.py netlist              +reset_cycles=1                             FAIL m_axis_tvalid x in cycle 2, s_axis_tready x
+                                                                                 in cycle 3
+reset_xcheck.py netlist              +scan_out_known                             FAIL scan_out xxx1 from cycle 3 on
+make check-xstate                    simulator command set to nosuchsim          FAIL simulator command not found
+make check-xstate                    simulator command set to true, which exits  FAIL the bench gave no verdict
+                                     0 and prints nothing
+make check-xstate                    CHECK_TIMEOUT=1                             FAIL time-out in the netlist case
+reset_xcheck.py netlist              netlist path that does not exist            FAIL netlist missing
+===================================  ==========================================  ===================================================
