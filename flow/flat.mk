@@ -14,9 +14,13 @@ FLAT_THREADS ?= 2
 # Each run reads copies, so that a layout rebuilt meanwhile cannot mix two
 # sets. A file is copied only when it differs, so unchanged inputs keep their
 # date. A netlist older than its database means that the final stage is
-# being rerun, and the copy stops.
+# being rerun. The copies must also be the files that the stages summed: the
+# tile's views made from this tile's database, and the top built on these
+# views. Otherwise one level is being rebuilt, and the copy stops.
 FLAT_TILE_FILES := final.odb final.v pst_tile.lef pst_tile_SS.lib pst_tile_TT.lib pst_tile_FF.lib
 FLAT_TOP_FILES  := final.odb final.v
+FLAT_COPIES     := $(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) \
+                   $(addprefix $(FLAT)/inputs/pst_top/,$(FLAT_TOP_FILES))
 
 # flat_copy LEVEL, FILES
 define flat_copy
@@ -29,11 +33,18 @@ define flat_copy
 	done
 endef
 
-$(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) &: FORCE
-	$(call flat_copy,pst_tile,$(FLAT_TILE_FILES))
+# flat_summed SUM_FILE, SOURCE, COPY
+flat_summed = grep -q "^$$(sha256sum < $(3) | cut -c1-64)  $(2)$$" $(1)
 
-$(addprefix $(FLAT)/inputs/pst_top/,$(FLAT_TOP_FILES)) &: FORCE
+$(FLAT_COPIES) &: FORCE
+	$(call flat_copy,pst_tile,$(FLAT_TILE_FILES))
 	$(call flat_copy,pst_top,$(FLAT_TOP_FILES))
+	@$(call flat_summed,$(BUILD)/pst_tile/views.sum,$(BUILD)/pst_tile/final.odb,$(FLAT)/inputs/pst_tile/final.odb) || \
+	  { echo "$(BUILD)/pst_tile: views not made from this final database"; exit 1; }
+	@for file in $(filter-out final.%,$(FLAT_TILE_FILES)); do \
+	  $(call flat_summed,$(BUILD)/pst_top/final.sum,$(BUILD)/pst_tile/$$file,$(FLAT)/inputs/pst_tile/$$file) || \
+	  { echo "$(BUILD)/pst_top: final stage not built on the tile's $$file"; exit 1; }; \
+	done
 
 # ==========================================================================
 # Parasitics
@@ -76,8 +87,7 @@ flat-timing: $(FLAT_LOGS)
 # both on the copies that the flat runs read.
 # flat_abstract MODE, CORNER
 define flat_abstract
-$(FLAT)/abstract_$(1)_$(2).log: $(addprefix $(FLAT)/inputs/pst_top/,$(FLAT_TOP_FILES)) \
-    $(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) flow/top/report.tcl $(TOP_SCRIPTS)
+$(FLAT)/abstract_$(1)_$(2).log: $(FLAT_COPIES) flow/top/report.tcl $(TOP_SCRIPTS)
 	TOP_BUILD=$(FLAT)/inputs/pst_top TILE_BUILD=$(FLAT)/inputs/pst_tile SDC_FILE=constraints/pst_top.sdc \
 	REPORT_STAGE=final REPORT_CORNER=$(2) SIGNOFF_MODE=$(1) THREADS=$(FLAT_THREADS) \
 	$(PNR) flow/top/report.tcl 2>&1 | tee $$@.new && mv $$@.new $$@
