@@ -13,7 +13,7 @@ TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64
 TOP_SRAMS   := $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
 TOP_TILE    := $(TILE_BUILD)/pst_tile.lef $(TILE_BUILD)/pst_tile_SS.lib $(TILE_BUILD)/pst_tile_FF.lib \
                $(TILE_BUILD)/pst_tile_TT.lib
-TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/snap.tcl constraints/pst_top.sdc tools/tools.mk
+TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/snap.tcl flow/top/clock_balance.tcl constraints/pst_top.sdc tools/tools.mk
 
 # ==========================================================================
 # Synthesis
@@ -67,6 +67,19 @@ $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png: $(TOP_
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py $(TILE_BUILD)/final.gds
 	$(PYTHON_EXE) flow/top/gds.py $< $(TILE_BUILD)/final.gds $@
 
+# Hand-off views, one session a corner
+TOP_VIEWS := $(TOP_BUILD)/views
+
+$(TOP_VIEWS)/views.sum: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/top/views.tcl $(TOP_SCRIPTS) $(TOP_TILE) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(TOP_VIEWS)/pst_top.lef: $(TOP_VIEWS)/views.sum
+	for corner in SS TT FF; do \
+	  TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc VIEW_CORNER=$$corner \
+	  VIEW_DIR=$(TOP_VIEWS) THREADS=$(PNR_THREADS) \
+	  $(PNR) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$$corner.log || exit 1; \
+	done
+
 # Timing of one stage in one mode: make top-report TOP_STAGE=place MODE=func
 TOP_STAGE ?= place
 top-report: $(TOP_BUILD)/$(TOP_STAGE).$(PNR_DB_EXT)
@@ -100,8 +113,9 @@ top-floorplan: $(TOP_BUILD)/floorplan.$(PNR_DB_EXT) $(TOP_BUILD)/floorplan.png
 top-place: $(TOP_BUILD)/place.$(PNR_DB_EXT) $(TOP_BUILD)/place.png
 top-route: $(TOP_BUILD)/route_detail.$(PNR_DB_EXT)
 top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+top-views: $(TOP_VIEWS)/pst_top.lef
 
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-report top-clean
+.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-views top-report top-clean

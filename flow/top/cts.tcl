@@ -3,7 +3,8 @@
 # ==========================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage place
+source [file dirname [info script]]/clock_balance.tcl
+load_stage place $settings(repair_corners)
 
 set block [ord::get_db_block]
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
@@ -55,6 +56,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+strengthen_clock_leaves $settings(leaf_slew_limit) $settings(leaf_buffer)
+estimate_parasitics -placement
+pull_port_registers $settings(port_window)
+estimate_parasitics -placement
+report_port_arrivals
+
 repair_timing -setup -hold \
   -setup_margin $settings(setup_margin) \
   -hold_margin $settings(hold_margin)
@@ -62,7 +69,9 @@ detailed_placement
 check_placement
 
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
+foreach corner $settings(repair_corners) {
+  puts "corner $corner"
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1
+}
 
 save_stage cts

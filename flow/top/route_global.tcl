@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage cts
+load_stage cts $settings(repair_corners)
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
@@ -27,7 +27,9 @@ check_placement
 # Cells moved, so the routes are made again.
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+foreach corner $settings(repair_corners) {
+  puts "corner $corner"
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1
+}
 
 save_stage route_global

@@ -72,12 +72,23 @@ set settings(lockup_latch)    DLLx1_ASAP7_75t_R
 
 set settings(setup_margin)    10
 
-# The flow times SS alone; the hold margin stands for the fast corner, where
-# the SRAM write-data pins and the s_axis input registers missed by 16 ps.
-set settings(hold_margin)     30
+# Repair after the tree sees the slow and the fast corner. Routed, the
+# s_axis input paths read 18 ps less hold at FF than the placement estimate.
+set settings(repair_corners)  {SS FF}
+set settings(hold_margin)     20
 set settings(max_skew)        30
 set settings(clock_buffers)   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(clock_root)      BUFx12f_ASAP7_75t_R
+
+# Leaf drivers whose sinks see a slower edge than this at SS (placement
+# estimate) are swapped for the strongest clock buffer.
+set settings(leaf_slew_limit) 50
+set settings(leaf_buffer)     BUFx12f_ASAP7_75t_R
+
+# Port registers later than the mean by more than this (placement estimate)
+# move up one level of the tree. The sign-off window is 37 ps, and routing
+# added about 17 ps to the spread.
+set settings(port_window)     15
 
 # ==========================================================================
 # Routing and fill

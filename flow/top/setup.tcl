@@ -66,10 +66,31 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# Slow and fast views in one session, for repair at both corners. The
+# tile's views were each written with one corner loaded.
+proc read_top_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour $::settings(repair_flavours) {
+      foreach file [liberty_files $flavour $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach sram $::settings(srams) {
+      read_liberty -corner $corner $::lib_dir/$sram.lib
+    }
+    read_liberty -corner $corner $::tile_build/pst_tile_$corner.lib
+  }
+}
+
 # Stage databases
 proc load_stage {name {corner SS}} {
   read_top_lefs
-  read_top_liberty $corner
+  if {[llength $corner] > 1} {
+    read_top_corners $corner
+  } else {
+    read_top_liberty $corner
+  }
   read_db $::build/$name.odb
   bar_cells
   read_constraints

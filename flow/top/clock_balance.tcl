@@ -1,0 +1,128 @@
+# ==========================================================================
+# clock_balance.tcl : leaf drivers and port registers after the tree
+# ==========================================================================
+
+proc register_master {master} {
+  return [regexp {^(SDFH|DFF|DLL|DHL)} [$master getName]]
+}
+
+proc clock_stop_master {master} {
+  return [regexp {^(ICG|fakeram|pst_tile)} [$master getName]]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+# Registers that an input port reaches, or that reach an output port,
+# through logic alone. The clock and scan enable don't count.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach {direction from to} {INPUT isInputSignal isOutputSignal OUTPUT isOutputSignal isInputSignal} {
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] eq $direction && [$bterm getName] ni {clk scan_en}} {
+        lappend queue [$bterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} { continue }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm $from]} { continue }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[register_master $master]} {
+          dict set found [$inst getName] $inst
+        } elseif {![clock_stop_master $master]} {
+          foreach next [$inst getITerms] {
+            if {[$next $to] && [$next getNet] ne "NULL"} {
+              lappend queue [$next getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Leaf drivers whose sinks see a slow edge get the strongest clock buffer.
+proc strengthen_clock_leaves {limit buffer} {
+  set strong [[ord::get_db] findMaster $buffer]
+  set swapped 0
+  set done [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![register_master [$inst getMaster]]} { continue }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [dict exists $done [$net getId]]} { continue }
+    if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] <= $limit} { continue }
+    dict set done [$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] getName] ne $buffer} {
+      $driver_inst swapMaster $strong
+      incr swapped
+    }
+  }
+  puts "clock leaf drivers strengthened: $swapped"
+}
+
+# Port registers later than the mean by more than the window move to the
+# nearest leaf net whose sinks arrive close to the mean. Only nets that
+# already clock registers are taken, so no trunk gets a new load.
+proc pull_port_registers {window} {
+  set registers [port_registers]
+  set arrivals [lmap inst $registers { clock_arrival $inst }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set leaves {}
+  set done [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![register_master [$inst getMaster]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $done [$net getId]]} { continue }
+    dict set done [$net getId] 1
+    set arrival [clock_arrival $inst]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $arrival > $mean + 5 || $arrival < $mean - 20} { continue }
+    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  }
+
+  set moved 0
+  foreach inst $registers arrival $arrivals {
+    if {$arrival - $mean <= $window} { continue }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { continue }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+  }
+  puts [format "port registers: %d, mean arrival %.1f ps, moved %d to leaves near the mean" \
+    [llength $registers] $mean $moved]
+}
+
+proc report_port_arrivals {} {
+  set registers [port_registers]
+  set arrivals [lmap inst $registers { clock_arrival $inst }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts [format "port register arrivals: mean %.1f, from %+.1f to %+.1f ps" $mean [expr {$low - $mean}] [expr {$high - $mean}]]
+}
