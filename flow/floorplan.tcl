@@ -79,13 +79,18 @@ proc ports_by_bit {pattern} {
   return [lsort -dictionary $names]
 }
 
+# Chain pins reach deeper than the least length, because the top's router
+# ends its wires up to 13 nm past a short pin, into the abstract's blockage.
 set slot 0
 foreach group {q_in r_out h_in h_out e_in f_out shadow_q_in shadow_r_out} {
   foreach west [ports_by_bit west_${group}*] {
     set layer [lindex $settings(chain_layers) [expr {$slot % 2}]]
+    set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $microns}]
+    set size [list $settings(chain_pin_length) $width]
     set y [expr {$settings(chain_start) + ($slot / 2) * $settings(chain_pitch)}]
-    place_pin -pin_name $west -layer $layer -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name [partner $west] -layer $layer -location [list $die_width $y] -force_to_die_boundary
+    place_pin -pin_name $west -layer $layer -location [list 0 $y] -pin_size $size -force_to_die_boundary
+    place_pin -pin_name [partner $west] -layer $layer -location [list $die_width $y] -pin_size $size \
+      -force_to_die_boundary
     incr slot
   }
 }

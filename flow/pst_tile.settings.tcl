@@ -27,6 +27,7 @@ set settings(clock_layers)    M4-M6
 set settings(chain_layers)    {M4 M6}
 set settings(chain_start)     2.112
 set settings(chain_pitch)     0.192
+set settings(chain_pin_length) 0.216
 set settings(m6_track_offset) 0.012
 set settings(south_layer)     M5
 set settings(south_pitch)     0.864
