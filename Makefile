@@ -150,8 +150,20 @@ signoff: tile top
 	signoff run signoff/pst_tile.toml -j $(PNR_THREADS)
 	signoff run signoff/pst_top.toml -j $(PNR_THREADS)
 
-# Views for chip integration.
-handoff: tile top
+# Views for chip integration: layout, abstract, a timing view a corner,
+# netlist, parasitics and constraints of each level.
+HANDOFF := $(BUILD)/handoff
+
+handoff: tile top top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pst_tile $(HANDOFF)/pst_top
+	cp $(TILE)/final.gds $(HANDOFF)/pst_tile/pst_tile.gds
+	cp $(TILE)/final.v $(HANDOFF)/pst_tile/pst_tile.v
+	cp $(TILE)/pst_tile.lef $(TILE)/pst_tile.spef $(TILE)/pst_tile_SS.lib $(TILE)/pst_tile_TT.lib \
+	  $(TILE)/pst_tile_FF.lib constraints/pst_tile.sdc $(HANDOFF)/pst_tile/
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/pst_top/pst_top.gds
+	cp $(TOP_VIEWS)/pst_top.v $(TOP_VIEWS)/pst_top.lef $(TOP_VIEWS)/pst_top.spef $(TOP_VIEWS)/pst_top_SS.lib \
+	  $(TOP_VIEWS)/pst_top_TT.lib $(TOP_VIEWS)/pst_top_FF.lib constraints/pst_top.sdc $(HANDOFF)/pst_top/
+	ls -l $(HANDOFF)/pst_tile $(HANDOFF)/pst_top
 
 # Small layout pictures for the documents, scaled from the routed views.
 doc-images: $(TILE)/final.png build/pst_top/final.png

@@ -58,10 +58,14 @@ set record_inputs   [get_ports m_axis_tready]
 set record_outputs  [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser*}]
 set west_inputs     [get_ports {rst_n scan_in*}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $subread_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $record_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $west_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk scan_en}]
+# The timing views are written without drivers, because the writer would
+# count the clock driver into every arc of the view.
+if {![info exists ::without_drivers] || !$::without_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $subread_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $record_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $west_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk scan_en}]
+}
 
 set_load 2  $subread_outputs
 set_load 10 $record_outputs

@@ -15,6 +15,8 @@ load_stage final $corner
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 
+# One set of RC rules serves every corner, so one SPEF is written.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_spef $build/$design.spef
 }
