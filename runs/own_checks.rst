@@ -100,3 +100,26 @@ make check-xstate                    simulator command set to true, which exits 
 make check-xstate                    CHECK_TIMEOUT=1                             FAIL time-out in the netlist case
 reset_xcheck.py netlist              netlist path that does not exist            FAIL netlist missing
 ===================================  ==========================================  ===================================================
+
+6 Flat Timing
+=============
+
+scripts/check_flat_timing.py was run on damaged copies of the passing
+shift SS log of ``make flat-timing``, made by hand under build/flat/checks/.
+``make flat-timing`` was also run with FLAT set to a folder there, once with
+a corner that has no Liberty views and once while the top was being rebuilt
+on new tile views. Every damaged run failed, and make stopped with an error.
+The undamaged log passed. The results are listed below.
+
+===================================  ==========================================  ===================================================
+Check                                Damage                                      Result
+===================================  ==========================================  ===================================================
+check_flat_timing.py                 hold slack, its path and failing count      FAIL shift SS: hold slack -3.10 ps, 1 endpoints
+                                     set to -3.10 ps and 1                       failing
+check_flat_timing.py                 hold section deleted                        FAIL section min missing
+check_flat_timing.py                 log cut in half, as a crash leaves it       FAIL no line matching '^exit status (\d+)$'
+check_flat_timing.py                 log path that does not exist                FAIL log missing
+make flat-timing                     FLAT_CORNERS=XX, no Liberty for the corner  FAIL run ended with exit status 1, log dated back
+make flat-timing                     top's final stage older than the tile's     FAIL final stage not built on the tile's
+                                     new views                                   pst_tile.lef, make stops before the runs
+===================================  ==========================================  ===================================================
