@@ -30,7 +30,7 @@ SPEF and the tile's SPEF once for each of the 16 instances (read_spef
 scripts/check_flat_timing.py writes build/flat/summary.txt and fails on any
 negative slack, missing figure or section, or crashed run.
 
-The runs timed 42,811 strip cells and 16 tiles of 11,814 cells, 231,835 in
+The runs timed 42,635 strip cells and 16 tiles of 11,814 cells, 231,659 in
 all. Fill, decap and tap cells are linked as empty boxes. Every driver but
 99 is annotated with parasitics, and those 99 drive no wire (unused read
 outputs of two SRAMs, one adder's carry output, and unloaded buffers, four in
@@ -42,18 +42,18 @@ on the same copies.
 2 Results
 =========
 
-The figures of the last run, on the layouts of both levels as they stood at
-the end of the work, are listed below. Slack is in ps.
+The figures of the last run (run 4 of section 4) are listed below. Slack is
+in ps.
 
 ======  ======  ==========  ==========  =======  ========  =======  =============  ========
 Mode    Corner  WNS         TNS         Failing  WHS       Failing  Unconstrained  Time (s)
 ======  ======  ==========  ==========  =======  ========  =======  =============  ========
-func    SS      -579.44     -3,733.28   34       +25.58    0        0              8.0
-func    TT      -260.53     -570.53     3        +16.39    0        0              7.9
-func    FF      -83.03      -106.04     2        +6.62     0        0              9.5
-shift   SS      +144.19     0           0        +25.58    0        0              8.3
-shift   TT      +259.47     0           0        +16.39    0        0              7.6
-shift   FF      +325.23     0           0        +6.62     0        0              7.6
+func    SS      -591.32     -3,760.09   34       +30.59    0        0              10.0
+func    TT      -265.74     -573.69     3        +13.32    0        0              9.6
+func    FF      -86.16      -107.17     2        +5.57     0        0              10.0
+shift   SS      +138.06     0           0        +30.59    0        0              8.9
+shift   TT      +258.71     0           0        +13.32    0        0              8.8
+shift   FF      +325.65     0           0        +5.57     0        0              9.3
 ======  ======  ==========  ==========  =======  ========  =======  =============  ========
 
 The worst paths of each kind are listed below. In each mode the worst setup
@@ -64,16 +64,15 @@ Mode and corner    Check  Start                        End
 =================  =====  ===========================  ========================================================================
 func, all          setup  ``scan_lockup_in_2/Q``       ``gen_tile[4].u_tile/g_cell[8].u_cell.stage1_h_up[11]$_DFF_P_/SI``
 shift, all         setup  ``scan_in[2]``               ``scan_lockup_in_2/D``
-SS                 hold   ``rst_n``                    ``u_stream_buffer.places_used[3]$_SDFF_PP0_/D``
-TT and FF          hold   ``m_axis_tready``            ``u_egress.m_axis_tdata[4]$_DFFE_PP_/D``
+all                hold   ``m_axis_tready``            ``u_egress.m_axis_tdata[49]$_DFFE_PP_/D``
 =================  =====  ===========================  ========================================================================
 
 The 34 failing endpoints at func SS are the first scan flop of tiles 0, 2, 4
 and 6, fifteen ``stage3_e`` registers in cell 0 of tile 0 (down to -105.29
 ps) and fifteen ``stage3_f`` registers in cell 8 of tile 15 (down to -46.59
-ps). At TT and FF only the scan flops fail. Each session took 8 to 10 s and
-1.5 GB, and ``make flat-timing`` took 53 s in all with the copies and the
-extraction (4 s). ``make flat-compare`` took 14 s.
+ps). At TT and FF only the scan flops fail. Each session took 9 to 10 s and
+1.5 GB, and ``make flat-timing`` took 60 s in all with the copies and the
+extraction (4 s). ``make flat-compare`` took 13 s.
 
 3 Comparison with the Top's Own Timing
 ======================================
@@ -87,9 +86,9 @@ cell gives WNS / WHS in ps.
 ======  =================  =================  =================  =================
 Corner  Top report         Abstract, SPEF     Flat               Flat, restated
 ======  =================  =================  =================  =================
-SS      0.00 / +20.75      0.00 / +21.50      -579.44 / +25.58   -105.29 / +25.58
-TT      0.00 / +2.92       0.00 / +11.37      -260.53 / +16.39   0.00 / +16.39
-FF      0.00 / -13.10      0.00 / +3.31       -83.03 / +6.62     0.00 / +6.62
+SS      0.00 / +23.07      0.00 / +32.19      -591.32 / +30.59   -105.29 / +30.59
+TT      0.00 / +4.95       0.00 / +15.10      -265.74 / +13.32   0.00 / +13.32
+FF      0.00 / -6.41       0.00 / +5.51       -86.16 / +5.57     0.00 / +5.57
 ======  =================  =================  =================  =================
 
 The strip's setup slack of 0.00 is the scan lockup latches, which borrow
@@ -106,9 +105,9 @@ the paths are timed to the first scan flop inside the tile::
 
     set_false_path: no path can end at 'gen_tile[0].u_tile/scan_in[1]' or at 31 more of the list.
 
-The path runs from the strip's lockup latch, which borrows 293 ps at SS,
+The path runs from the strip's lockup latch, which borrows 300 ps at SS,
 through nine buffers of long wire to the tile's SI pin, and misses the
-functional period by 579 ps. It meets the 5 ns shift period by 1,761 ps. With
+functional period by 591 ps. It meets the 5 ns shift period by 1,755 ps. With
 scan_en held at 0 the SI pin is not read, so these misses are not real. The
 last column shows the run with a copy of the SDC in which the exception reads
 ``-through $tile_scan_inputs``. That form binds on the module pin, so the 32
@@ -140,17 +139,18 @@ The SDC counts the port budgets from the register whose clock arrival is
 nearest the mean. On the abstract the mean is over the strip's registers
 alone, because the tiles are macros. Flat, it includes the tiles' registers,
 which are most of the block, and the reference is a tile register. The input
-hold paths therefore move by the difference in that register's arrival. The
-worst hold, always on an input port, is 3.3 ps (FF) to 5.0 ps (TT) better
-flat on this layout. On the layout before it, the same effect made flat hold
-6.5 to 12.1 ps worse, and flat timing missed by 1.11 ps at FF on
-``s_axis_tdata[35]`` where the abstract passed by 5.41 ps.
+hold paths therefore move by the difference in that register's arrival,
+which changes from layout to layout. The worst hold, on an input port in the
+last three layouts, was 1.8 ps worse to 0.1 ps better flat on the last one,
+3.3 to 5.0 ps better on the one before, and 6.5 to 12.1 ps worse on the
+second. There flat timing missed by 1.11 ps at FF on ``s_axis_tdata[35]``,
+where the abstract passed by 5.41 ps.
 
 3.4 Estimated top wires
 -----------------------
 
 The top's own report times the final stage on global-route estimates. Its
-hold at FF (-13.10 ps, on ``m_axis_tready``) is 16.4 ps worse than on the
+hold at FF (-6.41 ps, on ``m_axis_tready``) is 11.9 ps worse than on the
 extracted wires, and on the first layout its broadcast setup at SS was 60 ps
 worse. The estimate is pessimistic here, and the extracted figures are
 the ones to judge by.
@@ -164,16 +164,16 @@ register to register). The tiles' shared tree above each tile is removed by
 reconvergence pessimism, so no hold margin is lost flat here. The paths
 across the tiles' edges (broadcast in, results out, and the chain between
 neighbours) agree between the abstract on extracted wires and the flat run
-to within 0.8 ps at every corner, so the views' clock latency matches the
+to within 0.7 ps at every corner, so the views' clock latency matches the
 real tree. The tile's own input budget (min delay 0) is much tighter than
-the real chain: the worst chain hold flat is +52.9 ps at FF, against +10.1 ps
+the real chain: the worst chain hold flat is +53.3 ps at FF, against +10.1 ps
 at the tile's own west_e_in port.
 
 4 Layouts Timed
 ===============
 
-The top was rebuilt twice while the work went on, the second time on a new
-tile, and each of the three layouts was timed flat from its own copies. The
+The top was rebuilt three times while the work went on, once on a new tile,
+and each of the four layouts was timed flat from its own copies. The
 functional figures of each are compared below (WNS / WHS in ps).
 
 ======  ============================  ====================  ====================  ====================
@@ -182,13 +182,14 @@ Run     Layouts                       SS                    TT                  
 1       top and tile at the start     -456.53 / +23.23      -177.31 / +7.42       -22.74 / -14.09
 2       top rebuilt, same tile        -527.03 / +1.41       -220.51 / +0.28       -53.29 / -1.11
 3       tile and top rebuilt          -579.44 / +25.58      -260.53 / +16.39      -83.03 / +6.62
+4       top rebuilt, same tile        -591.32 / +30.59      -265.74 / +13.32      -86.16 / +5.57
 ======  ============================  ====================  ====================  ====================
 
 Run 1 missed hold at FF on the write data of a chain-state SRAM
 (``u_decide.chain_write_data[25]`` to ``g_chain[1]``, 51 endpoints), the
 miss that the top's own sign-off run also found. Run 2 missed by 1.11 ps on
-an input port (3.3). Run 3 meets hold at every corner. The setup misses in
-every run are those of 3.1 and 3.2.
+an input port (3.3). Runs 3 and 4 meet hold at every corner. The setup
+misses in every run are those of 3.1 and 3.2.
 
 5 Not Run
 =========
