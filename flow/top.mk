@@ -53,19 +53,18 @@ $(eval $(call top_stage,route_global,$(TOP_BUILD)/cts.$(PNR_DB_EXT)))
 $(eval $(call top_stage,route_detail,$(TOP_BUILD)/route_global.$(PNR_DB_EXT)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/route_detail.$(PNR_DB_EXT)))
 
-# Each stage writes a DEF beside its database for the other tools.
-$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.$(PNR_DB_EXT)
-$(TOP_BUILD)/place.def: $(TOP_BUILD)/place.$(PNR_DB_EXT)
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.$(PNR_DB_EXT)
+# Each stage writes a DEF beside its database for the other tools, so what
+# is made from a DEF depends on the database. A rule from DEF to database
+# without a recipe left the GDS of the run before.
 
 # Pictures, drawn without a display
-$(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png: $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE_BUILD) IMAGE_DEF=$< IMAGE_PNG=$@ \
+$(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png: $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.$(PNR_DB_EXT) flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE_BUILD) IMAGE_DEF=$(TOP_BUILD)/$*.def IMAGE_PNG=$@ \
 	openroad -no_init -no_splash -exit flow/top/image.tcl
 
 # The GDS takes the tiles' and the SRAMs' layouts in place of their abstracts.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py $(TILE_BUILD)/final.gds
-	$(PYTHON_EXE) flow/top/gds.py $< $(TILE_BUILD)/final.gds $@
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/top/gds.py $(TILE_BUILD)/final.gds
+	$(PYTHON_EXE) flow/top/gds.py $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds $@
 
 # Hand-off views, one session a corner
 TOP_VIEWS := $(TOP_BUILD)/views

@@ -69,6 +69,17 @@ step_open pst_top_route top_flow make top-route top
 step top_floorplan python3 scripts/check_floorplan.py top build/pst_top/place.def flow/top/settings.tcl --tile-lef build/pst_tile/pst_tile.lef
 step top_early signoff run signoff/pst_top.toml --early build/pst_top/place.def --out build/ci/signoff_top_early
 step_open pst_top_route top_route python3 scripts/check_route.py pst_top build/pst_top
+
+# --------------------------------------------------------------------------
+# Own checks of the routed netlists
+# --------------------------------------------------------------------------
+
+step tile_scan_shift make scan-shift-tile
+step top_scan_shift make scan-shift-top
+step tile_loop_depth make check-loop-depth-tile
+step top_loop_depth make check-loop-depth-top
+step reset_xstate make check-xstate
+
 step_open pst_top_equivalence top_equivalence make top-equivalence EQUIVALENCE_BUDGET=1800
 
 # --------------------------------------------------------------------------

@@ -105,10 +105,10 @@ load_ff   = 10
 # ==========================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "pst_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains through the top and the tiles are stitched by place after global placement"
+reason = "scan flops replace the plain flops after the floorplan, and the chains through the top and the tiles are stitched by place after global placement. The tiles' scan inputs, tied low in the RTL, then carry the chains; with scan_en at 0 no tile reads them, which the tile's own equivalence proof shows, so they are compared as held low"
 
 [[allow]]
 what   = "latch"

@@ -74,6 +74,66 @@ proc strengthen_clock_leaves {limit buffer} {
   puts "clock leaf drivers strengthened: $swapped"
 }
 
+# A leaf that stays slow with the strongest driver is split: a second
+# driver on the same parent net takes the sinks farther from the first.
+proc split_clock_leaves {limit buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set slow {}
+  set done [dict create]
+  foreach inst [$block getInsts] {
+    if {![register_master [$inst getMaster]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $done [$net getId]]} { continue }
+    dict set done [$net getId] 1
+    if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] > $limit} {
+      lappend slow $net
+    }
+  }
+
+  set split 0
+  foreach net $slow {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set driver_inst [$driver getInst]
+    set parent [[$driver_inst findITerm A] getNet]
+    if {$parent eq "NULL"} { continue }
+    lassign [$driver_inst getLocation] driver_x driver_y
+
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || ![register_master [$sink getMaster]]} { continue }
+      lassign [$sink getLocation] x y
+      lappend sinks [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set far [lrange [lsort -integer -decreasing -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+    if {[llength $far] == 0} { continue }
+
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      incr sum_x [lindex $sink 2]
+      incr sum_y [lindex $sink 3]
+    }
+    set name "[$driver_inst getName]_split"
+    set clone [odb::dbInst_create $block $master $name]
+    $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block "[$net getName]_split"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $parent
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr split
+  }
+  puts "clock leaves split: $split"
+}
+
 # Port registers later than the mean by more than the window move to the
 # nearest leaf net whose sinks arrive close to the mean. Only nets that
 # already clock registers are taken, so no trunk gets a new load.

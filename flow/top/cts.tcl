@@ -58,6 +58,8 @@ estimate_parasitics -placement
 
 strengthen_clock_leaves $settings(leaf_slew_limit) $settings(leaf_buffer)
 estimate_parasitics -placement
+split_clock_leaves $settings(leaf_split_limit) $settings(leaf_buffer)
+estimate_parasitics -placement
 pull_port_registers $settings(port_window)
 estimate_parasitics -placement
 report_port_arrivals

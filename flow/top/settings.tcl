@@ -85,6 +85,10 @@ set settings(clock_root)      BUFx12f_ASAP7_75t_R
 set settings(leaf_slew_limit) 50
 set settings(leaf_buffer)     BUFx12f_ASAP7_75t_R
 
+# A leaf still slower than this is split. Routed, 95 ps here gave 63 ps
+# at TT against the sign-off's 60.
+set settings(leaf_split_limit) 65
+
 # Port registers later than the mean by more than this (placement estimate)
 # move up one level of the tree. The sign-off window is 37 ps, and routing
 # added about 17 ps to the spread.
