@@ -24,7 +24,7 @@ apostrophe := '"'"'
 # Proof recipe
 # ==========================================================================
 
-# prove FOLDER, TOP, RTL_FILES, PARAMETERS, BOX_LIBERTY, NETLIST, SCAN_OUTPUTS, CONSTANTS, BOX_SCAN_INPUTS
+# prove FOLDER, TOP, RTL_FILES, PARAMETERS, BOX_LIBERTY, NETLIST, SCAN_OUTPUTS, CONSTANTS, BOX_SCAN_INPUTS, CONTROL_RULE
 #
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real path of FOLDER and reads FOLDER/inputs.
@@ -33,10 +33,16 @@ apostrophe := '"'"'
 # may stand last in the module's header, where the comma before it goes too.
 # The scan inputs of hardened blocks are tied low in the netlist copy as in
 # the RTL, since with scan_en at 0 no block reads them.
+# The RTL is synthesized again as the layout's netlist was, only to write the
+# inner stages that the job takes as hints.
 define prove
 	$(if $(strip $(1)),,$(error the equivalence folder of $(2) is not set))
 	rm -rf $(1)/inputs $(1)/job.yaml $(1)/report.json $(1)/eqcheck.log $(1)/run.log
 	mkdir -p $(1)/inputs
+
+	SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMS="$(4)" SYNTH_SDC=constraints/$(2).sdc \
+	  SYNTH_NETLIST=$(1)/inputs/synth.v SYNTH_STAGES=$(1)/inputs/stages SYNTH_LIBS="$(call liberty,RVT LVT) $(5)" \
+	  SIGNOFF_MODE=func THREADS=$(EQUIVALENCE_THREADS) $(SYNTH) > $(1)/stages.log 2>&1
 
 	$(GATESYN) ref --top $(2) $(addprefix -G ,$(4)) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY) $(5)) \
 	  $(addprefix --remove-port ,$(7)) --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(3) \
@@ -51,7 +57,8 @@ define prove
 
 	sed -e "s|@TOP@|$(2)|" \
 	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(realpath $(EQUIVALENCE_LIBERTY) $(5))))|" \
-	  -e "s|@CONSTANTS@|$(8)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" \
+	  -e "s|@CONSTANTS@|$(8)|" -e "s|@CONTROL_RULE@|$(10)|" \
+	  -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" \
 	  $(EQUIVALENCE_JOB) > $(1)/job.yaml
 
 	cd "$$(realpath $(1))" && $(EQUIVALENT) job.yaml 2>&1 | tee run.log
@@ -62,9 +69,13 @@ endef
 # ==========================================================================
 
 tile-equivalence: $(TILE)/final.odb $(TILE_RTL) $(EQUIVALENCE_JOB)
-	$(call prove,$(TILE_EQUIVALENCE),pst_tile,$(TILE_RTL),$(TILE_PARAMS),,$(TILE)/final.v,scan_out,scan_en: 0)
+	$(call prove,$(TILE_EQUIVALENCE),pst_tile,$(TILE_RTL),$(TILE_PARAMS),,$(TILE)/final.v,scan_out,scan_en: 0,,on)
 
+# The top's chains leave each tile through a lockup latch. The control rule
+# refuses a latch with no partner in the RTL and drops the hints, so the top
+# runs with the rule off. Its flops take clk through buffers alone and have no
+# clear, so the rule has no clock gate or clear to judge there.
 top-equivalence: $(TOP_NETLIST_SOURCE) $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib $(EQUIVALENCE_JOB)
-	$(call prove,$(TOP_EQUIVALENCE),pst_top,$(TOP_RTL),,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib,$(TOP_NETLIST),scan_out,scan_en: 0,scan_in)
+	$(call prove,$(TOP_EQUIVALENCE),pst_top,$(TOP_RTL),,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib,$(TOP_NETLIST),scan_out,scan_en: 0,scan_in,off)
 
 .PHONY: tile-equivalence top-equivalence

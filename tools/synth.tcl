@@ -45,7 +45,13 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis
-synthesize -effort medium
+# SYNTH_STAGES adds the inner stages that guide the equivalence proof. They
+# leave the netlist byte for byte as it is without them.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort medium {*}$stages
 
 # Reports
 set reports [file dirname $netlist]
