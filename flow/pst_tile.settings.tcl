@@ -19,7 +19,9 @@ set settings(utilization)     0.72
 set settings(aspect)          1.5
 set settings(growth)          1.04
 set settings(core_margin)     1.08
-set settings(signal_layers)   M1-M6
+# M1 holds the cells' pins: router wires on it broke V0.M1.AUX.3 beside a
+# cell's via once the chain pins changed, so signals start on M2.
+set settings(signal_layers)   M2-M6
 set settings(clock_layers)    M4-M6
 
 # Chain pins sit in a band above the south edge, at the same heights on the

@@ -131,7 +131,7 @@ def next_stop(net, chain, components, loads_of_net, driver_of_pin, extra_ports, 
         return None
     for instance, pin in loads:
         master = components.get(instance, ("",))[0]
-        if pin == "A" and master.startswith(("BUF", "HB")):
+        if pin == "A" and master.startswith(("BUF", "HB", "INV")):
             found = next_stop(driver_of_pin.get((instance, "Y")), chain, components, loads_of_net,
                               driver_of_pin, extra_ports, depth + 1)
             if found is not None:
@@ -244,7 +244,8 @@ def check_tile(arguments):
     clock_x = pins.get("clk", ("", -1, -1))[1]
     check("clock pin", abs(clock_x - (die[0] + die[2]) / 2) <= 2.0, "clk at x = %.1f, tile centre %.1f" % (clock_x, (die[0] + die[2]) / 2))
 
-    check("routing layers", settings.get("signal_layers") == "M1-M6", "signal layers %s (limit M1 to M6)" % settings.get("signal_layers"))
+    check("routing layers", settings.get("signal_layers") in ("M1-M6", "M2-M6"),
+          "signal layers %s (limit M1 to M6)" % settings.get("signal_layers"))
     trace_chains(components, nets, int(settings.get("scan_chains", "2")))
 
 

@@ -5,10 +5,14 @@
 include = "signoff/pst_tile.limits.toml"
 design  = "designs/pst_tile.json"
 
+# The build that is judged: -D tile=FOLDER judges a trial or a copy.
+[vars]
+tile = "build/pst_tile"
+
 [files]
-synth = "build/pst_tile/synth.v"
-def   = "build/pst_tile/final.def"
-gds   = "build/pst_tile/final.gds"
+synth = "$tile/synth.v"
+def   = "$tile/final.def"
+gds   = "$tile/final.gds"
 
 # ==========================================================================
 # Modes
