@@ -80,7 +80,7 @@ step tile_loop_depth make check-loop-depth-tile
 step top_loop_depth make check-loop-depth-top
 step reset_xstate make check-xstate
 
-step_open pst_top_equivalence top_equivalence make top-equivalence EQUIVALENCE_BUDGET=1800
+step top_equivalence make top-equivalence EQUIVALENCE_BUDGET=1800
 
 # --------------------------------------------------------------------------
 # Summary
