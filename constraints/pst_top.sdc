@@ -138,10 +138,12 @@ if {$mode eq "flow"} {
 # cannot see the tile's scan_en held low. In functional mode the paths into
 # them are false: the tile's equivalence proof with scan_en held at 0 (make
 # tile-equivalence) shows that no register or output of the tile depends on
-# scan_in. The flow keeps their hold check for the shift paths.
+# scan_in. The flow keeps their hold check for the shift paths. The
+# exception names the pins by -through, which also holds where the tile is
+# read from its gates and the pins belong to a module.
 set tile_scan_inputs [get_pins -hierarchical gen_tile*/scan_in*]
 if {$mode eq "func"} {
-  set_false_path -to $tile_scan_inputs
+  set_false_path -through $tile_scan_inputs
 } elseif {$mode eq "flow"} {
-  set_false_path -setup -to $tile_scan_inputs
+  set_false_path -setup -through $tile_scan_inputs
 }
