@@ -123,3 +123,30 @@ make flat-timing                     FLAT_CORNERS=XX, no Liberty for the corner 
 make flat-timing                     top's final stage older than the tile's     FAIL final stage not built on the tile's
                                      new views                                   pst_tile.lef, make stops before the runs
 ===================================  ==========================================  ===================================================
+
+7 Tile Placement in the Top's GDS
+=================================
+
+The top's GDS merge (flow/top/gds.py) stops when a tile lies outside the
+die, because a tile that the DEF reader cannot find in the LEF files is
+placed as an empty dummy and turned about its origin. The merge was run on
+the routed top of 01:37 twice, once as committed and once from a copy that
+gives the tile LEF by the relative path of the earlier script. The results
+are listed below.
+
+===================================  ==========================================  ===================================================
+Check                                Input                                       Result
+===================================  ==========================================  ===================================================
+flow/top/gds.py                      tile LEF by its full path                   pass, wrote the GDS, die 568.296 x 185.76 um
+flow/top/gds.py, copy                tile LEF by a relative path                 FAIL pst_tile placed outside the die at r180
+                                                                                 281.136,1.056
+===================================  ==========================================  ===================================================
+
+8 Top Equivalence
+=================
+
+The top's equivalence target was run on two damaged copies of a routed
+netlist, as the record "Top Equivalence Proof" describes: one inverter on
+tile 0's drain pin changed to a buffer (not equivalent after 14 s), and the
+data pins of two feeder flops swapped (no answer after 511 s). The target
+failed in both cases.
