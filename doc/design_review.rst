@@ -39,11 +39,11 @@ R4    After reset the array mode is idle, every       high      The tile's reset
       cell clock gate is closed, and the                        gates and clears valid bits, flags, carried    length in mid-batch and in mid-packet,
       synchronous reset changes nothing; a stale                H and shadow valid bits; minimum reset length  then a packet in the first cycle after
       batch survives a reset in mid-batch                       8 cycles (Interface 11, Design Plan 5)         reset; four-state check of control
-                                                                                                               outputs, which passes in the four-state
-                                                                                                               simulator (no script of its own yet)
+                                                                                                               outputs (make check-xstate, RTL and routed
+                                                                                                               netlist)
 R5    The platform's fakeram model ORs a write into   medium    The project's own macro models replace the     bench run ``test=hazard``: three subreads of
       the old word: 0x1 then 0x2 reads back 0x3                 word and return the old word on a read during  one well, on RTL and on netlists through
-                                                                a write; sign-off names them as the models     gate simulation: tile passed, top open
+                                                                a write; sign-off names them as the models     gate simulation: tile and top passed
 R6    Upright SRAMs set a strip of about 94 um and a  high      Turned (R90) SRAMs in two rows of four, if a   run record R6 pin-access trial; the
       die near 3:1, a third of it empty                         routed trial reaches every pin cleanly         floorplan check's aspect, channel and
                                                                                                                orientation figures

@@ -534,3 +534,12 @@ macro view whose obstruction leaves room for a via landing at each pin.
 The turn wire of section 7.1 was budgeted for the 50 um strip of a turned
 window store. The upright strip makes that wire about 45 um longer, and the
 crossing at the turn is checked in the top's own timing.
+
+9 RTL Freeze
+============
+
+The RTL is frozen at commit 1aa92e2, the last change to rtl/. After it, the
+top's layout and timing checks, the scan shift, link depth and four-state
+checks, flat timing and both equivalence proofs called for no change to the
+RTL. Every later change to rtl/ must name its reason: a report, a review
+finding or a failing test.
