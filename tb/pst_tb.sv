@@ -589,6 +589,15 @@ module pst_tb;
     return result;
   endfunction
 
+  // Against fill C with A last, only the end cell on diagonal (>= 0) matches.
+  function automatic window_t lone_match_query(int diagonal);
+    window_t result;
+    result = fill_window(2'd1);
+    result[2*(WINDOW_BASES - 1 - diagonal) +: 2] = 2'd0;
+    result[2*(WINDOW_BASES - 1) +: 2]            = 2'd2;
+    return result;
+  endfunction
+
   // ------------------------------------------------------------------------
   // Start and end of every run
   // ------------------------------------------------------------------------
@@ -1217,9 +1226,14 @@ module pst_tb;
     logic [15:0] settings [7] = '{16'h0000, 16'hFFFF, 16'h0F0F, 16'hF0F0, 16'h000F,
                                   16'hF00F, 16'hFFF0};
     int          half;
+    int          cells;
+    int          head_diagonal;
+    int          tail_diagonal;
     window_t     reference;
+    window_t     tail;
 
     half     = model.band / 2;
+    cells    = model.band / 16;
     molecule = new(random, 400);
     send_pass(30, 0, molecule, 0, 0, 25);
     send_subread(31, 0, fill_window(2'd0), fill_window(2'd0));
@@ -1275,6 +1289,35 @@ module pst_tb;
     expect_head(0, half - 1, 0);
     drain();
     expect_model_result("lower move before lower column", 1, 0, half - 1, 0);
+
+    // Same scores again, with one matching end cell: its diagonal move must
+    // win where the first merge level sets tile 12 against tile 3 (head) and
+    // tile 15 against tile 0 (tail), both of whose lower columns end on an
+    // insertion.
+    head_diagonal = 12 * cells + cells / 2 - half;
+    tail_diagonal = 15 * cells + cells / 2 - half;
+    send_subread(35, 0, reference, reference);
+    send_subread(35, 0, lone_match_query(head_diagonal), lone_match_query(tail_diagonal));
+    drain();
+    expect_model_result("one diagonal move in tile 12 at equal scores", 1, 0, head_diagonal, 0);
+    expect_model_result("one diagonal move in tile 15 at equal scores", 3, 0, tail_diagonal, 0);
+
+    // Match 15 along the last cell of tile 10 and a cell of tile 2, so every
+    // bit of match reaches those cells' scoring clones.
+    write_register(ADDRESS_SCORING, 32'h0000_FFFF);
+    head_diagonal = 11 * cells - 1 - half;
+    tail_diagonal = 2 * cells + cells / 2 - half;
+    reference     = random.window();
+    tail          = random.window();
+    send_subread(36, 0, reference, tail);
+    reference = diagonal_query(random, reference, head_diagonal);
+    tail      = diagonal_query(random, tail, tail_diagonal);
+    send_subread(36, 0, reference, tail);
+    drain();
+    expect_model_result("match 15 along one diagonal", 1,
+                        15 * (WINDOW_BASES - head_diagonal), head_diagonal, 0);
+    expect_model_result("match 15 along one diagonal", 3,
+                        15 * (WINDOW_BASES + tail_diagonal), tail_diagonal, 0);
   endtask
 
   // ------------------------------------------------------------------------

@@ -250,6 +250,22 @@ package pst_tb_pkg;
     return query;
   endfunction
 
+  // Query that copies reference along one diagonal, from the diagonal's
+  // first cell to its end cell; the other bases are random.
+  function automatic window_t diagonal_query(pst_random random, window_t reference,
+                                             int diagonal);
+    window_t query;
+
+    for (int i = 0; i < WINDOW_BASES; i++) begin
+      if (i + diagonal >= 0 && i + diagonal < WINDOW_BASES) begin
+        query[2*i +: 2] = base_at(reference, i + diagonal);
+      end else begin
+        query[2*i +: 2] = 2'(random.next());
+      end
+    end
+    return query;
+  endfunction
+
   // ------------------------------------------------------------------------
   // Packet builders
   // ------------------------------------------------------------------------
