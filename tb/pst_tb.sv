@@ -1144,9 +1144,15 @@ module pst_tb;
   // ------------------------------------------------------------------------
 
   task automatic run_backpressure();
-    pst_molecule molecule;
-    int          sent_before;
-    int          threshold;
+    pst_molecule       molecule;
+    int                sent_before;
+    int                threshold;
+    int                half;
+    window_t           previous_head;
+    window_t           previous_tail;
+    window_t           head;
+    window_t           tail;
+    alignment_result_t tail_end;
 
     molecule = new(random, 400);
     for (int well = 1; well <= 4; well++) begin
@@ -1215,6 +1221,36 @@ module pst_tb;
     drain();
     ready_mode  = READY_ALWAYS;
     gap_percent = 0;
+
+    // A record that waits in the egress skid entry behind a held readback.
+    // Its tail ends on a deletion, so bit 115 of the entry is set. Where the
+    // last two reference bases are equal, a diagonal move ties the planned
+    // deletion and wins, so the windows are drawn until the model agrees.
+    half          = model.band / 2;
+    tail_end.move = MOVE_DIAGONAL;
+    for (int attempt = 0; attempt < 20 && tail_end.move != MOVE_DELETION; attempt++) begin
+      previous_tail = random.window();
+      tail          = path_query(random, previous_tail, 12, half, 1);
+      tail_end      = align(tail, previous_tail, 16'h2684, model.band);
+    end
+    if (tail_end.move != MOVE_DELETION) begin
+      finish_fail("no tail window ending on a deletion was found for the skid entry");
+    end
+    previous_head = random.window();
+    head          = path_query(random, previous_head, 4, half, 0);
+    write_register(ADDRESS_SCORING, 32'h0000_2684);
+    send_subread(95, 0, previous_head, previous_tail);
+    drain();
+    ready_mode = READY_LOW;
+    read_register(ADDRESS_SCORING);
+    send_subread(95, 0, head, tail);
+    wait_sent();
+    if (expected[expected.size() - 1].data[115:114] !== MOVE_DELETION) begin
+      report_error("the record meant for the skid entry has no deletion at its tail end");
+    end
+    wait_cycles(LATENCY_LIMIT + 200);
+    ready_mode = READY_ALWAYS;
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
