@@ -1043,6 +1043,32 @@ module pst_tb;
     send_unrelated(6);
     send_unrelated(6);
     drain();
+
+    // Reset in the four cycles in which the tiles hand their results to the
+    // merge, 20 to 23 cycles before the record would leave. No result caught
+    // there may outlive the reset: the forward records after it report A3 as
+    // their tail, which a stale A3 result would replace.
+    send_unrelated(12);
+    send_unrelated(12);
+    drain();
+    latency = last_record_latency;
+    mark    = packets_sent;
+    send_unrelated(12);
+    while (packets_sent == mark) begin
+      @(negedge clk);
+    end
+    wait_cycles(latency - 21);
+    $display("INFO cycle %0d: reset of %0d cycles in the drain window, %0d cycles after the last beat",
+             cycle, RESET_CYCLES, latency - 21);
+    apply_reset(RESET_CYCLES);
+    head = random.window();
+    tail = random.window();
+    send_subread(12, 0, head, tail);
+    send_subread(12, 0, head, tail);
+    expect_head(256, 0, 0);
+    send_subread(12, 0, head, tail);
+    expect_head(256, 0, 0);
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
