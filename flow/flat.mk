@@ -58,26 +58,47 @@ $(FLAT)/%.spef: $(FLAT)/inputs/%/final.odb flow/flat_spef.tcl
 # Timing, one session a mode and corner
 # ==========================================================================
 
+# OpenSTA times the sessions, three side by side with one thread each. The
+# router's sessions remain as flat-timing-router, for comparison.
+STA              ?= sta
+FLAT_STA         := $(STA) -no_init -no_splash -exit
+FLAT_JOBS        ?= 3
+FLAT_STA_THREADS ?= 1
+
 FLAT_INPUTS := $(FLAT)/pst_top.spef $(FLAT)/pst_tile.spef $(FLAT)/inputs/pst_top/final.v \
-               $(FLAT)/inputs/pst_tile/final.v flow/flat_timing.tcl constraints/pst_top.sdc
+               $(FLAT)/inputs/pst_tile/final.v constraints/pst_top.sdc
 
 # A run that crashes keeps its log for the summary, dated back so that the
 # next make runs it again.
-# flat_run MODE, CORNER
+# flat_run FOLDER, MODE, CORNER, SCRIPT, COMMAND, THREADS
 define flat_run
-$(FLAT)/$(1)_$(2).log: $(FLAT_INPUTS)
-	{ FLAT_DIR=$(FLAT) FLAT_CORNER=$(2) SIGNOFF_MODE=$(1) SDC_FILE=constraints/pst_top.sdc \
-	  THREADS=$(FLAT_THREADS) $(PNR) flow/flat_timing.tcl; echo "exit status $$$$?"; } > $$@ 2>&1
+$(FLAT)/$(1)/$(2)_$(3).log: $(FLAT_INPUTS) flow/$(4)
+	@mkdir -p $(FLAT)/$(1)
+	{ FLAT_DIR=$(FLAT) FLAT_CORNER=$(3) SIGNOFF_MODE=$(2) SDC_FILE=constraints/pst_top.sdc \
+	  THREADS=$(6) $(5) flow/$(4); echo "exit status $$$$?"; } > $$@ 2>&1
 	@tail -n 2 $$@
 	@grep -q "^exit status 0$$$$" $$@ || touch -d @0 $$@
 endef
 
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+  $(eval $(call flat_run,sta,$(mode),$(corner),flat_timing_sta.tcl,$(FLAT_STA),$(FLAT_STA_THREADS))) \
+  $(eval $(call flat_run,router,$(mode),$(corner),flat_timing.tcl,$(PNR),$(FLAT_THREADS)))))
 
-FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).log))
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
-flat-timing: $(FLAT_LOGS)
-	$(PYTHON_EXE) scripts/check_flat_timing.py $(FLAT)/summary.txt $(FLAT_LOGS)
+FLAT_STA_LOGS    := $(FLAT_RUNS:%=$(FLAT)/sta/%.log)
+FLAT_ROUTER_LOGS := $(FLAT_RUNS:%=$(FLAT)/router/%.log)
+
+# The parasitics are made first, one at a time, so that only the sessions
+# run side by side.
+flat-timing: $(FLAT)/pst_top.spef $(FLAT)/pst_tile.spef
+	+$(MAKE) -j$(FLAT_JOBS) flat-sessions
+	$(PYTHON_EXE) scripts/check_flat_timing.py $(FLAT)/sta/summary.txt $(FLAT_STA_LOGS)
+
+flat-sessions: $(FLAT_STA_LOGS)
+
+flat-timing-router: $(FLAT_ROUTER_LOGS)
+	$(PYTHON_EXE) scripts/check_flat_timing.py $(FLAT)/router/summary.txt $(FLAT_ROUTER_LOGS)
 
 # ==========================================================================
 # Comparison with the top's own timing
@@ -106,4 +127,4 @@ flat-compare: $(foreach mode,$(FLAT_MODES),$(FLAT)/tile_alone_$(mode).log \
 flat-clean:
 	rm -rf $(FLAT)
 
-.PHONY: flat-timing flat-compare flat-clean
+.PHONY: flat-timing flat-sessions flat-timing-router flat-compare flat-clean

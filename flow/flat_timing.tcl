@@ -9,6 +9,7 @@ set mode     $::env(SIGNOFF_MODE)
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set_thread_count $::env(THREADS)
 puts "flat timing: mode $mode, corner $corner"
+puts "timer router"
 
 # Kit and SRAM views
 foreach vt {RVT LVT SLVT} {

@@ -44,6 +44,7 @@ def read_run(path):
     (status,) = line(text, r"^exit status (\d+)$")
     if status != "0":
         raise Unread("run ended with exit status %s" % status)
+    (run["timer"],) = line(text, r"^timer (.+)$")
     (seconds,) = line(text, r"^flat timing complete in " + NUMBER + " s$")
     run["seconds"] = float(seconds)
     (tiles,) = line(text, r"^tile parasitics read for (\d+) instances$")
@@ -99,9 +100,11 @@ for path in log_files:
 # Summary
 # ==========================================================================
 
-rows = ["%-6s %-6s %10s %11s %8s %10s %11s %8s %14s %9s"
-        % ("Mode", "Corner", "WNS (ps)", "TNS (ps)", "Failing", "WHS (ps)", "THS (ps)", "Failing",
-           "Unconstrained", "Time (s)")]
+timers = sorted(set(run["timer"] for run in runs if run))
+rows = ["Timer: %s" % (", ".join(timers) or "none read"), ""]
+rows += ["%-6s %-6s %10s %11s %8s %10s %11s %8s %14s %9s"
+         % ("Mode", "Corner", "WNS (ps)", "TNS (ps)", "Failing", "WHS (ps)", "THS (ps)", "Failing",
+            "Unconstrained", "Time (s)")]
 paths = []
 for path, run in zip(log_files, runs):
     if run is None:
