@@ -8,6 +8,10 @@ import re
 import sys
 
 TILES = 16
+# Functional mode leaves the first scan flop of each tile's two chains
+# unconstrained, behind the false path through the tiles' scan inputs. A
+# timer that loses a clock leaves many more.
+UNCONSTRAINED_ALLOWED = {"func": 2 * TILES, "shift": 0}
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 PATH = r"worst %s %s slack " + NUMBER + r" from (\S+) to (\S+)$"
 
@@ -95,6 +99,11 @@ for path in log_files:
             problems.append("%s: %s slack %.2f ps, %d endpoints failing"
                             % (label, check, run[side]["worst"], run[side]["failing"]))
             failed.add(path)
+    allowed = UNCONSTRAINED_ALLOWED.get(run["mode"], 0)
+    if run["unconstrained"] > allowed:
+        problems.append("%s: %d unconstrained endpoints, at most %d expected"
+                        % (label, run["unconstrained"], allowed))
+        failed.add(path)
 
 # ==========================================================================
 # Summary
