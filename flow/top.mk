@@ -51,7 +51,8 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.$(PNR_DB_EXT)))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.$(PNR_DB_EXT)))
 $(eval $(call top_stage,route_global,$(TOP_BUILD)/cts.$(PNR_DB_EXT)))
 $(eval $(call top_stage,route_detail,$(TOP_BUILD)/route_global.$(PNR_DB_EXT)))
-$(eval $(call top_stage,final,$(TOP_BUILD)/route_detail.$(PNR_DB_EXT)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route_detail.$(PNR_DB_EXT)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/eco.$(PNR_DB_EXT)))
 
 # Each stage writes a DEF beside its database for the other tools, so what
 # is made from a DEF depends on the database. A rule from DEF to database

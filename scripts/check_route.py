@@ -48,7 +48,12 @@ def last_number(path, pattern):
 # ==========================================================================
 
 
-violations = last_number(os.path.join(folder, "route_detail.log"), r"Number of violations = (\d+)")
+# The top's ECO stage routes again after detailed routing, so its log has
+# the last count where it exists.
+route_log = os.path.join(folder, "eco.log")
+if not os.path.exists(route_log):
+    route_log = os.path.join(folder, "route_detail.log")
+violations = last_number(route_log, r"Number of violations = (\d+)")
 judge("%s_route_violations" % level, violations == 0, "%d violations after detailed routing" % violations)
 
 final_log = os.path.join(folder, "final.log")

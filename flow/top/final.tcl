@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage route_detail
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # Fill

@@ -90,8 +90,8 @@ set settings(leaf_buffer)     BUFx12f_ASAP7_75t_R
 set settings(leaf_split_limit) 65
 
 # Port registers later than the mean by more than this (placement estimate)
-# move up one level of the tree. The sign-off window is 37 ps, and routing
-# added about 17 ps to the spread.
+# move to a leaf near it. The sign-off window is 37 ps, and routing added
+# about 17 ps to the spread.
 set settings(port_window)     15
 
 # ==========================================================================
@@ -100,4 +100,10 @@ set settings(port_window)     15
 
 set settings(layer_adjust)    {M1 0.9 M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set settings(route_iterations) 64
+
+# The ECO reads the wires as the final report does. There the input paths
+# read up to 20 ps better than at sign-off, so setup aims 40 ps past zero. Hold
+# met at sign-off and is left alone, because its buffers cost the same
+# input paths their setup.
+set settings(eco_setup_margin) 40
 set settings(fill_cells)      {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
