@@ -12,7 +12,9 @@ LEYTE-PST Runs
 The runs that decided something are listed below, in order. WNS, TNS and hold
 are at SS in functional mode from the flow's own report, unless the stage says
 sign-off. The last column names the run record that describes the run. Overflow is that of global routing, and DRC is the router's count
-after detailed routing. A dash marks a figure that the run did not reach.
+after detailed routing. A sign-off row gives the worst hold of every corner.
+Run 15 passed every check but drc, which found one V0.M1.AUX.3 marker. A dash
+marks a figure that the run did not reach.
 
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
 No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   Hold      Overflow  DRC     Area (um2)   Record
@@ -31,4 +33,13 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
 12    top       no design repair at        final         0.0         0          +0.7      0         1       --           Top Input Buffer
                 global route
 13    top       hold margin 30 ps          final         0.0         0          +23.2     0         1       --           Top Layout Checks
+14    top       repair at SS and FF,       sign-off      0.0         0          -3.4      0         0       --           Top Sign-Off Runs
+                clock leaves, port regs    checks
+15    tile      chain pins 0.216 um deep   sign-off      pass        0          pass      0         0       1,962        Tile Sign-Off Run
+16    tile      signals on M2 to M6        sign-off      +27.7       0          +10.6     0         0       1,961        Tile Sign-Off Run
+17    top       slow clock leaves split    sign-off      0.0         0          +9.6      0         0       --           Top Sign-Off Runs
+                                           checks
+18    top       on the tile of run 16      sign-off      -11.8       -11.8      +8.6      0         0       6,604        Top Sign-Off Runs
+19    top       ECO stage, setup sizing    sign-off      -6.7        -6.7       +8.6      0         0       --           Top Sign-Off Runs
+                                           checks
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================

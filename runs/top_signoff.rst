@@ -1,0 +1,109 @@
+.. ======================================================================
+.. top_signoff.rst : whole sign-off runs of the routed top
+.. ======================================================================
+
+=====================================
+Top Sign-Off Runs
+=====================================
+
+1 Runs
+======
+
+The routed top was judged three times by the whole sign-off run, in both
+modes at SS, TT and FF, each time on a copy of the layout so that the next
+layout run could go on meanwhile::
+
+    signoff run signoff/pst_top.toml -j 8 --record -D top=COPY/pst_top -D tile=COPY/pst_tile
+
+Between the whole runs, each layout was judged by the timing and layout
+checks alone (``--only slack,clocks,electrical,routing``, 4 to 10 minutes).
+The runs are listed below.
+
+====  =====================================  ===========  ==================================================
+Run   Layout                                 Time         Verdict
+====  =====================================  ===========  ==================================================
+A     as left by the first pass (run 13)     44 min       FAIL: equiv, rtl, drc, lvs, levels, record;
+                                                          open: mutants, routing, slack, clocks, electrical
+B     repair at SS and FF, balanced clock    33 min       FAIL: slack (-11.8 ps, one input path);
+      leaves and port registers (run 18)                  open: mutants
+C     with the ECO stage (run 19)            see 4        see 4
+====  =====================================  ===========  ==================================================
+
+2 Misses of Run A and Their Causes
+==================================
+
+**drc and lvs** reported ``16 cells differ between the GDS and the
+database: gen_tile[10].u_tile (pst_tile) is not at its place in the GDS``.
+The GDS merge gave the tile LEF by a relative path, which the DEF reader
+resolves from the DEF's folder. The tile became an empty dummy, and the
+eight R180 tiles were turned about their origin, 43 um below the die. The
+LEF is now given by its full path, and the merge stops when a tile lies
+outside the die. A later copy also showed that the GDS rule depended on the
+DEF through a rule without a recipe, so that make kept the GDS of the run
+before. The GDS and pictures now depend on the database.
+
+**equiv and rtl** reported ``32 of 3198 macro inputs differ``, the tiles'
+scan inputs, which the RTL ties low and the layout stitches into the chains.
+With scan_en at 0 no tile reads them, which the tile's own equivalence proof
+shows, so [[inserted]] now holds ``pst_tile/scan_in*`` low with that
+reason. Both checks then passed in 36 and 59 s.
+
+**levels** reported ``no run of its own has judged this GDS``, because the
+tile had been streamed again after its sign-off run. The tile was judged
+again after its last change (Tile Sign-Off Run, section 4).
+
+**slack, clocks, electrical and routing** were the misses of the Top Layout
+Checks record: FF hold -14.9 ps on a chain-state SRAM's write data, port
+skew 43.2 against 37.0 ps, clock slew 61.1 against 60 ps, one 340 ps slew
+and one M6 short at a chain pin of gen_tile[15]. The flow now repairs hold
+at SS and FF together, strengthens or splits slow clock leaves, and moves
+late port registers to leaves near the mean. The tile's chain pins were
+made 0.216 um deep, which took the router's wire end off the abstract's
+blockage. The figures before and after are listed below.
+
+=================================  ==================  ==================
+Figure                             Run A               Run B
+=================================  ==================  ==================
+setup slack, func, SS              0.0 ps (latch)      -11.8 ps
+hold slack, worst corner           -14.9 ps (FF)       +8.6 ps
+port skew (limit 37.0 ps)          43.2 ps             32.4 ps
+clock slew, TT (limit 60 ps)       61.1 ps             45.9 ps
+slew over the limit                1 pin               none
+router violations, short           1                   0
+drc, lvs                           fail (tiles)        pass
+static IR drop (limit 2.6%)        (tiles misplaced)   2.04%
+power, workload                    (tiles misplaced)   252.7 mW
+=================================  ==================  ==================
+
+The setup slack of 0.0 ps in run A is the scan lockup latches at the scan
+inputs, which borrow what their inputs need, so it hid the flops' figure.
+
+3 Miss of Run B
+===============
+
+Run B missed setup at SS by 11.8 ps on one endpoint::
+
+    setup/func/SS: -0.01179 ns, s_axis_tvalid to u_stream_buffer.in_ready$_SDFF_PP0_/D
+
+The input budget starts at the clock arrival of the port register nearest
+the mean (614 ps), while in_ready is clocked at 549 ps, within the port
+window but early of the reference. The path holds six buffers from the
+port and five gates. An ECO stage now runs on the routed database before
+the final stage: it extracts, sizes cells of failing setup paths only,
+moves no cell and leaves the clock tree, and routes incrementally. It
+resized one cell, and the miss fell to 6.7 ps. Three other trials were
+judged by the timing checks and dropped, each worse on the input paths or
+the port skew:
+
+===============================================  ==================================================
+Trial                                            Result at sign-off
+===============================================  ==================================================
+ECO repairing hold as well (margin 5 ps)         setup -3.6 ps, port skew 38.0 against 37.0 ps
+input buffer fenced beside the west pins         ingress paths into the fence read -29 ps in the flow
+port registers balanced again on the routed tree moved 299 registers, setup -231 ps in the flow
+===============================================  ==================================================
+
+4 Run C
+=======
+
+Run C judged the layout that the committed flow builds.
