@@ -80,6 +80,15 @@ $(TOP_VIEWS)/pst_top.lef: $(TOP_VIEWS)/views.sum
 	  $(PNR) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$$corner.log || exit 1; \
 	done
 
+# Clock skew between neighbouring tiles, one session a corner
+top-check-tile-skew: $(TOP_BUILD)/final.$(PNR_DB_EXT)
+	mkdir -p $(TOP_BUILD)/checks
+	status=0; for corner in SS TT FF; do \
+	  TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc SKEW_CORNER=$$corner \
+	  THREADS=$(PNR_THREADS) $(PNR) flow/top/tile_skew.tcl > $(TOP_BUILD)/checks/tile_skew_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(ok|FAIL) |^worst|Error" $(TOP_BUILD)/checks/tile_skew_$$corner.log; \
+	done; exit $$status
+
 # Timing of one stage in one mode: make top-report TOP_STAGE=place MODE=func
 TOP_STAGE ?= place
 top-report: $(TOP_BUILD)/$(TOP_STAGE).$(PNR_DB_EXT)
@@ -118,4 +127,4 @@ top-views: $(TOP_VIEWS)/pst_top.lef
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-views top-report top-clean
+.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean

@@ -150,3 +150,13 @@ netlist, as the record "Top Equivalence Proof" describes: one inverter on
 tile 0's drain pin changed to a buffer (not equivalent after 14 s), and the
 data pins of two feeder flops swapped (no answer after 511 s). The target
 failed in both cases.
+
+9 Clock Skew Between Neighbouring Tiles
+=======================================
+
+``make top-check-tile-skew`` times the routed top at SS, TT and FF, one
+corner a session, and compares the clock arrival at the clk pins of each
+pair of neighbouring tiles along the chain with the 15 ps of the Design Plan,
+section 7.1. On the layout of run 19 it failed at SS, where tiles 3 and 4
+are 15.2 ps apart, and passed at TT (12.3 ps) and FF (11.4 ps). The miss is
+listed in signoff/pending.

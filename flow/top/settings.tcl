@@ -80,6 +80,10 @@ set settings(max_skew)        30
 set settings(clock_buffers)   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(clock_root)      BUFx12f_ASAP7_75t_R
 
+# Clock skew between the clk pins of neighbouring tiles, the budget that the
+# tile's chain ports carry (Design Plan 7.1)
+set settings(tile_skew_limit) 15.0
+
 # Leaf drivers whose sinks see a slower edge than this at SS (placement
 # estimate) are swapped for the strongest clock buffer.
 set settings(leaf_slew_limit) 50
