@@ -42,12 +42,12 @@ def read_run(path):
     text = open(path, errors="replace").read()
 
     run = {}
-    run["mode"], run["corner"] = line(text, r"^flat timing: mode (\w+), corner (\w+)$")
-    if (run["mode"], run["corner"]) != expected.groups():
-        raise Unread("log is of %s %s" % (run["mode"], run["corner"]))
     (status,) = line(text, r"^exit status (\d+)$")
     if status != "0":
         raise Unread("run ended with exit status %s" % status)
+    run["mode"], run["corner"] = line(text, r"^flat timing: mode (\w+), corner (\w+)$")
+    if (run["mode"], run["corner"]) != expected.groups():
+        raise Unread("log is of %s %s" % (run["mode"], run["corner"]))
     (run["timer"],) = line(text, r"^timer (.+)$")
     (seconds,) = line(text, r"^flat timing complete in " + NUMBER + " s$")
     run["seconds"] = float(seconds)
