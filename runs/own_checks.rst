@@ -124,6 +124,31 @@ make flat-timing                     top's final stage older than the tile's    
                                      new views                                   pst_tile.lef, make stops before the runs
 ===================================  ==========================================  ===================================================
 
+The flat sessions now run in OpenSTA, whose logs add a timer line and count
+the clock gates' SE pins of shift mode apart ("Flat Timing of the Top",
+section 2). The summary script was run again on damaged copies of the
+passing shift SS log of run 5, made by hand under build/flat/checks/sta/.
+It was also run on a real shift SS session on the copies of run 7, timed by
+a copy of the script without the don't-care on the clock gates. ``make
+flat-timing`` was run with FLAT set to a folder there and the OpenSTA
+command set to a name that does not exist. Every damaged run failed, and
+the undamaged log passed. The results are listed below.
+
+===================================  ==========================================  ===================================================
+Check                                Damage                                      Result
+===================================  ==========================================  ===================================================
+check_flat_timing.py                 hold slack, its path and failing count      FAIL shift SS: hold slack -3.10 ps, 1 endpoints
+                                     set to -3.10 ps and 1                       failing
+check_flat_timing.py                 timer line deleted                          FAIL no line matching '^timer (.+)$'
+check_flat_timing.py                 unconstrained count deleted                 FAIL no line matching '^unconstrained endpoints
+                                                                                 (\d+)$'
+check_flat_timing.py                 log cut in half, as a crash leaves it       FAIL no line matching '^exit status (\d+)$'
+check_flat_timing.py                 shift SS timed without the don't-care on    FAIL shift SS: 66798 unconstrained endpoints, at
+                                     the clock gates' SE pins                    most 0 expected
+make flat-timing                     STA=nosuchsta                               FAIL run ended with exit status 127, in all six
+                                                                                 sessions
+===================================  ==========================================  ===================================================
+
 7 Tile Placement in the Top's GDS
 =================================
 
