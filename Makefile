@@ -144,11 +144,20 @@ tile-clean:
 ci:
 	bash scripts/ci.sh
 
-# Every level from the committed sources to GDS, then the sign-off runs.
-# The tile is judged first, because the top's levels check reads its run.
-signoff: tile top
-	signoff run signoff/pst_tile.toml -j $(PNR_THREADS)
-	signoff run signoff/pst_top.toml -j $(PNR_THREADS)
+# Every level from the committed sources to GDS, then the sign-off runs and
+# the project's own checks. The tile is judged first, because the top's
+# levels check reads its run. Every check runs, and any failure fails.
+OWN_CHECKS := tile-check-fanout scan-shift-tile scan-shift-top check-loop-depth-tile check-loop-depth-top \
+              check-xstate flat-timing top-check-tile-skew
+
+signoff: tile top top-views
+	status=0; \
+	signoff run signoff/pst_tile.toml -j $(PNR_THREADS) || status=1; \
+	signoff run signoff/pst_top.toml -j $(PNR_THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # Views for chip integration: layout, abstract, a timing view a corner,
 # netlist, parasitics and constraints of each level.
