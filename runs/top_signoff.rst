@@ -26,7 +26,8 @@ A     as left by the first pass (run 13)     44 min       FAIL: equiv, rtl, drc,
                                                           open: mutants, routing, slack, clocks, electrical
 B     repair at SS and FF, balanced clock    33 min       FAIL: slack (-11.8 ps, one input path);
       leaves and port registers (run 18)                  open: mutants
-C     with the ECO stage (run 19)            see 4        see 4
+C     with the ECO stage (run 19)            37 min       OPEN: mutants, slack (both listed in
+                                                          signoff/pending)
 ====  =====================================  ===========  ==================================================
 
 2 Misses of Run A and Their Causes
@@ -92,18 +93,50 @@ port and five gates. An ECO stage now runs on the routed database before
 the final stage: it extracts, sizes cells of failing setup paths only,
 moves no cell and leaves the clock tree, and routes incrementally. It
 resized one cell, and the miss fell to 6.7 ps. Three other trials were
-judged by the timing checks and dropped, each worse on the input paths or
+judged and dropped, each worse on the input paths or
 the port skew:
 
-===============================================  ==================================================
-Trial                                            Result at sign-off
-===============================================  ==================================================
-ECO repairing hold as well (margin 5 ps)         setup -3.6 ps, port skew 38.0 against 37.0 ps
-input buffer fenced beside the west pins         ingress paths into the fence read -29 ps in the flow
-port registers balanced again on the routed tree moved 299 registers, setup -231 ps in the flow
-===============================================  ==================================================
+=================================================  ==================================================
+Trial                                              Result
+=================================================  ==================================================
+ECO repairing hold as well (margin 5 ps)           setup -3.6 ps, port skew 38.0 against 37.0 ps
+input buffer fenced beside the west pins           ingress paths into the fence read -29 ps in the flow
+port registers balanced again on the routed tree   moved 299 registers, setup -231 ps in the flow
+=================================================  ==================================================
 
 4 Run C
 =======
 
-Run C judged the layout that the committed flow builds.
+Run C judged the layout that the committed flow builds, with the bench of
+the four added mutant tests (Top Mutant Runs). Its verdict was::
+
+    SIGNOFF OPEN pst_top (not signed off): 27 passed; open: mutants, slack;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+drc, lvs, equiv, rtl, gatesim, crossings, levels and every timing check but
+one passed. The two open items are the setup miss of section 3, now 6.7 ps
+on the same single endpoint, and the mutants at 22 of 30 (bar 26). The main
+figures are listed below.
+
+=================================  ====================  ==================
+Figure                             Run C                 Limit
+=================================  ====================  ==================
+setup slack, func, SS / TT / FF    -6.7 / 0.0 / 0.0      0
+hold slack, func, SS / TT / FF     +20.4 / +14.5 / +8.6  0
+setup slack, shift, SS             +203.8 ps             0
+port skew, worst corner            32.4 ps               37.0 ps
+clock slew, TT / clock skew        45.9 ps / 56.4 ps     60 ps / --
+static IR drop                     2.04%                 2.6%
+power, workload, TT                252.7 mW              --
+router violations, DRC, LVS        0, 0, clean           0
+lines / branches covered           99.1% / 98.4%         90% / 90%
+mutants caught (all / control)     73% / 95%             85% / 70%
+bench cycles per subread           1,024                 1,100
+bench latency                      1,176 cycles          1,250
+=================================  ====================  ==================
+
+The setup figure of 0.0 ps at TT and FF is the scan lockup latches, which
+borrow time. The paths through the SRAMs rest on their typical-only views,
+and the IR drop and power on the SRAMs taken at 4 mW each, so those figures
+are estimates. The flat timing of the same layout (Flat Timing of the Top)
+misses on the same input path and on no other.
