@@ -30,26 +30,38 @@ module pst_stream_buffer (
   logic         write_pointer;
   logic         read_pointer;
   logic [1:0]   count;
-  logic [1:0]   count_next;
   logic         opened;
   logic         opened_next;
   logic         push;
   logic         pop;
   logic         expect_header;
-  logic         expect_header_next;
   logic [3:0]   places_used;
-  logic [3:0]   places_next;
+  logic [1:0]   count_hold;
+  logic [1:0]   count_take;
+  logic [3:0]   places_hold;
+  logic [3:0]   places_take;
+  logic         ready_hold;
+  logic         ready_take;
+  logic         ready_take_last;
 
   assign push        = in_valid && in_ready;
   assign pop         = out_valid && out_ready;
-  assign count_next  = count + {1'b0, push} - {1'b0, pop};
   assign opened_next = opened || out_ready;
 
   // Every packet reserves its output place when its header is taken here,
   // and a header waits at the pins while all places are taken.
-  assign expect_header_next = push ? in_last : expect_header;
-  assign places_next        = places_used + {3'd0, push && expect_header}
-                            - {3'd0, place_free} - {3'd0, place_release};
+  //
+  // The next state is computed for both outcomes of a push from registered
+  // state alone, and s_axis_tvalid and s_axis_tlast only select between the
+  // outcomes at the registers, so that each pin sees a single mux level.
+  assign count_hold  = count - {1'b0, pop};
+  assign count_take  = count + 2'd1 - {1'b0, pop};
+  assign places_hold = places_used - {3'd0, place_free} - {3'd0, place_release};
+  assign places_take = places_hold + {3'd0, expect_header};
+
+  assign ready_hold      = opened_next && (count_hold != 2'd2) && (!expect_header || places_hold != PLACES);
+  assign ready_take      = opened_next && (count_take != 2'd2);
+  assign ready_take_last = ready_take && (places_take != PLACES);
 
   // ------------------------------------------------------------------------
   // Pointers and ready
@@ -71,11 +83,17 @@ module pst_stream_buffer (
         write_pointer <= !write_pointer;
       if (pop)
         read_pointer <= !read_pointer;
-      count         <= count_next;
-      opened        <= opened_next;
-      expect_header <= expect_header_next;
-      places_used   <= places_next;
-      in_ready      <= opened_next && (count_next != 2'd2) && (!expect_header_next || places_next != PLACES);
+      opened <= opened_next;
+      if (push) begin
+        count         <= count_take;
+        expect_header <= in_last;
+        places_used   <= places_take;
+        in_ready      <= in_last ? ready_take_last : ready_take;
+      end else begin
+        count         <= count_hold;
+        places_used   <= places_hold;
+        in_ready      <= ready_hold;
+      end
     end
   end
 
