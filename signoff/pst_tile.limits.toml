@@ -3,8 +3,10 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size: twice the 18,000-cell tile estimate
-cells = 36000
+# Planned size: twice the corrected estimate of about 11,000 cells a tile
+# at nine cells a tile (the first estimate, 18,000, was not reached within
+# the sizing range)
+cells = 22000
 
 [limits]
 # 3% static drop per rail, shared: 2.6% at pst_top, 0.4% inside the tile
@@ -27,3 +29,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline at RTL freeze: the routed tile's 1,961 um2 of cells at the
+# specification's 72% utilization, plus the core ring
+[[goal]]
+figure = "die_area_um2"
+max    = 2960

@@ -60,3 +60,9 @@ max    = 1100
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 1250
+
+# Outline at RTL freeze: about 4:1 over the two rows of eight tiles,
+# 568 um wide and 142 um high, with 3% for row rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 83000
