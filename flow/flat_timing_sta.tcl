@@ -114,6 +114,16 @@ foreach side {max min} {
   report_worst strip $side -to $strip_ends
 }
 
+# Flops and ports apart
+# The scan lockup latches borrow time and read 0.0 ps of setup, which hides
+# the flops and ports behind them.
+set flop_ends [all_registers -edge_triggered -data_pins]
+foreach side {max min} {
+  report_worst flops $side -to $flop_ends
+  report_worst inputs $side -from [all_inputs -no_clocks]
+  report_worst outputs $side -to [all_outputs]
+}
+
 # Unconstrained endpoints
 # check_setup is silent when it finds none. The clock gates' SE pins of shift
 # mode are left out of the count, because scan_en holds them and only the

@@ -13,6 +13,7 @@ TILES = 16
 # timer that loses a clock leaves many more.
 UNCONSTRAINED_ALLOWED = {"func": 2 * TILES, "shift": 0}
 NUMBER = r"(-?\d+(?:\.\d+)?)"
+LEVELS = ("tile", "strip", "flops", "inputs", "outputs")
 PATH = r"worst %s %s slack " + NUMBER + r" from (\S+) to (\S+)$"
 
 summary_file = sys.argv[1]
@@ -71,7 +72,7 @@ def read_run(path):
         if (failing > 0) != (worst < 0):
             raise Unread("%d failing %s endpoints at worst slack %.2f" % (failing, side, worst))
         run[side] = {"worst": worst, "total": total, "failing": failing, "start": start, "end": end}
-        for level in ("tile", "strip"):
+        for level in LEVELS:
             slack, start, end = line(text, PATH % (side, level))
             run[side][level] = (float(slack), start, end)
     return run
@@ -127,9 +128,9 @@ for path, run in zip(log_files, runs):
         paths.append("%s %s %s, worst %.2f ps: %s -> %s"
                      % (run["mode"], run["corner"], check, run[side]["worst"], run[side]["start"],
                         run[side]["end"]))
-        for level in ("tile", "strip"):
+        for level in LEVELS:
             slack, start, end = run[side][level]
-            paths.append("    at %s registers %.2f ps: %s -> %s" % (level, slack, start, end))
+            paths.append("    %-7s %8.2f ps: %s -> %s" % (level, slack, start, end))
 
 report = "\n".join(rows + [""] + paths + [""] + ["FAIL " + problem for problem in problems])
 report += "\n%d passed, %d failed\n" % (len(log_files) - len(failed), len(failed))
