@@ -39,6 +39,39 @@ puts "scan flops: $swapped"
 global_connect
 
 # ==========================================================================
+# Input buffer fence
+# ==========================================================================
+
+# The input buffer stands between the west pins and the window store, so
+# that s_axis_tvalid and s_axis_tlast reach its ready register over a short
+# wire. Left free, the placer spread it over 190 um of the strip.
+set strip_south 0
+set strip_north [[$block getCoreArea] yMax]
+foreach tile [instances_of pst_tile] {
+  set box [$tile getBBox]
+  if {[$tile getOrient] eq "R180"} {
+    set strip_south [expr {max($strip_south, [$box yMax])}]
+  } else {
+    set strip_north [expr {min($strip_north, [$box yMin])}]
+  }
+}
+set fence_west [[$block getCoreArea] xMin]
+set fence_east [expr {$fence_west + round($settings(stream_fence_width) * $dbu)}]
+set fence [odb::dbRegion_create $block stream_buffer]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence $fence_west [expr {$strip_south + round($settings(tile_halo) * $dbu)}] \
+  $fence_east [expr {$strip_north - round($settings(tile_halo) * $dbu)}]
+set group [odb::dbGroup_create $fence stream_buffer]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match u_stream_buffer.* [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "input buffer fence: $fenced cells, [microns [expr {$fence_east - $fence_west}]] um wide"
+
+# ==========================================================================
 # Global placement
 # ==========================================================================
 
@@ -186,6 +219,11 @@ global_connect
 # ==========================================================================
 # Repair
 # ==========================================================================
+
+# Every input pin gets a single load beside the die's edge. In the fence the
+# input buffer's registers stand close enough to the pins that repair left
+# six data pins on flop inputs.
+buffer_ports -inputs -buffer_cell $settings(port_buffer)
 
 estimate_parasitics -placement
 repair_design

@@ -62,6 +62,8 @@ set settings(m89_cut_pitch)   0.114
 # ==========================================================================
 
 set settings(place_density)   0.62
+set settings(stream_fence_width) 24.0
+set settings(port_buffer)     BUFx4_ASAP7_75t_R
 set settings(seed)            1
 set settings(scan_chains)     4
 set settings(lockup_latch)    DLLx1_ASAP7_75t_R
