@@ -1,9 +1,11 @@
 # ==========================================================================
-# checks.mk : link depth and four-state reset checks
+# checks.mk : the project's own checks of the routed levels
 # ==========================================================================
 
 LOOP_BUILD     := build/loop
 XCHECK_BUILD   := build/xcheck
+FANOUT_BUILD   := build/fanout
+SLVT_BUILD     := build/slvt
 CHECK_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SRAMS    := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
@@ -81,3 +83,79 @@ check-xstate-short-reset:
 	$(call xcheck,rtl,short_reset,--plusargs +reset_cycles=$(XCHECK_RESET_CYCLES))
 
 .PHONY: check-xstate check-xstate-short-reset
+
+# ==========================================================================
+# Stage balance and floorplan
+# ==========================================================================
+
+tile-check-targets:
+	$(PYTHON_EXE) scripts/check_tile_targets.py pst_tile build/pst_tile/final.log build/pst_tile/final.def
+
+check-floorplan-tile:
+	$(PYTHON_EXE) scripts/check_floorplan.py tile build/pst_tile/placed.def flow/pst_tile.settings.tcl
+
+check-floorplan-top:
+	$(PYTHON_EXE) scripts/check_floorplan.py top build/pst_top/place.def flow/top/settings.tcl \
+	  --tile-lef build/pst_tile/pst_tile.lef
+
+.PHONY: tile-check-targets check-floorplan-tile check-floorplan-top
+
+# ==========================================================================
+# Fan-out of the strip
+# ==========================================================================
+
+FANOUT_LIMIT ?= 32
+
+# Phase bit 0 of the broadcast tree: bit 16 of the root and its group and
+# tile copies.
+FANOUT_PHASE_TREE := 'u_broadcast.root[16]$$_DFF_P_' \
+                     $(foreach group,0 1 2 3,'u_broadcast.group_value[$(group)][16]$$_DFF_P_') \
+                     $(foreach tile,$(shell seq 0 15),'u_broadcast.tile_value[$(tile)][16]$$_DFF_P_')
+
+# top_fanout FOLDER, NETLIST
+define top_fanout
+	$(PYTHON_EXE) scripts/check_top_fanout.py $(2) --tile-liberty $(1)/pst_tile_TT.lib --kit $(CHECK_NLDM) \
+	  --limit $(FANOUT_LIMIT) 2>&1 | tee $(1)/report.txt
+endef
+
+top-check-fanout:
+	mkdir -p $(FANOUT_BUILD)/top
+	cp build/pst_top/final.v $(FANOUT_BUILD)/top/pst_top.v
+	cp build/pst_tile/pst_tile_TT.lib $(FANOUT_BUILD)/top/pst_tile_TT.lib
+	$(call top_fanout,$(FANOUT_BUILD)/top,$(FANOUT_BUILD)/top/pst_top.v)
+
+# Expected to fail: the phase tree bypassed, so that the feeder's phase
+# register drives every tile.
+top-check-fanout-broken:
+	mkdir -p $(FANOUT_BUILD)/broken
+	cp build/pst_top/final.v $(FANOUT_BUILD)/broken/final.v
+	cp build/pst_tile/pst_tile_TT.lib $(FANOUT_BUILD)/broken/pst_tile_TT.lib
+	$(PYTHON_EXE) scripts/damage_netlist.py bypass $(FANOUT_BUILD)/broken/final.v $(FANOUT_BUILD)/broken/pst_top.v \
+	  $(addprefix --instance ,$(FANOUT_PHASE_TREE)) > $(FANOUT_BUILD)/broken/damage.txt
+	$(call top_fanout,$(FANOUT_BUILD)/broken,$(FANOUT_BUILD)/broken/pst_top.v)
+
+.PHONY: top-check-fanout top-check-fanout-broken
+
+# ==========================================================================
+# Vt mix of the block
+# ==========================================================================
+
+# slvt FOLDER
+define slvt
+	$(PYTHON_EXE) scripts/check_slvt.py $(1)/pst_top.def --tile-def $(1)/pst_tile.def 2>&1 | tee $(1)/report.txt
+endef
+
+check-slvt:
+	mkdir -p $(SLVT_BUILD)/block
+	cp build/pst_top/final.def $(SLVT_BUILD)/block/pst_top.def
+	cp build/pst_tile/final.def $(SLVT_BUILD)/block/pst_tile.def
+	$(call slvt,$(SLVT_BUILD)/block)
+
+# Expected to fail: every RVT cell of the tile renamed to its SLVT twin.
+check-slvt-broken:
+	mkdir -p $(SLVT_BUILD)/broken
+	cp build/pst_top/final.def $(SLVT_BUILD)/broken/pst_top.def
+	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' build/pst_tile/final.def > $(SLVT_BUILD)/broken/pst_tile.def
+	$(call slvt,$(SLVT_BUILD)/broken)
+
+.PHONY: check-slvt check-slvt-broken
