@@ -147,8 +147,9 @@ ci:
 # Every level from the committed sources to GDS, then the sign-off runs and
 # the project's own checks. The tile is judged first, because the top's
 # levels check reads its run. Every check runs, and any failure fails.
-OWN_CHECKS := tile-check-fanout scan-shift-tile scan-shift-top check-loop-depth-tile check-loop-depth-top \
-              check-xstate flat-timing top-check-tile-skew
+OWN_CHECKS := tile-check-targets tile-check-fanout check-floorplan-tile check-floorplan-top top-check-fanout \
+              check-slvt check-loop-depth-tile check-loop-depth-top scan-shift-tile scan-shift-top check-xstate \
+              flat-timing top-check-tile-skew
 
 signoff: tile top top-views
 	status=0; \
