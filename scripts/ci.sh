@@ -50,23 +50,23 @@ step tools bash scripts/require_tools.sh
 
 step lock signoff lock
 step top_function signoff run signoff/pst_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
-step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
+step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_tile_function
 
 # --------------------------------------------------------------------------
 # Layout at full size
 # --------------------------------------------------------------------------
 
 step tile_flow make tile
-step tile_floorplan python3 scripts/check_floorplan.py tile build/pst_tile/placed.def flow/pst_tile.settings.tcl
+step tile_floorplan make check-floorplan-tile
 step tile_early signoff run signoff/pst_tile.toml --early build/pst_tile/placed.def --out build/ci/signoff_tile_early
 step tile_route python3 scripts/check_route.py pst_tile build/pst_tile
-step tile_targets python3 scripts/check_tile_targets.py pst_tile build/pst_tile/final.log build/pst_tile/final.def
+step tile_targets make tile-check-targets
 step_open pst_tile_fanout tile_fanout make tile-check-fanout
 step tile_equivalence make tile-equivalence
 
 step top_place make top-place
 step_open pst_top_route top_flow make top-route top
-step top_floorplan python3 scripts/check_floorplan.py top build/pst_top/place.def flow/top/settings.tcl --tile-lef build/pst_tile/pst_tile.lef
+step top_floorplan make check-floorplan-top
 step top_early signoff run signoff/pst_top.toml --early build/pst_top/place.def --out build/ci/signoff_top_early
 step_open pst_top_route top_route python3 scripts/check_route.py pst_top build/pst_top
 
@@ -79,6 +79,8 @@ step top_scan_shift make scan-shift-top
 step tile_loop_depth make check-loop-depth-tile
 step top_loop_depth make check-loop-depth-top
 step reset_xstate make check-xstate
+step top_fanout make top-check-fanout
+step block_slvt make check-slvt
 
 step top_equivalence make top-equivalence EQUIVALENCE_BUDGET=1800
 
