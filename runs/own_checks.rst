@@ -185,3 +185,120 @@ pair of neighbouring tiles along the chain with the 15 ps of the Design Plan,
 section 7.1. On the layout of run 19 it failed at SS, where tiles 3 and 4
 are 15.2 ps apart, and passed at TT (12.3 ps) and FF (11.4 ps). The miss is
 listed in signoff/pending.
+
+10 Fan-Out of the Strip
+=======================
+
+``make top-check-fanout`` runs scripts/check_top_fanout.py on a copy of the
+routed top netlist. It counts the sinks of each control register of the strip
+flat, through buffers and inverters, as the tile's check does. An input pin of
+a register, a gate, an SRAM or a tile is one sink, and so is an output port.
+The registers under the limit of 32 sinks are listed below by group.
+
+==================  ====================  ==================================================
+Group               Instance              Registers
+==================  ====================  ==================================================
+configuration       u_ingress.u_config    scoring, full_threshold, partial_threshold
+configuration       u_feeder              waiting_scoring, running_scoring
+phase and step      u_feeder              active, cycle_count, and the ``select_*`` and
+                                          ``group_*`` registers of both streams but the
+                                          bases
+array control       u_feeder              array_run, array_swap, array_drain, array_shift,
+                                          array_phase and the four scoring fields
+array control       u_broadcast           root, group_value, tile_value (rst_n included)
+result control      u_reduce              received, complete, count, shown,
+                                          batch_result_valid
+==================  ====================  ==================================================
+
+A clone keeps its RTL name with a _clone suffix and is judged in the group of
+its register. The strip has no clone today. A group register that the netlist
+does not hold fails the check. The other registers of these modules carry
+data (windows, bases, candidates, counters) and are reported but not judged.
+Among them, each merge select of pst_reduce (column_take, pair_take,
+half_take, strip_take) steers one 29-bit candidate and drives 59 sinks. The
+strip's own reset registers in pst_top are also outside the rule, which asks
+of the reset only an equal depth to every tile.
+
+The run on the current layout (top final.v, sha256 22e0869e56ca894b..., and
+the tile's pst_tile_TT.lib, 8b24dc260f13b5bd...) passed in 13 s. Its figures
+are listed below, beside those of ``make tile-check-fanout`` on the tile's
+final database.
+
+==================  ==========  ============  ==========================================
+Group               Registers   Worst sinks   Register
+==================  ==========  ============  ==========================================
+configuration       80          5             u_ingress.u_config.scoring[14]
+phase and step      43          15            u_feeder.cycle_count[4]
+array control       505         5             u_broadcast.root[9]
+result control      9           8             u_reduce.count[0]
+tile                160         31            receive and clone registers
+                                              (make tile-check-fanout)
+==================  ==========  ============  ==========================================
+
+::
+
+    worst: u_feeder.cycle_count[4]$_DFFE_PP_, 15 sinks (13 gate pins, 2 register pins)
+    ok    pst_top_fanout 637 registers, largest 15 sinks, limit 32, 0 over
+
+The check was run on damaged copies of the same netlist. ``make
+top-check-fanout-broken`` replaces bit 16 of the broadcast tree (phase bit 0
+in the root, its four group copies and sixteen tile copies) by inverters, so
+that the feeder's array_phase[0] drives every tile. Its 37 sinks are the 16
+bcast_phase[0] pins and the scan inputs of the 21 flops that followed the
+removed registers in their chains. The other rows were damaged by hand in a
+scratch folder, which is not kept. Every run failed. The results are listed
+below.
+
+===================================  ==========================================  ===================================================
+Check                                Damage                                      Result
+===================================  ==========================================  ===================================================
+make top-check-fanout-broken         phase bit 0 of the broadcast tree replaced  FAIL u_feeder.array_phase[0] drives 37 sinks
+                                     by inverters, 21 registers                  (21 register pins, 16 tile pins)
+check_top_fanout.py                  netlist cut after 5 MB                      FAIL unparsed netlist line 150618
+check_top_fanout.py                  u_feeder.array_shift renamed                FAIL registers not found: u_feeder.array_shift
+check_top_fanout.py                  netlist path that does not exist            FAIL no such file or directory
+check_top_fanout.py                  kit folder without SEQ views                FAIL no SEQ Liberty view
+check_top_fanout.py                  good netlist, run beside a pending list     FAIL 15 sinks, but signoff/pending still lists it
+                                     that names pst_top_fanout
+===================================  ==========================================  ===================================================
+
+11 SLVT Share of the Whole Block
+================================
+
+``make check-slvt`` runs scripts/check_slvt.py on copies of the routed DEF of
+each level. It counts the placed standard cells of the top and of the tile by
+Vt flavour (the suffix _R, _L or _SL), leaves out tap, filler and decap cells
+as the tile's own check does, and adds the tile's counts once for each of the
+16 pst_tile instances that the top places. The SRAMs are not counted. A
+component that is not placed, a cell of another flavour, a DEF that ends
+before END DESIGN or a tile count other than 16 fails the check.
+
+The run on the current layout (top final.def, sha256 8897366f24969126..., tile
+final.def, 3d534a3882724864...) passed in 2 s. Its figures are listed below.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Level               Cells       RVT         LVT         SLVT        SLVT share
+==================  ==========  ==========  ==========  ==========  ==========
+pst_tile, one       11,977      11,135      786         56          0.5%
+pst_top, strip      44,480      37,228      7,252       0           0.0%
+block, 16 tiles     236,112     215,388     19,828      896         0.4%
+==================  ==========  ==========  ==========  ==========  ==========
+
+The tile's 56 SLVT cells are those that repair may use (SLVT is barred
+elsewhere in the flow). The check was run on damaged copies of the DEFs.
+``make check-slvt-broken`` renames every RVT cell of the tile's DEF to its
+SLVT twin. The other rows were damaged by hand in a scratch folder, which is
+not kept. Every run failed. The results are listed below.
+
+===================================  ==========================================  ===================================================
+Check                                Damage                                      Result
+===================================  ==========================================  ===================================================
+make check-slvt-broken               every RVT cell of the tile renamed SLVT     FAIL 179056 of 236112 cells SLVT, 75.8%
+check_slvt.py                        top DEF cut after 20 MB, in NETS            FAIL ends before END DESIGN
+check_slvt.py                        top DEF cut after 10 MB, in COMPONENTS,     FAIL no design name or no components
+                                     END DESIGN added
+check_slvt.py                        the top's DEF given as the tile's           FAIL designs pst_top and pst_top, not pst_top and
+                                                                                 pst_tile
+check_slvt.py                        good DEFs, run beside a pending list that   FAIL 0.4%, but signoff/pending still lists it
+                                     names pst_top_slvt_share
+===================================  ==========================================  ===================================================
