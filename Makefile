@@ -182,6 +182,20 @@ doc-images: $(TILE)/final.png build/pst_top/final.png
 .PHONY: ci signoff handoff doc-images
 
 # ==========================================================================
+# Worked records
+# ==========================================================================
+
+# The pass records of the Interface Specification, section 5.1, from the
+# reference model on the typed-in windows of tb/pst_record_example.sv.
+EXAMPLE_BUILD := $(BUILD)/record_examples
+
+record-examples:
+	mkdir -p $(EXAMPLE_BUILD)
+	$(SIMULATE) -f tb/pst_record_example.f --top pst_record_example 2>&1 | tee $(EXAMPLE_BUILD)/records.txt
+
+.PHONY: record-examples
+
+# ==========================================================================
 # Equivalence
 # ==========================================================================
 
