@@ -133,28 +133,193 @@ readbacks leave in exactly the order of their packets on s_axis.
 5.1 Pass record (m_axis_tuser = 0)
 ----------------------------------
 
-The pass record format is listed below. Unused bits are 0.
+Every good subread packet returns exactly one pass record, a single beat with
+m_axis_tuser = 0 and m_axis_tlast = 1. The fields are listed below. Bits
+[15:13] and [127:116] are always 0.
 
-===========  ===============  ===================================================
-Bits         Field            Meaning
-===========  ===============  ===================================================
-[8:0]        well             from the header
-[9]          reversed         1 if the subread is reverse to the previous one
-[10]         strand           strand of this subread relative to the chain's first
-[12:11]      class            0 first, 1 full, 2 partial, 3 none
-[31:16]      subread_id       from the header
-[47:32]      passes           full passes in the chain, after the update
-[63:48]      subreads         subreads in the chain, after the update
-[79:64]      head_score       score of the chosen head alignment
-[95:80]      tail_score       score of the chosen tail alignment
-[103:96]     head_diagonal    end diagonal (column - row) of the head alignment
-[111:104]    tail_diagonal    end diagonal of the tail alignment
-[113:112]    head_move        move into the head alignment's end cell
-[115:114]    tail_move        move into the tail alignment's end cell
-===========  ===============  ===================================================
+===========  ===============  ======================  ============================================
+Bits         Field            Encoding                Meaning
+===========  ===============  ======================  ============================================
+[8:0]        well             unsigned, 0 to 511      well number, from the header
+[9]          reversed         1 bit                   1 when this subread reads the strand opposite
+                                                      to the previous subread of the well
+                                                      (S0 + S2 > S1 + S3, section 8.2)
+[10]         strand           1 bit                   strand of this subread relative to the first
+                                                      subread of its chain, 0 for the same strand
+[12:11]      class            0 first, 1 full,        pass class (section 8.2)
+                              2 partial, 3 none
+[31:16]      subread_id       unsigned                from the header
+[47:32]      passes           unsigned, saturates     full passes in the chain, after the update
+                              at 65,535
+[63:48]      subreads         unsigned, saturates     subreads in the chain after the update, this
+                              at 65,535               one included
+[79:64]      head_score       16-bit two's            H of the head alignment's end cell (A0 when
+                              complement              reversed = 1, else A1)
+[95:80]      tail_score       16-bit two's            H of the tail alignment's end cell (A2 when
+                              complement              reversed = 1, else A3)
+[103:96]     head_diagonal    8-bit two's             diagonal d = column - row of the head
+                              complement, -N/2 to     alignment's end cell
+                              N/2 - 1
+[111:104]    tail_diagonal    as head_diagonal        diagonal of the tail alignment's end cell
+[113:112]    head_move        0 diagonal,             move into the head alignment's end cell
+                              1 insertion,            (section 6.2); 3 never occurs
+                              2 deletion
+[115:114]    tail_move        as head_move            move into the tail alignment's end cell
+===========  ===============  ======================  ============================================
 
-Scores and diagonals are two's complement. For a first pass every field from
-bit 64 up is 0.
+The end cell of an alignment follows from its diagonal (section 6.3): it is
+(127 - d, 127) for d >= 0 and (127, 127 + d) for d < 0. With N = 144 the
+diagonals run from -72 to 71. Every end cell lies on row or column 127, so a
+score is the sum over a path that reaches the end of the query or of the
+reference, and a pair of unrelated windows can score below 0, as in the
+examples below.
+
+What each class sets is listed below. "Old" is the well's chain state before
+the record (section 8.3), and the chosen alignments are those of section 8.2.
+The alignment fields are the scores, diagonals and moves.
+
+==================  ===========  ====================  ====================  ====================
+Field               first        full                  partial               none
+==================  ===========  ====================  ====================  ====================
+reversed            0            from the decision     from the decision     from the decision
+strand              0            old strand XOR        old strand XOR        0
+                                 reversed              reversed
+passes              0            old passes + 1        old passes            0
+subreads            1            old subreads + 1      old subreads + 1      1
+alignment fields    0            chosen alignments     chosen alignments     chosen alignments
+==================  ===========  ====================  ====================  ====================
+
+A record of class none closes the chain. Its subread becomes the first of a
+new chain, so passes, subreads and strand restart, while the alignment
+fields still report the alignments that failed the thresholds. A first pass
+is a record without alignment, because the well had no stored windows or the
+header had first = 1, and every field from bit 64 up is 0.
+
+5.1.1 Worked records
+~~~~~~~~~~~~~~~~~~~~
+
+The records below were produced by the reference model on typed-in windows,
+with ``make record-examples`` (tb/pst_record_example.sv, run in the simulator).
+The target stops with an error if a record leaves the class that its inputs
+were chosen for. The model runs with N = 144 and the reset values of section
+7 (match 2, mismatch 4, gap_open 4, gap_extend 2, FULL_THRESHOLD 160,
+PARTIAL_THRESHOLD 40). The three subreads form one chain in well 163. Their
+windows are listed below.
+
+======  =======  ==========  =====  ==========================================================
+Window  Subread  subread_id  first  Content
+======  =======  ==========  =====  ==========================================================
+H1      1        0x0301      1      unrelated bases
+T1      1        0x0301      1      unrelated bases
+H2      2        0x0302      0      rc(T1) from base 5, with its bases 40 and 90 substituted,
+                                    and 5 unrelated bases at the end
+T2      2        0x0302      0      3 unrelated bases, then rc(H1) without its base 60
+H3      3        0x0303      0      rc(T2) from base 2, with one base inserted after the first
+                                    70, and 1 unrelated base at the end
+T3      3        0x0303      0      unrelated bases
+======  =======  ==========  =====  ==========================================================
+
+Their bases are given below, W[0] first, one line per beat (W[0] to
+W[63], then W[64] to W[127]).
+
+::
+
+    H1  AGACTTTCAAAGATATGCTGGGTAGAGGTCGAGGTTATTATTTGTTACCAATTCTCATTGTGTT
+        TCGGAACTTGCGTTTTAGGTATGTCTTAGTGACTCTAAATACCAAGGCAGTCCTCGATCCGTTC
+    T1  CTAATAAGGAATGGTGATTCCCTGTCATACCAATCTACCCCCTGTTATGCGCGTTTGTCGTTAG
+        ACCAATGTCAGCGCAGCGGCAGATCAAGCAGGAGGCGGAATGTAAACAGAAGGTATGCTTAGGT
+    H2  AGCATACCTTCTGTTTACATTCCGCCTCCTGCTTGATCTGGCGCTGCGCTGACATTGGTCTAAC
+        GACAAACGCGCATAACAGGGGGTAGACTGGTATGACAGGGAATCACCATTCCTTATTAGATAGG
+    T2  GAGGAACGGATCGAGGACTGCCTTGGTATTTAGAGTCACTAAGACATACCTAAAACGCAAGTTC
+        GAAACACAATGAGAATTGGTAACAAATAATAACCTCGACCTCTACCCAGCATATCTTTGAAAGT
+    H3  TTTCAAAGATATGCTGGGTAGAGGTCGAGGTTATTATTTGTTACCAATTCTCATTGTGTTTCGA
+        ACTTGCTGTTTTAGGTATGTCTTAGTGACTCTAAATACCAAGGCAGTCCTCGATCCGTTCCTCG
+    T3  AGCAACAAACGGATCGTTTCTCCCATGCCAAGTTGGCACAGGGAACTACCTGCGGCGGTTTGCC
+        TCTAGTACAGGGCAACGATTCAACTGGGACCGGGGCTCATTGCACGCCAAAGAGGCCCCAGTAA
+
+The header beats are 0x030102A3, 0x030200A3 and 0x030300A3 (bits 127 to 32
+are 0). Subread 1 is a first pass, and its record is
+0x0000_0000_0000_0000_0001_0000_0301_00A3: well 163, class first, passes 0,
+subreads 1, and 0 from bit 64 up. The chain state of well 163 is then passes 0,
+subreads 1 and strand 0.
+
+**Full pass (subread 0x0302).** The results of the four alignments are listed
+below.
+
+=========  =====  ========  ====  ==========
+Alignment  Score  Diagonal  Move  End cell
+=========  =====  ========  ====  ==========
+A0         234    5         0     (122, 127)
+A1         -32    -66       0     (127, 61)
+A2         246    -2        0     (127, 125)
+A3         -26    -70       0     (127, 57)
+=========  =====  ========  ====  ==========
+
+A0 follows diagonal 5 over 123 bases, two of them substituted
+(2 x 123 - 2 x 6 = 234). A2 starts on diagonal -3 and moves to -2 at the
+missing base, one deletion (2 x 125 - 4 = 246). S0 + S2 = 480 is greater than
+S1 + S3 = -58, so reversed = 1 and the head and tail alignments are A0 and
+A2. Both scores reach FULL_THRESHOLD, so the class is full. The record is
+listed below.
+
+===========  ===============  ========  ==========
+Bits         Field            Value     Bits (hex)
+===========  ===============  ========  ==========
+[8:0]        well             163       0A3
+[9]          reversed         1         1
+[10]         strand           1         1
+[12:11]      class            full      1
+[31:16]      subread_id       0x0302    0302
+[47:32]      passes           1         0001
+[63:48]      subreads         2         0002
+[79:64]      head_score       234       00EA
+[95:80]      tail_score       246       00F6
+[103:96]     head_diagonal    5         05
+[111:104]    tail_diagonal    -2        FE
+[113:112]    head_move        diagonal  0
+[115:114]    tail_move        diagonal  0
+===========  ===============  ========  ==========
+
+m_axis_tdata = 0x0000_FE05_00F6_00EA_0002_0001_0302_0EA3.
+
+**Partial pass (subread 0x0303).** The results of the four alignments are
+listed below.
+
+=========  =====  ========  ====  ==========
+Alignment  Score  Diagonal  Move  End cell
+=========  =====  ========  ====  ==========
+A0         248    1         0     (126, 127)
+A1         -32    70        0     (57, 127)
+A2         -42    63        0     (64, 127)
+A3         -44    58        0     (69, 127)
+=========  =====  ========  ====  ==========
+
+A0 runs on diagonal 2 for 70 bases and on diagonal 1 after the inserted base
+(2 x 126 - 4 = 248). S0 + S2 = 206 is greater than S1 + S3 = -76, so
+reversed = 1 again and strand returns to 0 (1 XOR 1): subread 3 reads the
+strand of subread 1. The head score reaches FULL_THRESHOLD and the tail score
+does not reach PARTIAL_THRESHOLD, so the class is partial. passes stays 1 and
+subreads becomes 3. The record is listed below.
+
+===========  ===============  ========  ==========
+Bits         Field            Value     Bits (hex)
+===========  ===============  ========  ==========
+[8:0]        well             163       0A3
+[9]          reversed         1         1
+[10]         strand           0         0
+[12:11]      class            partial   2
+[31:16]      subread_id       0x0303    0303
+[47:32]      passes           1         0001
+[63:48]      subreads         3         0003
+[79:64]      head_score       248       00F8
+[95:80]      tail_score       -42       FFD6
+[103:96]     head_diagonal    1         01
+[111:104]    tail_diagonal    63        3F
+[113:112]    head_move        diagonal  0
+[115:114]    tail_move        diagonal  0
+===========  ===============  ========  ==========
+
+m_axis_tdata = 0x0000_3F01_FFD6_00F8_0003_0001_0303_12A3.
 
 5.2 Readback (m_axis_tuser = 1)
 -------------------------------
