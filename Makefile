@@ -196,6 +196,31 @@ record-examples:
 .PHONY: record-examples
 
 # ==========================================================================
+# Integration figures
+# ==========================================================================
+
+# The figures of the Integration Notes, read from the views, the sign-off
+# reports of both levels and signoff/pending. Give the sign-off folders of
+# the runs that judged the layout.
+TOP_SIGNOFF  ?= build/signoff/pst_top
+TILE_SIGNOFF ?= build/signoff/pst_tile
+
+integration-figures:
+	$(PYTHON_EXE) scripts/integration_figures.py --top-signoff $(TOP_SIGNOFF) --tile-signoff $(TILE_SIGNOFF)
+
+# The port-budget reference register and its clock arrival, one OpenSTA
+# session a corner, on the routed top and the extraction of its views.
+clock-reference:
+	mkdir -p build/pst_top/checks
+	for corner in SS TT FF; do \
+	  REFERENCE_CORNER=$$corner TOP_BUILD=build/pst_top TILE_BUILD=build/pst_tile SDC_FILE=constraints/pst_top.sdc \
+	  THREADS=$(PNR_THREADS) sta -no_init -exit scripts/clock_reference.tcl > build/pst_top/checks/clock_reference_$$corner.log 2>&1 || exit 1; \
+	  grep -A6 -E "^(reference|worst) " build/pst_top/checks/clock_reference_$$corner.log | grep -Ev "^(--|-+)?$$"; \
+	done
+
+.PHONY: integration-figures clock-reference
+
+# ==========================================================================
 # Equivalence
 # ==========================================================================
 
