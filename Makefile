@@ -210,11 +210,13 @@ integration-figures:
 
 # The port-budget reference register and its clock arrival, one OpenSTA
 # session a corner, on the routed top and the extraction of its views.
+REFERENCE_THREADS ?= 4
+
 clock-reference:
 	mkdir -p build/pst_top/checks
 	for corner in SS TT FF; do \
 	  REFERENCE_CORNER=$$corner TOP_BUILD=build/pst_top TILE_BUILD=build/pst_tile SDC_FILE=constraints/pst_top.sdc \
-	  THREADS=$(PNR_THREADS) sta -no_init -exit scripts/clock_reference.tcl > build/pst_top/checks/clock_reference_$$corner.log 2>&1 || exit 1; \
+	  THREADS=$(REFERENCE_THREADS) $(STA) -no_init -exit scripts/clock_reference.tcl > build/pst_top/checks/clock_reference_$$corner.log 2>&1 || exit 1; \
 	  grep -A6 -E "^(reference|worst) " build/pst_top/checks/clock_reference_$$corner.log | grep -Ev "^(--|-+)?$$"; \
 	done
 
