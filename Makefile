@@ -183,6 +183,47 @@ doc-images: $(TILE)/final.png build/pst_top/final.png
 .PHONY: ci signoff handoff doc-images
 
 # ==========================================================================
+# Worked records
+# ==========================================================================
+
+# The pass records of the Interface Specification, section 5.1, from the
+# reference model on the typed-in windows of tb/pst_record_example.sv.
+EXAMPLE_BUILD := $(BUILD)/record_examples
+
+record-examples:
+	mkdir -p $(EXAMPLE_BUILD)
+	$(SIMULATE) -f tb/pst_record_example.f --top pst_record_example 2>&1 | tee $(EXAMPLE_BUILD)/records.txt
+
+.PHONY: record-examples
+
+# ==========================================================================
+# Integration figures
+# ==========================================================================
+
+# The figures of the Integration Notes, read from the views, the sign-off
+# reports of both levels and signoff/pending. Give the sign-off folders of
+# the runs that judged the layout.
+TOP_SIGNOFF  ?= build/signoff/pst_top
+TILE_SIGNOFF ?= build/signoff/pst_tile
+
+integration-figures:
+	$(PYTHON_EXE) scripts/integration_figures.py --top-signoff $(TOP_SIGNOFF) --tile-signoff $(TILE_SIGNOFF)
+
+# The port-budget reference register and its clock arrival, one OpenSTA
+# session a corner, on the routed top and the extraction of its views.
+REFERENCE_THREADS ?= 4
+
+clock-reference:
+	mkdir -p build/pst_top/checks
+	for corner in SS TT FF; do \
+	  REFERENCE_CORNER=$$corner TOP_BUILD=build/pst_top TILE_BUILD=build/pst_tile SDC_FILE=constraints/pst_top.sdc \
+	  THREADS=$(REFERENCE_THREADS) $(STA) -no_init -exit scripts/clock_reference.tcl > build/pst_top/checks/clock_reference_$$corner.log 2>&1 || exit 1; \
+	  grep -A6 -E "^(reference|worst) " build/pst_top/checks/clock_reference_$$corner.log | grep -Ev "^(--|-+)?$$"; \
+	done
+
+.PHONY: integration-figures clock-reference
+
+# ==========================================================================
 # Equivalence
 # ==========================================================================
 
