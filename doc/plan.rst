@@ -505,7 +505,7 @@ and the chain turns at the east end. Both streams enter on the die's west and
 east edges within the strip's height.
 
 The strip's data path starts with the two-beat input buffer of section 6.1,
-placed beside the west pins. The eight window-store banks stand upright in
+fenced beside the west pins in a band 24 um wide, west of the window store. The eight window-store banks stand upright in
 four pairs at the west end of the strip. The even bank of a pair is at MY and
 the odd bank at R0, and the 14 um channel between them holds both banks'
 registers. The banks were not turned (R90), because a turned bank left 602
@@ -535,11 +535,41 @@ The turn wire of section 7.1 was budgeted for the 50 um strip of a turned
 window store. The upright strip makes that wire about 45 um longer, and the
 crossing at the turn is checked in the top's own timing.
 
+8.3 Outlines at RTL freeze
+--------------------------
+
+The locked limits carry a goal on the die area of each level. The goals are
+derived below.
+
+===========  ==============  ==================================================
+Level        Die area goal   Derivation
+===========  ==============  ==================================================
+pst_tile     2,960 um2       routed cell area of 1,961 um2 at the 72%
+                             utilization of the requirements, plus the core
+                             ring
+pst_top      83,000 um2      about 4:1 over the two tile rows, 568 x 142 um,
+                             with 3% for row rounding
+===========  ==============  ==================================================
+
+The tile meets its goal at 2,879 um2. The top misses its goal at 105,567 um2
+while the window store stands upright, and the goal stays open with the
+aspect until a turned window store is shown to route.
+
 9 RTL Freeze
 ============
 
-The RTL is frozen at commit 1aa92e2, the last change to rtl/. After it, the
-top's layout and timing checks, the scan shift, link depth and four-state
-checks, flat timing and both equivalence proofs called for no change to the
-RTL. Every later change to rtl/ must name its reason: a report, a review
-finding or a failing test.
+The RTL is frozen at commit 1aa92e2. After it, the top's layout and timing
+checks, the scan shift, link depth and four-state checks, flat timing and
+both equivalence proofs called for no change to the RTL. Every later change
+to rtl/ must name its reason: a report, a review finding or a failing test.
+The changes after the freeze are listed below.
+
+=======  ==============================  ==========================================
+Unit     Change                          Reason
+=======  ==============================  ==========================================
+input    next state computed for both    top sign-off timing report, functional
+buffer   outcomes of a push from         mode at SS: setup -6.7 ps from
+         registered state, selected by   s_axis_tvalid to u_stream_buffer.in_ready,
+         s_axis_tvalid and s_axis_tlast  with five gates behind the pin
+         at the registers
+=======  ==============================  ==========================================
