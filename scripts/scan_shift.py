@@ -218,7 +218,8 @@ def drivers(module, outputs):
 def trace(module, driver, port_bit, tile_segments=None, limit=200000):
     """Walk back from a scan output port bit to its scan input port bit."""
     net = port_bit
-    chain = {"flops": [], "latches": [], "tiles": [], "length": 0, "inversions": 0, "source": None, "error": None}
+    chain = {"flops": [], "latches": [], "tiles": [], "order": [], "length": 0, "inversions": 0, "source": None,
+             "error": None}
     for _ in range(limit):
         if net.startswith("1'b"):
             chain["error"] = "tied to %s" % net
@@ -237,6 +238,7 @@ def trace(module, driver, port_bit, tile_segments=None, limit=200000):
         master, pins = module.instances[name]
         if master.startswith("SDFH") and pin == "QN":
             chain["flops"].append(name)
+            chain["order"].append("%s flop" % name)
             chain["length"] += 1
             chain["inversions"] += 1
             net = pins["SI"][0]
@@ -247,6 +249,7 @@ def trace(module, driver, port_bit, tile_segments=None, limit=200000):
             net = pins["A"][0]
         elif master.startswith("DLL") or master.startswith("DHL"):
             chain["latches"].append(name)
+            chain["order"].append("%s lockup latch" % name)
             net = pins["D"][0]
         elif tile_segments is not None and master == "pst_tile" and pin == "scan_out":
             segment = tile_segments[bit]
@@ -254,6 +257,7 @@ def trace(module, driver, port_bit, tile_segments=None, limit=200000):
                 chain["error"] = "passes a broken tile chain %d in %s" % (bit, name)
                 return chain
             chain["tiles"].append((name, bit))
+            chain["order"].append("%s scan_out[%d], tile chain of %d flops" % (name, bit, segment["length"]))
             chain["length"] += segment["length"]
             chain["inversions"] += segment["inversions"]
             net_bits = pins.get("scan_in", [])
@@ -421,6 +425,16 @@ else:
 for number, chain in enumerate(chains):
     if chain["error"] is None and chain["source"] != number:
         chain["error"] = "starts at scan_in[%d]" % chain["source"]
+# Chain map for the hand-off, each chain from scan_in to scan_out
+with open(os.path.join(arguments.work, "chain_map.txt"), "w") as out:
+    out.write("# Scan chains of %s, written by scripts/scan_shift.py from %s\n"
+              % (arguments.level, dict(sources)[design.name]))
+    for number, chain in enumerate(chains):
+        out.write("chain %d: %d flops, %d inversions (data leaves %s), %s\n"
+                  % (number, chain["length"], chain["inversions"],
+                     "inverted" if chain["inversions"] % 2 else "true", chain["error"] or "complete"))
+        for position, element in enumerate(reversed(chain["order"])):
+            out.write("  %6d %s\n" % (position, element))
 length_sum = sum(chain["length"] for chain in chains)
 if length_sum != flop_count:
     problems.append("chain lengths sum to %d, the level has %d flops" % (length_sum, flop_count))
