@@ -120,7 +120,7 @@ foreach side {max min} {
 set flop_ends [all_registers -edge_triggered -data_pins]
 foreach side {max min} {
   report_worst flops $side -to $flop_ends
-  report_worst inputs $side -from [all_inputs -no_clocks]
+  report_worst inputs $side -from [all_inputs -no_clocks] -to $flop_ends
   report_worst outputs $side -to [all_outputs]
 }
 
