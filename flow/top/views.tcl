@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 load_stage final $corner
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name pst_top_$corner $views/pst_top_$corner.lib
 
 if {$corner eq "SS"} {
