@@ -1,0 +1,291 @@
+# ==========================================================================
+# handoff_sdc.tcl : standalone constraints of one level, mode and corner
+# ==========================================================================
+
+set level  $::env(HANDOFF_LEVEL)
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set output $::env(HANDOFF_SDC)
+
+if {$level eq "pst_top"} {
+  source [file dirname [info script]]/top/setup.tcl
+} else {
+  source [file dirname [info script]]/setup.tcl
+}
+
+# Working constraints, read as sign-off reads them: after the parasitics,
+# so that their reference register is chosen on the extracted clock tree.
+if {$level eq "pst_top"} {
+  read_top_lefs
+  read_top_liberty $corner
+} else {
+  read_kit_liberty $corner
+}
+read_db $build/final.odb
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Worst slack, overall and on the port paths
+proc port_slack {side direction} {
+  set ports [expr {$direction eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set paths [find_timing_paths -path_delay $side -$direction $ports -group_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.2f [get_property [lindex $paths 0] slack]]
+}
+
+set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]]]
+foreach {label side direction} {input_setup max from input_hold min from output_setup max to output_hold min to} {
+  dict set slacks $label [port_slack $side $direction]
+}
+puts "working constraints, worst slack in ps: $slacks"
+
+# ==========================================================================
+# Mean clock arrival
+# ==========================================================================
+
+# Rising-edge registers only. Clock gates and macros carry no register of
+# this level's tree and are left out, as in the working constraints. The
+# clock rises at 0, which the resolved create_clock is checked for below.
+set clock [get_clocks clk]
+set early_sum 0.0
+set late_sum  0.0
+set count     0
+foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  set drives_clock 0
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[get_property $out is_clock]} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock} {
+    continue
+  }
+  set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+  set late_sum  [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+if {!$count} {
+  error "handoff_sdc: no register of clk has a clock arrival"
+}
+set early [expr {$early_sum / $count}]
+set late  [expr {$late_sum / $count}]
+set mean  [expr {($early + $late) / 2}]
+puts [format "mean clock arrival %.2f ps (early %.2f, late %.2f) over %d registers, %s %s" \
+  $mean $early $late $count $mode $corner]
+
+# Shared root of the tree
+# The clock port reaches the first net that fans out through single
+# buffers. Every register shares that root with the reference register of
+# the working constraints. On an output the reference is a capture clock
+# path, and the timer removes the root's early-late spread from it (common
+# path pessimism), which a delay without a reference pin cannot earn, so
+# the output figures are taken with the spread removed. An input's launch
+# at the reference gets no such credit. Inverters in the root would change
+# the edge, so none is accepted.
+set root [get_ports clk]
+while 1 {
+  set loads [get_pins -of_objects [get_nets -of_objects $root] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set cell [get_cells -of_objects [lindex $loads 0]]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $outputs] != 1 || ![string match BUF* [get_property $cell ref_name]]} {
+    break
+  }
+  set root [lindex $outputs 0]
+}
+set spread [expr {[get_property $root arrival_max_rise] - [get_property $root arrival_min_rise]}]
+set early_output [expr {$early + $spread}]
+set late_output  [expr {$late - $spread}]
+puts [format "tree root %s, early-late spread %.2f ps" [get_full_name $root] $spread]
+
+# ==========================================================================
+# Resolved constraints
+# ==========================================================================
+
+# The timer writes every constraint out resolved to single objects. Each
+# line is then sorted into a section, and lines that differ only in their
+# port are joined into one command.
+set resolved [file rootname $output].resolved.sdc
+write_sdc -digits 4 $resolved
+
+set sections {
+  clock       {create_clock set_clock_uncertainty set_propagated_clock set_timing_derate}
+  mode        {set_case_analysis}
+  environment {set_driving_cell set_load}
+  budgets     {set_input_delay set_output_delay}
+  exceptions  {set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing}
+  limits      {set_max_fanout set_max_transition set_max_capacitance}
+}
+set titles {
+  clock       "Clock"
+  mode        "Mode setting"
+  environment "Drivers and loads"
+  budgets     "Port budgets"
+  exceptions  "Exceptions"
+  limits      "Limits"
+}
+
+# Continued lines are joined into one command first.
+set file [open $resolved]
+set lines {}
+set pending ""
+foreach line [split [read $file] "\n"] {
+  append pending $line
+  if {[string index $line end] eq "\\"} {
+    append pending "\n"
+    continue
+  }
+  lappend lines $pending
+  set pending ""
+}
+close $file
+file delete $resolved
+
+foreach line $lines {
+  if {$line eq "" || [string match "#*" $line] || [string match "current_design *" $line]} {
+    continue
+  }
+  regexp {^[a-z_]+} $line command
+  if {$command eq "create_clock" && [string match "*-waveform*" $line]} {
+    error "handoff_sdc: the arrivals assume a clock that rises at 0: $line"
+  }
+  set section ""
+  dict for {name commands} $sections {
+    if {$command in $commands} {
+      set section $name
+    }
+  }
+  if {$section eq ""} {
+    error "handoff_sdc: no section for $command"
+  }
+
+  # Reference pin replaced by the mean arrival. An input launches at the
+  # reference's late arrival for setup and its early one for hold. An output
+  # is captured at the early arrival for setup and the late one for hold.
+  if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
+      $line -> command value options objects]} {
+    set side [expr {"-max" in [split $options] ? "max" : "min"}]
+    set shift [dict get {set_input_delay,max late set_input_delay,min early
+      set_output_delay,max early_output set_output_delay,min late_output} $command,$side]
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    set value [format %.2f [expr {$value + $sign * [set $shift]}]]
+    set line "$command $value $options $objects"
+  }
+
+  set port ""
+  if {![regexp {^(.*) \[get_ports \{([^ \}]+)\}\]$} $line -> head port]} {
+    set head $line
+  }
+  if {![info exists ports($section,$head)]} {
+    lappend heads($section) $head
+    set ports($section,$head) {}
+  }
+  if {$port ne ""} {
+    lappend ports($section,$head) $port
+  }
+}
+
+# ==========================================================================
+# Standalone SDC
+# ==========================================================================
+
+proc rule {channel} {
+  puts $channel "# [string repeat = 74]"
+}
+
+set name [file tail $output]
+set file [open $output w]
+rule $file
+puts $file "# $name : $level constraints, $mode mode, $corner corner"
+rule $file
+puts $file ""
+puts $file "# Port delays count from the edge at the clock port clk. The budgets of"
+puts $file "# the working constraints count from the mean clock arrival at the"
+puts $file "# registers, so every delay below holds the insertion delay at that mean,"
+puts $file "# as measured on the routed database at this corner:"
+puts $file "#"
+puts $file [format "#   registers                  %d" $count]
+puts $file [format "#   mean clock arrival         %.2f ps" $mean]
+puts $file [format "#   early and late means       %.2f ps, %.2f ps" $early $late]
+puts $file [format "#   spread of the tree root    %.2f ps at %s" $spread [get_full_name $root]]
+puts $file [format "#   outputs, early and late    %.2f ps, %.2f ps" $early_output $late_output]
+puts $file "#"
+puts $file "# The arrival was taken at the clock pin of every rising-edge register of"
+puts $file "# the level (clock gates and macros left out), early and late, with this"
+puts $file "# corner's Liberty, the extracted parasitics, the derates below and the"
+puts $file "# propagated clock, and averaged over the registers. The mean is midway"
+puts $file "# between the early and late means."
+puts $file "#"
+puts $file "# Input delays add the late mean to -max and the early mean to -min."
+puts $file "# Output delays subtract the early figure from -max and the late one from"
+puts $file "# -min. The register that captures an output shares the tree's root with"
+puts $file "# the launching register, and a timer credits that path with the root's"
+puts $file "# early-late spread. A delay against the clock port earns no such credit,"
+puts $file "# so the output figures are the means with the spread removed. A port's"
+puts $file "# budget is its delay less the figure for an input, and plus the figure"
+puts $file "# for an output."
+puts $file ""
+puts $file "current_design $level"
+
+dict for {section title} $titles {
+  if {![info exists heads($section)]} {
+    continue
+  }
+  puts $file ""
+  rule $file
+  puts $file "# $title"
+  rule $file
+  puts $file ""
+  if {$section eq "exceptions"} {
+    puts $file "# As the working constraints set them in this mode, resolved to leaf"
+    puts $file "# pins. Their reasons are given there."
+    puts $file ""
+  }
+  if {$section eq "mode" && $mode eq "shift"} {
+    puts $file "# With SE held at 1, OpenSTA 3.1.0 passes no rising edge through the kit's"
+    puts $file "# ICG cells and leaves their registers untimed. In such a timer, set the"
+    puts $file "# gates' SE pins to don't-care (set_logic_dc) before reading this file."
+    puts $file ""
+  }
+  foreach head $heads($section) {
+    set names $ports($section,$head)
+    if {![llength $names]} {
+      puts $file $head
+      continue
+    }
+    set rows {}
+    for {set first 0} {$first < [llength $names]} {incr first 6} {
+      lappend rows [join [lrange $names $first [expr {$first + 5}]]]
+    }
+    puts $file "$head \[get_ports \{[join $rows " \\\n    "]\}\]"
+  }
+}
+close $file
+
+# Figures for the check in the open timer
+set figures [open [file rootname $output].figures w]
+puts $figures "level $level"
+puts $figures "mode $mode"
+puts $figures "corner $corner"
+puts $figures "registers $count"
+puts $figures [format "mean_arrival_ps %.2f" $mean]
+puts $figures [format "early_arrival_ps %.2f" $early]
+puts $figures [format "late_arrival_ps %.2f" $late]
+puts $figures [format "root_spread_ps %.2f" $spread]
+dict for {label slack} $slacks {
+  puts $figures "${label}_slack_ps $slack"
+}
+close $figures
+puts "wrote $output"
