@@ -1,0 +1,144 @@
+# ==========================================================================
+# handoff_check.tcl : hand-off SDC read alone in OpenSTA
+# ==========================================================================
+
+set level     $::env(CHECK_LEVEL)
+set corner    $::env(CHECK_CORNER)
+set sdc       $::env(CHECK_SDC)
+set tolerance $::env(CHECK_TOLERANCE)
+set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+sta::set_thread_count $::env(THREADS)
+
+set failures 0
+proc verdict {ok text} {
+  puts "[expr {$ok ? "ok  " : "FAIL"}] $text"
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# Router figures of the same mode and corner
+set file [open $::env(CHECK_FIGURES)]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] == 2} {
+    set router([lindex $line 0]) [lindex $line 1]
+  }
+}
+close $file
+set mode $router(mode)
+puts "hand-off check: $level, mode $mode, corner $corner, [file tail $sdc]"
+
+# Nothing sourced and no variable read
+set file [open $sdc]
+set text [read $file]
+close $file
+set words {}
+foreach pattern {{\msource\M} {\$} {\minfo\s+exists\M} {\mif\s*\{} {\mglobal\M} {\mupvar\M}} {
+  if {[regexp $pattern $text found]} {
+    lappend words $found
+  }
+}
+verdict [expr {![llength $words]}] "stands alone (sources nothing, reads no variable) [join $words]"
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set lib $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib
+    if {![file exists $lib]} {
+      set lib $lib.gz
+    }
+    read_liberty $lib
+  }
+}
+foreach lib $::env(CHECK_MACRO_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $level
+read_spef $::env(CHECK_SPEF)
+
+# OpenSTA 3.1.0 passes no rising edge through the kit's ICG cells while SE
+# is held at 1, which scan_en does in shift. SE of every gate is set to
+# don't-care there, so that the arc that carries both edges is timed.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gates]} {
+    set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
+  puts "clock gates with SE at don't-care: [llength $gates]"
+}
+
+read_sdc $sdc
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+report_checks -path_delay max -unconstrained -format end -group_path_count 5
+set paths [find_timing_paths -path_delay max -unconstrained -group_path_count 1000000 -endpoint_path_count 1]
+set open {}
+foreach path $paths {
+  if {[get_property $path slack] eq "INF" || [get_property $path slack] > 1e20} {
+    lappend open [get_full_name [get_property $path endpoint]]
+  }
+}
+verdict [expr {![llength $open]}] "unconstrained endpoints: [llength $open] [lrange $open 0 9]"
+
+# A port without a delay is no endpoint of the timer, and an input's
+# endpoints may be held by other paths, so every port is asked alone.
+foreach {direction ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
+  set open {}
+  foreach port $ports {
+    foreach path [find_timing_paths -$direction $port -path_delay max -unconstrained -group_path_count 1] {
+      if {[get_property $path slack] eq "INF" || [get_property $path slack] > 1e20} {
+        lappend open [get_full_name $port]
+      }
+    }
+  }
+  set kind [expr {$direction eq "from" ? "inputs" : "outputs"}]
+  verdict [expr {![llength $open]}] "$kind with unconstrained paths: [llength $open] [lrange $open 0 9]"
+}
+
+# Worst slack against the router's on the working SDC
+proc port_slack {side direction} {
+  set ports [expr {$direction eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set paths [find_timing_paths -path_delay $side -$direction $ports -group_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.2f [get_property [lindex $paths 0] slack]]
+}
+
+set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]]]
+foreach {label side direction} {input_setup max from input_hold min from output_setup max to output_hold min to} {
+  dict set slacks $label [port_slack $side $direction]
+}
+# The worst setup and hold slack must agree within the tolerance. On the
+# port paths the hand-off SDC may be more pessimistic, because the
+# reference register of the working SDC earns common-path credit on the
+# branches that it shares with a launching register. It must never be
+# more optimistic by more than the tolerance.
+dict for {label here} $slacks {
+  set there $router(${label}_slack_ps)
+  if {$here eq "none" || $there eq "none"} {
+    verdict [expr {$here eq $there}] "worst $label slack: $here here, $there in the router"
+    continue
+  }
+  set gap [expr {$here - $there}]
+  set text [format "worst %-12s slack %8.2f ps, router on the working SDC %8.2f ps, gap %+6.2f ps" $label $here $there $gap]
+  if {$label in {setup hold}} {
+    verdict [expr {abs($gap) <= $tolerance}] $text
+  } elseif {$gap < -$tolerance} {
+    puts "note $text"
+  } else {
+    verdict [expr {$gap <= $tolerance}] $text
+  }
+}
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
+
+puts [expr {$failures ? "hand-off check FAIL ($failures)" : "hand-off check ok"}]
+exit [expr {$failures ? 1 : 0}]
