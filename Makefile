@@ -68,6 +68,25 @@ picture = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) openroad -no_i
 # stream DEF, DESIGN, GDS: the DEF merged with the cells' layouts
 stream = $(PYTHON_EXE) flow/gds.py $(1) $(2) $(3)
 
+# Hand-off constraints: one SDC a mode and corner, since the port delays
+# hold the clock insertion delay of that corner.
+HANDOFF_MODES     := func shift
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_CASES     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_TOLERANCE ?= 5
+mode_of            = $(word 1,$(subst _, ,$(1)))
+corner_of          = $(word 2,$(subst _, ,$(1)))
+
+# handoff_check LEVEL, CASE, NETLIST, SPEF, MACRO_LIBS: the SDC read alone
+# in OpenSTA. The log takes the target's name only if the check passes.
+define handoff_check
+	CHECK_LEVEL=$(1) CHECK_CORNER=$(call corner_of,$(2)) CHECK_SDC=$< CHECK_FIGURES=$(<:.sdc=.figures) \
+	CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_MACRO_LIBS="$(5)" CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	THREADS=$(PNR_THREADS) $(STA) -no_init -no_splash -exit flow/handoff_check.tcl > $@.log 2>&1; \
+	status=$$?; grep -E "^(ok|FAIL|note) |^hand-off" $@.log; \
+	if [ $$status -eq 0 ]; then mv $@.log $@; fi; exit $$status
+endef
+
 # ==========================================================================
 # Top level
 # ==========================================================================
@@ -102,22 +121,41 @@ $(TILE)/final.png: $(TILE)/final.odb flow/image.tcl
 $(TILE)/final.gds: $(TILE)/final.odb flow/gds.py
 	$(call stream,$(TILE)/final.def,pst_tile,$@)
 
-# Views, one session a corner.
+# Views, one session a corner. Every view is a target of the one rule, so
+# that none is taken from an older database.
+TILE_VIEWS := $(TILE)/pst_tile.lef $(TILE)/pst_tile.spef $(TILE)/pst_tile_SS.lib $(TILE)/pst_tile_TT.lib \
+              $(TILE)/pst_tile_FF.lib
+
 $(TILE)/views.sum: $(TILE)/final.odb flow/views.tcl flow/setup.tcl constraints/pst_tile.sdc $(PNR_HOOKS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
-$(TILE)/pst_tile.lef: $(TILE)/views.sum
+$(TILE_VIEWS) &: $(TILE)/views.sum
 	for corner in SS TT FF; do \
 	  DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc VIEW_CORNER=$$corner \
 	  THREADS=$(PNR_THREADS) $(PNR) flow/views.tcl 2>&1 | tee $(TILE)/views_$$corner.log || exit 1; \
 	done
+
+# Hand-off constraints from the routed database, and their check
+TILE_SDCS   := $(HANDOFF_CASES:%=$(TILE)/pst_tile_%.sdc)
+TILE_CHECKS := $(HANDOFF_CASES:%=$(TILE)/pst_tile_%.check)
+
+$(TILE_SDCS): $(TILE)/pst_tile_%.sdc: $(TILE)/final.odb flow/handoff_sdc.tcl flow/setup.tcl constraints/pst_tile.sdc \
+    $(PNR_HOOKS)
+	HANDOFF_LEVEL=pst_tile HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) HANDOFF_SDC=$@ \
+	DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc THREADS=$(PNR_THREADS) \
+	$(PNR) flow/handoff_sdc.tcl > $(TILE)/handoff_sdc_$*.log 2>&1 || { tail $(TILE)/handoff_sdc_$*.log; exit 1; }
+	grep -E "^(working|mean|tree)" $(TILE)/handoff_sdc_$*.log
+
+$(TILE_CHECKS): $(TILE)/pst_tile_%.check: $(TILE)/pst_tile_%.sdc $(TILE)/final.odb $(TILE_VIEWS) flow/handoff_check.tcl
+	$(call handoff_check,pst_tile,$*,$(TILE)/final.v,$(TILE)/pst_tile.spef,)
 
 all: tile
 
 tile-synth: $(TILE)/synth.v
 tile-place: $(TILE)/place_detail.odb $(TILE)/placed.png
 tile-route: $(TILE)/route_detail.odb
-tile: $(TILE)/final.gds $(TILE)/final.png $(TILE)/pst_tile.lef
+tile: $(TILE)/final.gds $(TILE)/final.png $(TILE_VIEWS)
+tile-sdc: $(TILE_CHECKS)
 
 # Timing of one stage in one mode: make tile-report STAGE=place_detail MODE=func
 STAGE ?= place_detail
@@ -134,7 +172,7 @@ tile-check-fanout: $(TILE)/final.odb
 tile-clean:
 	rm -rf $(TILE)
 
-.PHONY: all tile-synth tile-place tile-route tile tile-report tile-check-fanout tile-clean
+.PHONY: all tile-synth tile-place tile-route tile tile-sdc tile-report tile-check-fanout tile-clean
 
 # ==========================================================================
 # Checks, sign-off and hand-off
@@ -160,18 +198,22 @@ signoff: tile top top-views
 	exit $$status
 
 # Views for chip integration: layout, abstract, a timing view a corner,
-# netlist, parasitics and constraints of each level.
+# netlist, parasitics and standalone constraints of each level, all taken
+# from the routed databases, and a manifest of their checksums.
 HANDOFF := $(BUILD)/handoff
 
-handoff: tile top top-views
+handoff: $(TILE)/final.odb $(TILE)/final.gds $(TILE_VIEWS) $(TILE_CHECKS) \
+    $(TOP_BUILD)/final.$(PNR_DB_EXT) $(TOP_BUILD)/final.gds $(TOP_VIEW_FILES) $(TOP_CHECKS) scripts/handoff_manifest.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pst_tile $(HANDOFF)/pst_top
 	cp $(TILE)/final.gds $(HANDOFF)/pst_tile/pst_tile.gds
 	cp $(TILE)/final.v $(HANDOFF)/pst_tile/pst_tile.v
-	cp $(TILE)/pst_tile.lef $(TILE)/pst_tile.spef $(TILE)/pst_tile_SS.lib $(TILE)/pst_tile_TT.lib \
-	  $(TILE)/pst_tile_FF.lib constraints/pst_tile.sdc $(HANDOFF)/pst_tile/
+	cp $(TILE_VIEWS) $(TILE_SDCS) $(HANDOFF)/pst_tile/
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/pst_top/pst_top.gds
-	cp $(TOP_VIEWS)/pst_top.v $(TOP_VIEWS)/pst_top.lef $(TOP_VIEWS)/pst_top.spef $(TOP_VIEWS)/pst_top_SS.lib \
-	  $(TOP_VIEWS)/pst_top_TT.lib $(TOP_VIEWS)/pst_top_FF.lib constraints/pst_top.sdc $(HANDOFF)/pst_top/
+	cp $(TOP_VIEW_FILES) $(TOP_SDCS) $(HANDOFF)/pst_top/
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) \
+	  --level pst_tile $(TILE)/final.odb $(BUILD)/signoff/pst_tile/report.json \
+	  --level pst_top $(TOP_BUILD)/final.$(PNR_DB_EXT) $(BUILD)/signoff/pst_top/report.json \
+	  --checks $(TILE_CHECKS) $(TOP_CHECKS)
 	ls -l $(HANDOFF)/pst_tile $(HANDOFF)/pst_top
 
 # Small layout pictures for the documents, scaled from the routed views.

@@ -67,18 +67,36 @@ $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png: $(TOP_
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/top/gds.py $(TILE_BUILD)/final.gds
 	$(PYTHON_EXE) flow/top/gds.py $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds $@
 
-# Hand-off views, one session a corner
-TOP_VIEWS := $(TOP_BUILD)/views
+# Hand-off views, one session a corner. Every view is a target of the one
+# rule, so that none is taken from an older database.
+TOP_VIEWS      := $(TOP_BUILD)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/pst_top.lef $(TOP_VIEWS)/pst_top.v $(TOP_VIEWS)/pst_top.spef \
+                  $(TOP_VIEWS)/pst_top_SS.lib $(TOP_VIEWS)/pst_top_TT.lib $(TOP_VIEWS)/pst_top_FF.lib
 
 $(TOP_VIEWS)/views.sum: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/top/views.tcl $(TOP_SCRIPTS) $(TOP_TILE) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
-$(TOP_VIEWS)/pst_top.lef: $(TOP_VIEWS)/views.sum
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/views.sum
 	for corner in SS TT FF; do \
 	  TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc VIEW_CORNER=$$corner \
 	  VIEW_DIR=$(TOP_VIEWS) THREADS=$(PNR_THREADS) \
 	  $(PNR) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$$corner.log || exit 1; \
 	done
+
+# Hand-off constraints from the routed database, and their check. The
+# generator reads the tile's views, as every stage of the top does.
+TOP_SDCS   := $(HANDOFF_CASES:%=$(TOP_VIEWS)/pst_top_%.sdc)
+TOP_CHECKS := $(HANDOFF_CASES:%=$(TOP_VIEWS)/pst_top_%.check)
+
+$(TOP_SDCS): $(TOP_VIEWS)/pst_top_%.sdc: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/handoff_sdc.tcl $(TOP_SCRIPTS) $(TOP_TILE)
+	mkdir -p $(TOP_VIEWS)
+	HANDOFF_LEVEL=pst_top HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) HANDOFF_SDC=$@ \
+	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc THREADS=$(PNR_THREADS) \
+	$(PNR) flow/handoff_sdc.tcl > $(TOP_VIEWS)/handoff_sdc_$*.log 2>&1 || { tail $(TOP_VIEWS)/handoff_sdc_$*.log; exit 1; }
+	grep -E "^(working|mean|tree)" $(TOP_VIEWS)/handoff_sdc_$*.log
+
+$(TOP_CHECKS): $(TOP_VIEWS)/pst_top_%.check: $(TOP_VIEWS)/pst_top_%.sdc $(TOP_VIEW_FILES) $(TOP_TILE) flow/handoff_check.tcl
+	$(call handoff_check,pst_top,$*,$(TOP_VIEWS)/pst_top.v,$(TOP_VIEWS)/pst_top.spef,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_$(call corner_of,$*).lib)
 
 # Clock skew between neighbouring tiles, one session a corner
 top-check-tile-skew: $(TOP_BUILD)/final.$(PNR_DB_EXT)
@@ -122,9 +140,10 @@ top-floorplan: $(TOP_BUILD)/floorplan.$(PNR_DB_EXT) $(TOP_BUILD)/floorplan.png
 top-place: $(TOP_BUILD)/place.$(PNR_DB_EXT) $(TOP_BUILD)/place.png
 top-route: $(TOP_BUILD)/route_detail.$(PNR_DB_EXT)
 top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
-top-views: $(TOP_VIEWS)/pst_top.lef
+top-views: $(TOP_VIEW_FILES)
+top-sdc: $(TOP_CHECKS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean
+.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-views top-sdc top-report top-check-tile-skew top-clean
