@@ -80,6 +80,7 @@ corner_of          = $(word 2,$(subst _, ,$(1)))
 # handoff_check LEVEL, CASE, NETLIST, SPEF, MACRO_LIBS: the SDC read alone
 # in OpenSTA. The log takes the target's name only if the check passes.
 define handoff_check
+	rm -f $@
 	CHECK_LEVEL=$(1) CHECK_CORNER=$(call corner_of,$(2)) CHECK_SDC=$< CHECK_FIGURES=$(<:.sdc=.figures) \
 	CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_MACRO_LIBS="$(5)" CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
 	THREADS=$(PNR_THREADS) $(STA) -no_init -no_splash -exit flow/handoff_check.tcl > $@.log 2>&1; \
