@@ -250,7 +250,8 @@ dict for {section title} $titles {
   puts $file ""
   if {$section eq "exceptions"} {
     puts $file "# As the working constraints set them in this mode, resolved to leaf"
-    puts $file "# pins. Their reasons are given there."
+    puts $file "# pins. The reason for each stands beside it in constraints/$level.sdc"
+    puts $file "# of the commit that the manifest names."
     puts $file ""
   }
   if {$section eq "mode" && $mode eq "shift"} {
