@@ -212,6 +212,9 @@ handoff: $(TILE)/final.odb $(TILE)/final.gds $(TILE_VIEWS) $(TILE_CHECKS) \
 	cp $(TILE_VIEWS) $(TILE_SDCS) $(HANDOFF)/pst_tile/
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/pst_top/pst_top.gds
 	cp $(TOP_VIEW_FILES) $(TOP_SDCS) $(HANDOFF)/pst_top/
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
+	cp $(SCAN_BUILD)/tile/chain_map.txt $(HANDOFF)/pst_tile/pst_tile_scan_chains.txt
+	cp $(SCAN_BUILD)/top/chain_map.txt $(HANDOFF)/pst_top/pst_top_scan_chains.txt
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) \
 	  --level pst_tile $(TILE)/final.odb $(BUILD)/signoff/pst_tile/report.json \
 	  --level pst_top $(TOP_BUILD)/final.$(PNR_DB_EXT) $(BUILD)/signoff/pst_top/report.json \
