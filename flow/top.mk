@@ -112,6 +112,16 @@ $(TOP_BUILD)/pin_access_control/summary.txt: flow/top/pin_access.tcl flow/top/sn
 	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) TRIAL_ORIENT=R0 THREADS=$(PNR_THREADS) \
 	$(PNR) flow/top/pin_access.tcl 2>&1 | tee $(dir $@)run.log
 
+# The turned macro again, with an M4 stub from each pin out of the macro
+# (flow/top/pin_access.tcl tells the kinds of stub).
+$(TOP_BUILD)/pin_access_stub_%/summary.txt: flow/top/pin_access.tcl flow/top/snap.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) TRIAL_ORIENT=R90 TRIAL_STUB=$* THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/pin_access.tcl 2>&1 | tee $(dir $@)run.log
+
+top-pin-access-stub: $(TOP_BUILD)/pin_access_stub_narrow/summary.txt $(TOP_BUILD)/pin_access_stub_narrow_via/summary.txt \
+    $(TOP_BUILD)/pin_access_stub_wide/summary.txt
+
 # ==========================================================================
 # Targets
 # ==========================================================================
@@ -127,4 +137,4 @@ top-views: $(TOP_VIEWS)/pst_top.lef
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean
+.PHONY: top-pin-access top-pin-access-stub top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean

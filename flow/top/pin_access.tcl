@@ -128,11 +128,70 @@ global_placement -density 0.6
 detailed_placement
 check_placement
 
+global_route -allow_congestion
+
+# --------------------------------------------------------------------------
+# Pin stubs
+# --------------------------------------------------------------------------
+
+# TRIAL_STUB draws an M4 stub from each pin out of the macro, with a V4
+# via on it outside the macro. A narrow stub is a 24 nm wrong-way wire over
+# the pin, ended by the kit's VIA45 (narrow) or by a via whose M4 pad keeps
+# to the stub's width (narrow_via). A wide stub is a 48 x 72 nm rectangle
+# that meets the pin's outer edge, wide enough for the deck's 44 nm of
+# horizontal M4 width. The stubs are FIXED, because the router rips up the
+# wire of a net that it has not finished.
+set stub [expr {[info exists ::env(TRIAL_STUB)] ? $::env(TRIAL_STUB) : "none"}]
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set stubs 0
+
+if {$stub ne "none"} {
+  set stub_via [odb::dbVia_create [ord::get_db_block] VIA45_STUB]
+  odb::dbBox_create $stub_via $m4 -12 -23 12 23
+  odb::dbBox_create $stub_via [$tech findLayer V4] -12 -12 12 12
+  odb::dbBox_create $stub_via [$tech findLayer M5] -12 -23 12 23
+
+  foreach term [$ram_inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set pin [$term getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin yMin] == [$ram_box yMin]} {
+      set outward -1
+    } elseif {[$pin yMax] == [$ram_box yMax]} {
+      set outward 1
+    } else {
+      continue
+    }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $m4 FIXED
+    if {$stub in {narrow narrow_via}} {
+      # Two M4 pitches out, so that the stub meets the layer's area rule
+      $encoder addPoint $x $y
+      $encoder addPoint $x [expr {$y + $outward * 96}]
+    } else {
+      $encoder addPoint $x [expr {$y + $outward * 48}]
+      $encoder addRect -24 -36 24 36
+    }
+    if {$stub eq "narrow_via"} {
+      $encoder addVia $stub_via
+    } else {
+      $encoder addTechVia [$tech findVia VIA45]
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+    incr stubs
+  }
+}
+puts "trial: $stub stubs on $stubs pins"
+
 # --------------------------------------------------------------------------
 # Route
 # --------------------------------------------------------------------------
 
-global_route -allow_congestion
 set route_args [expr {[info exists ::env(TRIAL_ROUTE_ARGS)] ? $::env(TRIAL_ROUTE_ARGS) : ""}]
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 {*}$route_args
 
@@ -158,6 +217,7 @@ puts "trial: macro pins without wire $unrouted"
 write_def $out/trial.def
 set summary [open $out/summary.txt w]
 puts $summary "orientation $orient"
+puts $summary "stub $stub"
 puts $summary "router_violations $violations"
 puts $summary "pins_without_wire $unrouted"
 close $summary
