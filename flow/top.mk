@@ -119,6 +119,14 @@ $(TOP_BUILD)/pin_access_stub_%/summary.txt: flow/top/pin_access.tcl flow/top/sna
 	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) TRIAL_ORIENT=R90 TRIAL_STUB=$* THREADS=$(PNR_THREADS) \
 	$(PNR) flow/top/pin_access.tcl 2>&1 | tee $(dir $@)run.log
 
+# One window-store bank split into two upright 256 x 64 halves around a pin
+# channel
+$(TOP_BUILD)/pin_access_split/summary.txt: flow/top/pin_access_split.tcl flow/top/snap.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/pin_access_split.tcl 2>&1 | tee $(dir $@)run.log
+
+top-pin-access-split: $(TOP_BUILD)/pin_access_split/summary.txt
 top-pin-access-stub: $(TOP_BUILD)/pin_access_stub_narrow/summary.txt $(TOP_BUILD)/pin_access_stub_narrow_via/summary.txt \
     $(TOP_BUILD)/pin_access_stub_wide/summary.txt
 
@@ -137,4 +145,4 @@ top-views: $(TOP_VIEWS)/pst_top.lef
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-pin-access-stub top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean
+.PHONY: top-pin-access top-pin-access-stub top-pin-access-split top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean
