@@ -97,6 +97,23 @@ top-report: $(TOP_BUILD)/$(TOP_STAGE).$(PNR_DB_EXT)
 	$(PNR) flow/top/report.tcl 2>&1 | tee $(TOP_BUILD)/report_$(TOP_STAGE)_$(MODE).log
 
 # ==========================================================================
+# Split-bank plan
+# ==========================================================================
+
+# The whole flow on a copy of the netlist whose window-store banks are two
+# fakeram_256x64 halves each, in a build folder of its own. The RTL keeps one
+# macro a bank, so this plan is a trial: its netlist is not the RTL's.
+SPLIT_BUILD := build/pst_top_split
+
+top-split: $(TOP_BUILD)/synth.v flow/top/split_banks.py
+	mkdir -p $(SPLIT_BUILD)
+	python3 flow/top/split_banks.py $(TOP_BUILD)/synth.v $(SPLIT_BUILD)/synth.v.new
+	cmp -s $(SPLIT_BUILD)/synth.v.new $(SPLIT_BUILD)/synth.v && rm $(SPLIT_BUILD)/synth.v.new \
+	  || { mv $(SPLIT_BUILD)/synth.v.new $(SPLIT_BUILD)/synth.v; cp -p $(TOP_BUILD)/synth.sum $(SPLIT_BUILD)/synth.sum; \
+	       touch $(SPLIT_BUILD)/synth.v; }
+	TOP_SRAM_PLAN=split $(MAKE) TOP_BUILD=$(SPLIT_BUILD) top
+
+# ==========================================================================
 # Pin-access trial
 # ==========================================================================
 
@@ -145,4 +162,4 @@ top-views: $(TOP_VIEWS)/pst_top.lef
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-pin-access-stub top-pin-access-split top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean
+.PHONY: top-pin-access top-pin-access-stub top-pin-access-split top-split top-synth top-floorplan top-place top-route top top-views top-report top-check-tile-skew top-clean

@@ -32,8 +32,10 @@ set channel $settings(tile_channel)
 set row_pair 0.54
 
 # The strip is one upright window-store SRAM high plus a band of rows on
-# each side.
-set strip_core [expr {$store_height + 2 * $settings(strip_band)}]
+# each side. With split banks, the highest SRAM is 42 um.
+set split [expr {$settings(sram_orientation) eq "split"}]
+set sram_height [expr {$split ? $state_height : $store_height}]
+set strip_core [expr {$sram_height + 2 * $settings(strip_band)}]
 set strip_height [expr {$row_pair * ceil($strip_core / $row_pair)}]
 
 set row_width  [expr {8 * $tile_width + 7 * $channel}]
@@ -129,34 +131,69 @@ foreach inst $tiles {
 # The window store's banks stand in four pairs at the west end of the
 # strip. In a pair, the even bank (MY) and the odd bank (R0) face one
 # channel with their pins, and the channel holds both banks' registers.
-set sram_y [expr {$strip_bottom + ($strip_height - $store_height) / 2}]
-set pair_pitch [expr {2 * $store_width + $settings(store_channel) + $settings(store_gap)}]
-set bank 0
-foreach inst [instances_of fakeram_256x128] {
-  set pair [expr {$bank / 2}]
-  set x [expr {$margin + $settings(store_west) + $pair * $pair_pitch}]
-  if {$bank % 2} {
-    set x [expr {$x + $store_width + $settings(store_channel)}]
-    set orientation R0
-  } else {
-    set orientation MY
+# Split, each bank is a pair of its own, half 0 at MY and half 1 at R0.
+set sram_y [expr {$strip_bottom + ($strip_height - $sram_height) / 2}]
+if {$split} {
+  set halves {}
+  set state_banks {}
+  # The database keeps the backslashes of the names' escaped brackets.
+  foreach inst [instances_of fakeram_256x64] {
+    if {[regexp {g_bank\\?\[(\d+)\\?\].*g_half\\?\[(\d)\\?\]} [$inst getName] -> bank half]} {
+      lappend halves [list [expr {2 * $bank + $half}] $inst]
+    } else {
+      lappend state_banks $inst
+    }
   }
-  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
-  snap_macro_to_tracks [$inst getName]
-  $inst setPlacementStatus FIRM
-  incr bank
+  set pair_pitch [expr {2 * $state_width + $settings(store_channel) + $settings(split_store_gap)}]
+  foreach entry [lsort -integer -index 0 $halves] {
+    lassign $entry slot inst
+    set x [expr {$margin + $settings(store_west) + ($slot / 2) * $pair_pitch}]
+    if {$slot % 2} {
+      set x [expr {$x + $state_width + $settings(store_channel)}]
+      set orientation R0
+    } else {
+      set orientation MY
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
+    snap_macro_to_tracks [$inst getName]
+    $inst setPlacementStatus FIRM
+  }
+} else {
+  set pair_pitch [expr {2 * $store_width + $settings(store_channel) + $settings(store_gap)}]
+  set bank 0
+  foreach inst [instances_of fakeram_256x128] {
+    set pair [expr {$bank / 2}]
+    set x [expr {$margin + $settings(store_west) + $pair * $pair_pitch}]
+    if {$bank % 2} {
+      set x [expr {$x + $store_width + $settings(store_channel)}]
+      set orientation R0
+    } else {
+      set orientation MY
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
+    snap_macro_to_tracks [$inst getName]
+    $inst setPlacementStatus FIRM
+    incr bank
+  }
+  set state_banks [instances_of fakeram_256x64]
 }
 
 # The chain state stands at the east end, pins west towards pst_decide,
 # with the turn of the chain east of it. The two banks stand a gap apart,
 # because abutted their edge pins left a short the router could not open.
+# In the split strip they stand side by side, and the gap between them
+# carries the east bank's pins.
 set x [expr {$die_width - $margin - $settings(turn_room) - $state_width}]
 set y $sram_y
-foreach inst [instances_of fakeram_256x64] {
+foreach inst $state_banks {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   snap_macro_to_tracks [$inst getName]
   $inst setPlacementStatus FIRM
-  set y [expr {$y + $state_height + $settings(state_gap)}]
+  if {$split} {
+    set x [expr {$x - $state_width - $settings(split_state_gap)}]
+  } else {
+    set y [expr {$y + $state_height + $settings(state_gap)}]
+  }
 }
 
 # ==========================================================================

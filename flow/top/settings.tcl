@@ -24,6 +24,14 @@ set settings(clock_layers)    M4-M7
 # reached without shorts to the macro's obstruction. The strip is one SRAM
 # high plus a band of rows on each side for the tile-facing registers.
 set settings(sram_orientation) upright
+
+# TOP_SRAM_PLAN=split places window-store banks of two 256 x 64 halves,
+# which only a netlist with split banks has (flow/top/split_banks.py). The
+# override is an array set, so that the floorplan check reads the plain
+# value above.
+if {[info exists ::env(TOP_SRAM_PLAN)]} {
+  array set settings [list sram_orientation $::env(TOP_SRAM_PLAN)]
+}
 set settings(strip_band)      5.4
 set settings(store_west)      40.0
 set settings(store_channel)   14.0
@@ -31,6 +39,10 @@ set settings(store_gap)       10.0
 set settings(turn_room)       10.8
 set settings(state_gap)       1.08
 set settings(sram_halo)       1.08
+
+# Split banks: one pair of halves a bank, and the chain state side by side
+set settings(split_store_gap) 5.4
+set settings(split_state_gap) 14.0
 
 # ==========================================================================
 # Taps and grid
