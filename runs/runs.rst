@@ -42,4 +42,8 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
 18    top       on the tile of run 16      sign-off      -11.8       -11.8      +8.6      0         0       6,604        Top Sign-Off Runs
 19    top       ECO stage, setup sizing    sign-off      -6.7        -6.7       +8.6      0         0       --           Top Sign-Off Runs
                                            checks
+20    top       M4 stubs on a turned SRAM  detail route  --          --         --        0         267     --           Top Outline Attempts
+21    top       split bank, trial          detail route  --          --         --        0         0       --           Top Outline Attempts
+22    top       split banks, die 81,630    final         0.0         0          +40.6     0         0       --           Top Outline Attempts
+                um2 at 3.96:1
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
