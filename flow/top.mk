@@ -115,6 +115,23 @@ top-report: $(TOP_BUILD)/$(TOP_STAGE).$(PNR_DB_EXT)
 	$(PNR) flow/top/report.tcl 2>&1 | tee $(TOP_BUILD)/report_$(TOP_STAGE)_$(MODE).log
 
 # ==========================================================================
+# Split-bank plan
+# ==========================================================================
+
+# The whole flow on a copy of the netlist whose window-store banks are two
+# fakeram_256x64 halves each, in a build folder of its own. The RTL keeps one
+# macro a bank, so this plan is a trial: its netlist is not the RTL's.
+SPLIT_BUILD := build/pst_top_split
+
+top-split: $(TOP_BUILD)/synth.v flow/top/split_banks.py
+	mkdir -p $(SPLIT_BUILD)
+	python3 flow/top/split_banks.py $(TOP_BUILD)/synth.v $(SPLIT_BUILD)/synth.v.new
+	cmp -s $(SPLIT_BUILD)/synth.v.new $(SPLIT_BUILD)/synth.v && rm $(SPLIT_BUILD)/synth.v.new \
+	  || { mv $(SPLIT_BUILD)/synth.v.new $(SPLIT_BUILD)/synth.v; cp -p $(TOP_BUILD)/synth.sum $(SPLIT_BUILD)/synth.sum; \
+	       touch $(SPLIT_BUILD)/synth.v; }
+	TOP_SRAM_PLAN=split $(MAKE) TOP_BUILD=$(SPLIT_BUILD) top
+
+# ==========================================================================
 # Pin-access trial
 # ==========================================================================
 
@@ -129,6 +146,24 @@ $(TOP_BUILD)/pin_access_control/summary.txt: flow/top/pin_access.tcl flow/top/sn
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) TRIAL_ORIENT=R0 THREADS=$(PNR_THREADS) \
 	$(PNR) flow/top/pin_access.tcl 2>&1 | tee $(dir $@)run.log
+
+# The turned macro again, with an M4 stub from each pin out of the macro
+# (flow/top/pin_access.tcl tells the kinds of stub).
+$(TOP_BUILD)/pin_access_stub_%/summary.txt: flow/top/pin_access.tcl flow/top/snap.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) TRIAL_ORIENT=R90 TRIAL_STUB=$* THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/pin_access.tcl 2>&1 | tee $(dir $@)run.log
+
+# One window-store bank split into two upright 256 x 64 halves around a pin
+# channel
+$(TOP_BUILD)/pin_access_split/summary.txt: flow/top/pin_access_split.tcl flow/top/snap.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(TOP_KIT) TRIAL_DIR=$(dir $@) THREADS=$(PNR_THREADS) \
+	$(PNR) flow/top/pin_access_split.tcl 2>&1 | tee $(dir $@)run.log
+
+top-pin-access-split: $(TOP_BUILD)/pin_access_split/summary.txt
+top-pin-access-stub: $(TOP_BUILD)/pin_access_stub_narrow/summary.txt $(TOP_BUILD)/pin_access_stub_narrow_via/summary.txt \
+    $(TOP_BUILD)/pin_access_stub_wide/summary.txt
 
 # ==========================================================================
 # Targets
@@ -146,4 +181,4 @@ top-sdc: $(TOP_CHECKS)
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-synth top-floorplan top-place top-route top top-views top-sdc top-report top-check-tile-skew top-clean
+.PHONY: top-pin-access top-pin-access-stub top-pin-access-split top-split top-synth top-floorplan top-place top-route top top-views top-sdc top-report top-check-tile-skew top-clean
