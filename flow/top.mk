@@ -13,7 +13,7 @@ TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64
 TOP_SRAMS   := $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
 TOP_TILE    := $(TILE_BUILD)/pst_tile.lef $(TILE_BUILD)/pst_tile_SS.lib $(TILE_BUILD)/pst_tile_FF.lib \
                $(TILE_BUILD)/pst_tile_TT.lib
-TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/snap.tcl flow/top/clock_balance.tcl constraints/pst_top.sdc tools/tools.mk
+TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl constraints/pst_top.sdc tools/tools.mk
 
 # ==========================================================================
 # Synthesis

@@ -12,8 +12,8 @@ estimate_parasitics -placement
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the flops. Their clock pins are taken off before the tree and
-# hung on the register tree afterwards. The tiles stay on the tree, which
-# balances their clk pins with the insertion delay of their Liberty view.
+# hung on the register tree afterwards. The tiles' clk pins are taken off as
+# well and get matched branches of their own (tile_clock.tcl).
 set sram_pins {}
 foreach sram $settings(srams) {
   foreach inst [instances_of $sram] {
@@ -21,6 +21,12 @@ foreach sram $settings(srams) {
     lappend sram_pins $pin
     $pin disconnect
   }
+}
+set tile_clock_pins {}
+foreach inst [instances_of pst_tile] {
+  set pin [$inst findITerm clk]
+  lappend tile_clock_pins $pin
+  $pin disconnect
 }
 
 clock_tree_synthesis \
@@ -49,6 +55,8 @@ foreach pin $sram_pins {
 }
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file dirname [info script]]/tile_clock.tcl
 
 # Port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1

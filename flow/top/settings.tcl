@@ -80,6 +80,21 @@ set settings(max_skew)        30
 set settings(clock_buffers)   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(clock_root)      BUFx12f_ASAP7_75t_R
 
+# Tile branches: one buffer a column midway between its two tiles, and
+# repeaters at most trunk_segment apart. The trunk is LVT with long
+# segments, because in RVT with repeaters 80 um apart it reached the tiles
+# at 500 ps (SS) and held the whole register tree back by as much.
+set settings(trunk_buffer)    BUFx12f_ASAP7_75t_L
+set settings(trunk_segment)   150
+
+# Delay stages go in at the root of the earlier side, tile trunk or register
+# tree, until the strip's registers and the tiles' registers are within
+# half a stage or balance_tolerance. The tile's tree is read from its view
+# without derate, so it takes the SDC's late cell derate.
+set settings(delay_buffer)    BUFx4_ASAP7_75t_L
+set settings(balance_tolerance) 5
+set settings(late_derate)     1.05
+
 # Clock skew between the clk pins of neighbouring tiles, the budget that the
 # tile's chain ports carry (Design Plan 7.1)
 set settings(tile_skew_limit) 15.0
