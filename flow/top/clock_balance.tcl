@@ -186,3 +186,66 @@ proc report_port_arrivals {} {
   set high [tcl::mathfunc::max {*}$arrivals]
   puts [format "port register arrivals: mean %.1f, from %+.1f to %+.1f ps" $mean [expr {$low - $mean}] [expr {$high - $mean}]]
 }
+
+# Tile branches are matched by length, but routed wires differ with the
+# congestion they cross. At each fork of the tile trunk, the first buffer
+# on the earlier side takes the one of the trim masters that brings the
+# mean clk arrivals of the two sides closest.
+proc side_arrival {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc trim_tile_branches {masters tolerance} {
+  set below [dict create]
+  set children [dict create]
+  foreach inst [instances_of pst_tile] {
+    set pin [get_pins "[$inst getName]/clk"]
+    set net [[$inst findITerm clk] getNet]
+    set child ""
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set buffer [$driver getInst]
+      set name [$buffer getName]
+      dict lappend below $name $pin
+      if {$child ne "" && (![dict exists $children $name] || $child ni [dict get $children $name])} {
+        dict lappend children $name $child
+      }
+      set child $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    set head $child
+  }
+
+  set trimmed 0
+  set queue [list $head]
+  while {[llength $queue]} {
+    set buffer [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![dict exists $children [$buffer getName]]} { continue }
+    set sides [dict get $children [$buffer getName]]
+    lappend queue {*}$sides
+    if {[llength $sides] != 2} { continue }
+
+    lassign $sides west east
+    set west_pins [dict get $below [$west getName]]
+    set east_pins [dict get $below [$east getName]]
+    set gap [expr {[side_arrival $east_pins] - [side_arrival $west_pins]}]
+    if {abs($gap) <= $tolerance} { continue }
+    set early [expr {$gap > 0 ? $west : $east}]
+    set best [[$early getMaster] getName]
+    set best_gap $gap
+    foreach master $masters {
+      $early swapMaster [[ord::get_db] findMaster $master]
+      set trial [expr {[side_arrival $east_pins] - [side_arrival $west_pins]}]
+      if {abs($trial) < abs($best_gap)} {
+        set best $master
+        set best_gap $trial
+      }
+    }
+    $early swapMaster [[ord::get_db] findMaster $best]
+    puts [format "tile clock trim: %s %s, sides %+.1f ps apart, now %+.1f" \
+      [$early getName] $best $gap $best_gap]
+    incr trimmed
+  }
+  puts "tile clock trim: $trimmed forks trimmed"
+}

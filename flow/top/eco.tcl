@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_balance.tcl
 set ::clock_tree_built 1
 load_stage route_detail $settings(repair_corners)
 set_propagated_clock [all_clocks]
@@ -18,6 +19,7 @@ foreach corner $settings(repair_corners) {
 # tree stays (no last gasp), so that the router redoes few wires and the
 # port registers keep their arrivals.
 global_route -start_incremental
+trim_tile_branches $settings(trim_buffers) $settings(trim_tolerance)
 repair_timing -setup -few_cells -skip_cell_moves -skip_last_gasp \
   -setup_margin $settings(eco_setup_margin)
 detailed_placement
