@@ -224,7 +224,7 @@ proc delay_root {load prefix} {
 }
 
 set offset [balance_offset]
-puts [format "tile clock: registers %.1f ps after the tiles' registers before balancing" $offset]
+puts [format "tile clock: strip registers %+.1f ps from the tiles' registers before balancing" $offset]
 set step 0.0
 set added 0
 while {abs($offset) > max($settings(balance_tolerance), $step / 2) && $added < 40} {
@@ -241,7 +241,7 @@ while {abs($offset) > max($settings(balance_tolerance), $step / 2) && $added < 4
   set offset $next
   incr added
 }
-puts [format "tile clock: %d delay stages, registers %+.1f ps from the tiles' registers" $added $offset]
+puts [format "tile clock: %d delay stages, strip registers %+.1f ps from the tiles' registers" $added $offset]
 foreach pin $tile_pins {
   puts [format "tile clock: %s arrival %.1f ps, slew %.1f ps" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
