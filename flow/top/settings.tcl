@@ -117,15 +117,6 @@ set settings(port_window)     15
 # Routing and fill
 # ==========================================================================
 
-# On extracted wires, the earlier side of each tile-trunk fork gets a
-# slower first buffer if the two sides differ by more than trim_tolerance.
-# The west half crosses the window store's channels and came out 16 ps
-# late. Trimmed on global routes instead, the forks below the root were
-# misjudged by up to 8 ps.
-set settings(trim_buffers)    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                               BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
-set settings(trim_tolerance)  2.0
-
 set settings(layer_adjust)    {M1 0.9 M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set settings(route_iterations) 64
 
@@ -134,4 +125,14 @@ set settings(route_iterations) 64
 # met at sign-off and is left alone, because its buffers cost the same
 # input paths their setup.
 set settings(eco_setup_margin) 40
+
+# On extracted wires, the earlier side of each tile-trunk fork gets a
+# slower first buffer if the two sides differ by more than trim_tolerance.
+# The west half crosses the window store's channels and came out 16 ps
+# late. Trimmed on global routes instead, the forks below the root were
+# misjudged by up to 10 ps.
+set settings(trim_buffers)    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                               BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set settings(trim_tolerance)  2.0
+
 set settings(fill_cells)      {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

@@ -136,10 +136,9 @@ proc build_branch {node input} {
 }
 
 # The root stands at the port's height, and its arms run across over the
-# SRAMs before they turn down to the trunk line. Along the trunk line the
-# west arm shared the channel with the feed from the port and the
-# window store's wires, and the router took it there in jogs, 8 ps slower
-# than the east arm.
+# SRAMs before they turn down to the trunk line. With the feed from the
+# port on the trunk line, the router took the west arm through that
+# crowded channel in jogs, 8 ps slower than the east arm.
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set register_loads [$port_net getITerms]
