@@ -42,4 +42,8 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
 18    top       on the tile of run 16      sign-off      -11.8       -11.8      +8.6      0         0       6,604        Top Sign-Off Runs
 19    top       ECO stage, setup sizing    sign-off      -6.7        -6.7       +8.6      0         0       --           Top Sign-Off Runs
                                            checks
+20    top       own tile clock branches,   sign-off      -20.2       -36.0      +12.8     0         0       --           Top Clock Structure
+                trunk trimmed in the ECO   checks
+21    top       input flops clocked late   sign-off      -9.6        -12.9      +2.3      0         0       --           Top Clock Structure
+                (dropped)                  checks
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
