@@ -46,4 +46,8 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
 21    top       split bank, trial          detail route  --          --         --        0         0       --           Top Outline Attempts
 22    top       split banks, die 81,630    final         0.0         0          +40.6     0         0       --           Top Outline Attempts
                 um2 at 3.96:1
+23    top       own tile clock branches,   sign-off      -20.2       -36.0      +12.8     0         0       --           Top Clock Structure
+                trunk trimmed in the ECO   checks
+24    top       input flops clocked late   sign-off      -9.6        -12.9      +2.3      0         0       --           Top Clock Structure
+                (dropped)                  checks
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================

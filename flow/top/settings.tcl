@@ -86,13 +86,30 @@ set settings(lockup_latch)    DLLx1_ASAP7_75t_R
 
 set settings(setup_margin)    10
 
-# Repair after the tree sees the slow and the fast corner. Routed, the
-# s_axis input paths read 18 ps less hold at FF than the placement estimate.
+# Repair after the tree sees the slow and the fast corner. The hold margin
+# covers what routing takes from the placement estimate. On the tiles' own
+# trunk, 20 ps left +12.8 ps of FF hold at sign-off for 3,691 hold buffers,
+# and 12 ps left +9.9 ps (m_axis_tready) for 2,941.
 set settings(repair_corners)  {SS FF}
-set settings(hold_margin)     20
+set settings(hold_margin)     12
 set settings(max_skew)        30
 set settings(clock_buffers)   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(clock_root)      BUFx12f_ASAP7_75t_R
+
+# Tile branches: one buffer a column midway between its two tiles, and
+# repeaters at most trunk_segment apart. The trunk is LVT with long
+# segments, because in RVT with repeaters 80 um apart it reached the tiles
+# at 500 ps (SS) and held the whole register tree back by as much.
+set settings(trunk_buffer)    BUFx12f_ASAP7_75t_L
+set settings(trunk_segment)   150
+
+# Delay stages go in at the root of the earlier side, tile trunk or register
+# tree, until the strip's registers and the tiles' registers are within
+# half a stage or balance_tolerance. The tile's tree is read from its view
+# without derate, so it takes the SDC's late cell derate.
+set settings(delay_buffer)    BUFx4_ASAP7_75t_L
+set settings(balance_tolerance) 5
+set settings(late_derate)     1.05
 
 # Clock skew between the clk pins of neighbouring tiles, the budget that the
 # tile's chain ports carry (Design Plan 7.1)
@@ -124,4 +141,14 @@ set settings(route_iterations) 64
 # met at sign-off and is left alone, because its buffers cost the same
 # input paths their setup.
 set settings(eco_setup_margin) 40
+
+# On extracted wires, the earlier side of each tile-trunk fork gets a
+# slower first buffer if the two sides differ by more than trim_tolerance.
+# The west half crosses the window store's channels and came out 16 ps
+# late. Trimmed on global routes instead, the forks below the root were
+# misjudged by up to 10 ps.
+set settings(trim_buffers)    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                               BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set settings(trim_tolerance)  2.0
+
 set settings(fill_cells)      {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
