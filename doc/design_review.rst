@@ -101,3 +101,46 @@ C3    Admission is taken at the first window beat     none      Latency, counted
       s_axis_tready must come from a register and
       cannot depend on the header's well bit
 ====  ==============================================  ========  =============================================  ==========================================
+
+4 Review of the Clock Structure
+===============================
+
+The top's clock structure was changed after the layout's first sign-off
+(Design Plan, section 5): the tiles got matched branches of their own, and
+the strip's tree was balanced to the tiles' registers. The changed plan was
+reviewed against the requirements alone in the same way. The findings are
+listed below. The figures of the covering runs come from the layout of
+record "Top Clock Structure", section 6.
+
+====  ==============================================  ========  =============================================  ==========================================
+No.   Failing case                                    Severity  Fix                                            Covered by
+====  ==============================================  ========  =============================================  ==========================================
+K1    Strip and tile branches share nothing past the  high      None to the plan's budgets: the paths are      flat timing, every mode and corner: no
+      clk pin, so a broadcast or result path pays               timed flat with the real clocks. The derate    failing endpoint; worst flop setup +20.75
+      5% derate on both whole insertions (at least              and the strip's offset from the tiles are      ps (SS), worst hold +11.11 ps (FF)
+      35.5 ps) on top of a strip register up to                 charged there, not estimated
+      37 ps from the mean, against the 40 ps margin
+      of the tile's port budget
+K2    Only neighbouring tiles are bounded (15 ps),    medium    The tile skew check prints every tile's clk    tile skew check: spread of all sixteen clk
+      so tiles 0 and 7 could differ by 105 ps while             arrival; its spread is recorded beside the     arrivals 2.6 / 4.1 / 5.9 ps at SS / TT /
+      the strip is balanced to one figure                       neighbour figure                               FF
+K3    The balance and the trim are set at SS only,    medium    Hold at FF and the tile skew at TT and FF are  tile skew check at TT and FF (2.7 ps worst);
+      and wire and delay cells drift apart at FF                judged on the routed layout, not assumed       flat timing hold at FF +11.11 ps; port skew
+                                                                                                               in the sign-off's clocks check
+K4    Minimum chain-port delays are 0 ps, so hold at  medium    Hold across every tile boundary is judged in   flat timing hold at SS and FF, every
+      a crossing must be covered by the launching               flat timing, both directions                   crossing: +33.31 and +11.11 ps worst
+      tile's minimum clock-to-pin time, which the
+      plan does not give
+K5    The block's insertion is not stated, so an      medium    The Integration Notes state the mean arrival   Integration Notes, clock section; hand-off
+      integrator clocking the pin with its                      at each corner and the hand-off SDC counts     SDC of each mode and corner
+      neighbours misses the m_axis budget                       the port budgets from it
+K6    Trimming after the delay stages moves the       low       The ECO trims the forks, and the port skew     sign-off clocks check on the routed layout
+      tiles' mean off the strip's balance, and a                and clock slew are judged after it             (port skew, clock-pin slew)
+      smaller trim buffer worsens slew
+K7    The clock-pin slew limit is given at TT only,   low       None: the limit is the sign-off's, at          sign-off clocks check
+      where SS is worst                                         typical; SS slews are within the electrical
+                                                                check's limits
+K8    Column buffers or repeaters may fall on the     medium    The script moves such a buffer along its row   tile skew check (both tiles of a column share
+      SRAMs, unbalancing a column's two arms                    to the SRAM's edge; both tiles of the column   the buffer); column 1 and 14 buffer moved
+                                                                keep equal arms                                14.6 um
+====  ==============================================  ========  =============================================  ==========================================

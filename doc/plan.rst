@@ -223,6 +223,36 @@ bcast_shift, and both by the tile's reset clone; scan_en drives the gates'
 test enable. The gate's enable in cycle t lets through the edge at the end of
 cycle t.
 
+The top's clock has two parts, both from the clk pin on the west edge. The
+tiles get matched branches of their own. The north and south tile of a
+column have their clk pins at one x, so one buffer in the strip, midway
+between the two pins, drives both over equal wire. The eight column buffers
+are joined in pairs by a tree whose forks lie where both arms are equally
+long, with repeaters at most 150 um apart. Tiles 7 and 8, the east turn,
+share one column buffer, and tiles 3 and 4 (11 and 12) share only the root.
+The strip's registers and the ten SRAMs are on a tree of their own, built
+by the tree builder without the tiles. Delay stages at its root set its mean
+arrival equal to the tiles' clk arrival plus the tile's internal insertion
+delay, so the strip's port registers sit at the arrival of the tiles'
+registers. The internal delay is the midpoint of the clk pin's minimum and
+maximum clock tree path in the tile's timing view (about 210 ps at SS).
+After routing, each fork of the tile branches is trimmed on extracted wires
+at SS, by giving the first buffer on the earlier side the size that brings
+both sides closest.
+
+The structure's targets are listed below.
+
+===============================  ==========  ==========================================
+Figure                           Target      Basis
+===============================  ==========  ==========================================
+skew between neighbouring tiles  15 ps       chain-port budget, section 7.1, at SS,
+                                             TT and FF
+unshared tile branches           250 ps      derate term of section 7.1
+strip registers on port paths    37 ps       sign-off's port window (5% of the period)
+                                             from the mean arrival
+clock-pin slew                   60 ps       sign-off, at TT
+===============================  ==========  ==========================================
+
 rst_n is registered at the top's west edge and reaches every tile through the
 broadcast pipeline of section 6.3, which has equal depth to every tile. Inside
 the tile it passes the receive register and a clone register, which resets
