@@ -42,12 +42,19 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
 18    top       on the tile of run 16      sign-off      -11.8       -11.8      +8.6      0         0       6,604        Top Sign-Off Runs
 19    top       ECO stage, setup sizing    sign-off      -6.7        -6.7       +8.6      0         0       --           Top Sign-Off Runs
                                            checks
-20    top       M4 stubs on a turned SRAM  detail route  --          --         --        0         267     --           Top Outline Attempts
-21    top       split bank, trial          detail route  --          --         --        0         0       --           Top Outline Attempts
-22    top       split banks, die 81,630    final         0.0         0          +40.6     0         0       --           Top Outline Attempts
-                um2 at 3.96:1
-23    top       own tile clock branches,   sign-off      -20.2       -36.0      +12.8     0         0       --           Top Clock Structure
+20    top       own tile clock branches,   sign-off      -20.2       -36.0      +12.8     0         0       --           Top Clock Structure
                 trunk trimmed in the ECO   checks
-24    top       input flops clocked late   sign-off      -9.6        -12.9      +2.3      0         0       --           Top Clock Structure
+21    top       input flops clocked late   sign-off      -9.6        -12.9      +2.3      0         0       --           Top Clock Structure
                 (dropped)                  checks
+22    top       hold margin 12 ps on the   sign-off      -18.6       -33.4      +9.9      0         0       --           Top Clock Structure
+                tiles' own trunk           checks
+23    top       balance at 3/4 of the      sign-off      -6.0        -6.0       +11.1     0         0       --           Top Clock Structure
+                view, again after trim     checks
+                (not carried)
+24    top       run 22's clock with the    sign-off      0.0         0          +11.1     0         0       --           Top Clock Structure
+                input buffer's fence       checks
+25    top       M4 stubs on a turned SRAM  detail route  --          --         --        0         267     --           Top Outline Attempts
+26    top       split bank, trial          detail route  --          --         --        0         0       --           Top Outline Attempts
+27    top       split banks, die 81,630    final         0.0         0          +40.6     0         0       --           Top Outline Attempts
+                um2 at 3.96:1
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
