@@ -373,4 +373,51 @@ package pst_tb_pkg;
     return packet;
   endfunction
 
+  // ------------------------------------------------------------------------
+  // Checkers bound into the array
+  // ------------------------------------------------------------------------
+
+  localparam int TILE_CELLS  = 9;
+  localparam int ARRAY_CELLS = 16 * TILE_CELLS;
+
+  // Whether a cell's stage 4 holds an H computed on its last pass, written
+  // at alternate falling edges into the two halves
+  bit cell_fresh [2][ARRAY_CELLS];
+
+  // Events counted by the checkers
+  int seen_swap_pairs         = 0;
+  int seen_drain_candidates   = 0;
+  int seen_pops_of_two        = 0;
+  int seen_pops_at_completion = 0;
+
+  // Number in brackets after key in a hierarchical path, or -1
+  function automatic int path_index(string path, string key);
+    int value;
+    int position;
+    for (int k = 0; k + key.len() < path.len(); k++) begin
+      if (path.substr(k, k + key.len() - 1) == key && path[k + key.len()] == "[") begin
+        value    = 0;
+        position = k + key.len() + 1;
+        while (position < path.len() && path[position] >= "0" && path[position] <= "9") begin
+          value = 10 * value + int'(path[position] - "0");
+          position++;
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Array cell of a path below gen_tile[t].u_tile.g_cell[c], or -1
+  function automatic int path_cell(string path);
+    int tile;
+    int index;
+    tile  = path_index(path, "gen_tile");
+    index = path_index(path, "g_cell");
+    if (tile < 0 || index < 0) begin
+      return -1;
+    end
+    return TILE_CELLS * tile + index;
+  endfunction
+
 endpackage
