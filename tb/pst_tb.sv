@@ -21,6 +21,7 @@ module pst_tb;
   localparam int     LATENCY_LIMIT     = 1250;
   localparam int     QUICK_LIMIT       = 40;
   localparam int     READY_AFTER_RESET = 16;
+  localparam int     FILL_RESET_DELAY  = 40;
 
   real          period_ns;
   logic         clk = 0;
@@ -1071,6 +1072,27 @@ module pst_tb;
     send_subread(12, 0, head, tail);
     expect_head(256, 0, 0);
     drain();
+
+    // Reset while the shadow chains fill for a batch on an idle array. It
+    // must clear every valid bit in them: a base left from the cut fill
+    // would sit one cell off its parity after the next fill of 73 pushes.
+    send_unrelated(13);
+    drain();
+    mark = packets_sent;
+    send_unrelated(13);
+    while (packets_sent == mark) begin
+      @(negedge clk);
+    end
+    wait_cycles(FILL_RESET_DELAY);
+    $display("INFO cycle %0d: reset of %0d cycles in the shadow fill, %0d cycles after the last beat",
+             cycle, RESET_CYCLES, FILL_RESET_DELAY);
+    apply_reset(RESET_CYCLES);
+    head = random.window();
+    tail = random.window();
+    send_subread(13, 0, head, tail);
+    send_subread(13, 0, head, tail);
+    expect_head(256, 0, 0);
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1279,6 +1301,26 @@ module pst_tb;
     wait_cycles(LATENCY_LIMIT + 200);
     ready_mode = READY_ALWAYS;
     drain();
+
+    // Two batch results held in the merge queue when the decision takes the
+    // first. While m_axis is low, five readbacks ahead of the subreads fill
+    // the egress, its skid entry and the decision's record register, and
+    // stop the decision. Both batches then complete into the queue, and a
+    // third subread waits for admission.
+    write_register(ADDRESS_SCORING, 32'h0000_2442);
+    drain();
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 5; k++) begin
+      read_register(ADDRESS_SUBREAD_COUNT);
+    end
+    for (int well = 1; well <= 3; well++) begin
+      send_pass(well, 0, molecule, 1, 0, 10);
+    end
+    wait_cycles(2300);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 10;
+    drain();
+    ready_mode = READY_ALWAYS;
   endtask
 
   // ------------------------------------------------------------------------
@@ -1293,7 +1335,9 @@ module pst_tb;
     int          cells;
     int          head_diagonal;
     int          tail_diagonal;
+    int          row;
     window_t     reference;
+    window_t     query;
     window_t     tail;
 
     half     = model.band / 2;
@@ -1382,6 +1426,44 @@ module pst_tb;
                         15 * (WINDOW_BASES - head_diagonal), head_diagonal, 0);
     expect_model_result("match 15 along one diagonal", 3,
                         15 * (WINDOW_BASES + tail_diagonal), tail_diagonal, 0);
+
+    // Match 12 along a diagonal of tile 2 (936, bit 9 set) and along
+    // diagonal 0 (1536). The end cell of diagonal 0 reaches tile 8's reduce
+    // in a drain cycle and passes the drain's merge; tile 2's result must
+    // come from its running best alone.
+    write_register(ADDRESS_SCORING, 32'h0000_FF4C);
+    head_diagonal = 2 * cells + cells / 2 - half;
+    reference     = random.window();
+    tail          = random.window();
+    send_subread(37, 0, reference, tail);
+    reference = diagonal_query(random, reference, head_diagonal);
+    tail      = diagonal_query(random, tail, 0);
+    send_subread(37, 0, reference, tail);
+    drain();
+    expect_model_result("match 12 along a diagonal of tile 2", 1,
+                        12 * (WINDOW_BASES + head_diagonal), head_diagonal, 0);
+    expect_model_result("match 12 along diagonal 0, merged in the drain", 3,
+                        12 * WINDOW_BASES, 0, 0);
+
+    // Free gaps, mismatch 15 and one possible match, at (row - 1, 126). The
+    // end cell (row, 127) of a diagonal in tile 15 is entered by an
+    // insertion at the top score and becomes that tile's best, because the
+    // deletion at (row - 1, 127) reaches the tile's reduce before it. The
+    // insertion at (127, 126) has the same score and a lower column, and
+    // must win.
+    write_register(ADDRESS_SCORING, 32'h0000_00F1);
+    head_diagonal = 15 * cells + cells / 2 - half;
+    row           = WINDOW_BASES - 1 - head_diagonal;
+    reference     = fill_window(2'd0);
+    reference[2*(WINDOW_BASES - 2) +: 2] = 2'd2;
+    query         = fill_window(2'd1);
+    query[2*(row - 1) +: 2] = 2'd2;
+    send_subread(38, 0, reference, fill_window(2'd3));
+    send_subread(38, 0, query, fill_window(2'd3));
+    drain();
+    expect_model_result($sformatf("insertion at (%0d,127) loses to (127,126)", row), 1, 1, -1, 1);
+    write_register(ADDRESS_SCORING, 32'h0000_2442);
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
