@@ -22,6 +22,7 @@ module pst_tb;
   localparam int     QUICK_LIMIT       = 40;
   localparam int     READY_AFTER_RESET = 16;
   localparam int     FILL_RESET_DELAY  = 40;
+  localparam int     COMPLETION_OPEN_DELAY = 1163;
 
   real          period_ns;
   logic         clk = 0;
@@ -1321,6 +1322,23 @@ module pst_tb;
     ready_percent = 10;
     drain();
     ready_mode = READY_ALWAYS;
+
+    // A batch that completes in the cycle in which the decision takes the
+    // result before it. That result waits behind five readbacks while
+    // m_axis is low, and the second subread is taken at the pins when its
+    // batch is admitted, a fixed time before it completes. m_axis opens
+    // so that the readbacks leave and the decision reaches the first result
+    // in that cycle.
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 5; k++) begin
+      read_register(ADDRESS_SUBREAD_COUNT);
+    end
+    send_pass(1, 0, molecule, 0, 0, 10);
+    send_pass(2, 0, molecule, 0, 0, 10);
+    wait_sent();
+    wait_cycles(COMPLETION_OPEN_DELAY);
+    ready_mode = READY_ALWAYS;
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1462,6 +1480,17 @@ module pst_tb;
     send_subread(38, 0, query, fill_window(2'd3));
     drain();
     expect_model_result($sformatf("insertion at (%0d,127) loses to (127,126)", row), 1, 1, -1, 1);
+
+    // The same, with a second match at (127, 127 - N/2), the end cell of
+    // tile 0's first cell. It wins on its diagonal move at the first merge
+    // level, where tile 0 meets tile 15.
+    reference[2*(WINDOW_BASES - 1 - half) +: 2] = 2'd3;
+    query[2*(WINDOW_BASES - 1) +: 2]            = 2'd3;
+    send_subread(39, 0, reference, fill_window(2'd3));
+    send_subread(39, 0, query, fill_window(2'd3));
+    drain();
+    expect_model_result($sformatf("insertion at (%0d,127) meets tile 0 at the first merge level", row),
+                        1, 1, -half, 0);
     write_register(ADDRESS_SCORING, 32'h0000_2442);
     drain();
   endtask
