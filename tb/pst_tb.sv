@@ -21,6 +21,8 @@ module pst_tb;
   localparam int     LATENCY_LIMIT     = 1250;
   localparam int     QUICK_LIMIT       = 40;
   localparam int     READY_AFTER_RESET = 16;
+  localparam int     FILL_RESET_DELAY  = 40;
+  localparam int     COMPLETION_OPEN_DELAY = 1163;
 
   real          period_ns;
   logic         clk = 0;
@@ -633,6 +635,8 @@ module pst_tb;
              diagonal_won.num(), moves_won[0], moves_won[1], moves_won[2]);
     $display("SUMMARY m_axis stalled %0d cycles with the beat held, s_axis stalled %0d cycles, output places peak %0d of %0d",
              stalled_cycles, input_stall_cycles, outstanding_peak, PLACES);
+    $display("SUMMARY design checks saw %0d cell swaps on both shadow bases, %0d end cells in drain cycles, %0d pops with two results held, %0d pops in a completion cycle",
+             seen_swap_pairs, seen_drain_candidates, seen_pops_of_two, seen_pops_at_completion);
     if (quick_checked > 0) begin
       $display("CHECK %0d first passes and readbacks behind no alignment left within %0d cycles (limit %0d)",
                quick_checked, max_quick_latency, QUICK_LIMIT);
@@ -1069,6 +1073,27 @@ module pst_tb;
     send_subread(12, 0, head, tail);
     expect_head(256, 0, 0);
     drain();
+
+    // Reset while the shadow chains fill for a batch on an idle array. It
+    // must clear every valid bit in them: a base left from the cut fill
+    // would sit one cell off its parity after the next fill of 73 pushes.
+    send_unrelated(13);
+    drain();
+    mark = packets_sent;
+    send_unrelated(13);
+    while (packets_sent == mark) begin
+      @(negedge clk);
+    end
+    wait_cycles(FILL_RESET_DELAY);
+    $display("INFO cycle %0d: reset of %0d cycles in the shadow fill, %0d cycles after the last beat",
+             cycle, RESET_CYCLES, FILL_RESET_DELAY);
+    apply_reset(RESET_CYCLES);
+    head = random.window();
+    tail = random.window();
+    send_subread(13, 0, head, tail);
+    send_subread(13, 0, head, tail);
+    expect_head(256, 0, 0);
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1277,6 +1302,43 @@ module pst_tb;
     wait_cycles(LATENCY_LIMIT + 200);
     ready_mode = READY_ALWAYS;
     drain();
+
+    // Two batch results held in the merge queue when the decision takes the
+    // first. While m_axis is low, five readbacks ahead of the subreads fill
+    // the egress, its skid entry and the decision's record register, and
+    // stop the decision. Both batches then complete into the queue, and a
+    // third subread waits for admission.
+    write_register(ADDRESS_SCORING, 32'h0000_2442);
+    drain();
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 5; k++) begin
+      read_register(ADDRESS_SUBREAD_COUNT);
+    end
+    for (int well = 1; well <= 3; well++) begin
+      send_pass(well, 0, molecule, 1, 0, 10);
+    end
+    wait_cycles(2300);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 10;
+    drain();
+    ready_mode = READY_ALWAYS;
+
+    // A batch that completes in the cycle in which the decision takes the
+    // result before it. That result waits behind five readbacks while
+    // m_axis is low, and the second subread is taken at the pins when its
+    // batch is admitted, a fixed time before it completes. m_axis opens
+    // so that the readbacks leave and the decision reaches the first result
+    // in that cycle.
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 5; k++) begin
+      read_register(ADDRESS_SUBREAD_COUNT);
+    end
+    send_pass(1, 0, molecule, 0, 0, 10);
+    send_pass(2, 0, molecule, 0, 0, 10);
+    wait_sent();
+    wait_cycles(COMPLETION_OPEN_DELAY);
+    ready_mode = READY_ALWAYS;
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1291,7 +1353,9 @@ module pst_tb;
     int          cells;
     int          head_diagonal;
     int          tail_diagonal;
+    int          row;
     window_t     reference;
+    window_t     query;
     window_t     tail;
 
     half     = model.band / 2;
@@ -1380,6 +1444,55 @@ module pst_tb;
                         15 * (WINDOW_BASES - head_diagonal), head_diagonal, 0);
     expect_model_result("match 15 along one diagonal", 3,
                         15 * (WINDOW_BASES + tail_diagonal), tail_diagonal, 0);
+
+    // Match 12 along a diagonal of tile 2 (936, bit 9 set) and along
+    // diagonal 0 (1536). The end cell of diagonal 0 reaches tile 8's reduce
+    // in a drain cycle and passes the drain's merge; tile 2's result must
+    // come from its running best alone.
+    write_register(ADDRESS_SCORING, 32'h0000_FF4C);
+    head_diagonal = 2 * cells + cells / 2 - half;
+    reference     = random.window();
+    tail          = random.window();
+    send_subread(37, 0, reference, tail);
+    reference = diagonal_query(random, reference, head_diagonal);
+    tail      = diagonal_query(random, tail, 0);
+    send_subread(37, 0, reference, tail);
+    drain();
+    expect_model_result("match 12 along a diagonal of tile 2", 1,
+                        12 * (WINDOW_BASES + head_diagonal), head_diagonal, 0);
+    expect_model_result("match 12 along diagonal 0, merged in the drain", 3,
+                        12 * WINDOW_BASES, 0, 0);
+
+    // Free gaps, mismatch 15 and one possible match, at (row - 1, 126). The
+    // end cell (row, 127) of a diagonal in tile 15 is entered by an
+    // insertion at the top score and becomes that tile's best, because the
+    // deletion at (row - 1, 127) reaches the tile's reduce before it. The
+    // insertion at (127, 126) has the same score and a lower column, and
+    // must win.
+    write_register(ADDRESS_SCORING, 32'h0000_00F1);
+    head_diagonal = 15 * cells + cells / 2 - half;
+    row           = WINDOW_BASES - 1 - head_diagonal;
+    reference     = fill_window(2'd0);
+    reference[2*(WINDOW_BASES - 2) +: 2] = 2'd2;
+    query         = fill_window(2'd1);
+    query[2*(row - 1) +: 2] = 2'd2;
+    send_subread(38, 0, reference, fill_window(2'd3));
+    send_subread(38, 0, query, fill_window(2'd3));
+    drain();
+    expect_model_result($sformatf("insertion at (%0d,127) loses to (127,126)", row), 1, 1, -1, 1);
+
+    // The same, with a second match at (127, 127 - N/2), the end cell of
+    // tile 0's first cell. It wins on its diagonal move at the first merge
+    // level, where tile 0 meets tile 15.
+    reference[2*(WINDOW_BASES - 1 - half) +: 2] = 2'd3;
+    query[2*(WINDOW_BASES - 1) +: 2]            = 2'd3;
+    send_subread(39, 0, reference, fill_window(2'd3));
+    send_subread(39, 0, query, fill_window(2'd3));
+    drain();
+    expect_model_result($sformatf("insertion at (%0d,127) meets tile 0 at the first merge level", row),
+                        1, 1, -half, 0);
+    write_register(ADDRESS_SCORING, 32'h0000_2442);
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1612,3 +1725,304 @@ module pst_tb;
   end
 
 endmodule
+
+// ==========================================================================
+// Invariants inside the design
+// ==========================================================================
+
+// The checkers are bound to the leaf modules of the RTL. Where a netlist
+// takes the place of those modules, the binds find no target and drop out.
+
+// --------------------------------------------------------------------------
+// Cells: shadow bases at the swap, and the H that computing cells read
+// --------------------------------------------------------------------------
+
+module pst_cell_checks (
+  input logic        clk,
+  input logic        reset,
+  input logic        run,
+  input logic        swap,
+  input logic [1:0]  phase,
+  input logic [9:0]  shadow_q,
+  input logic [9:0]  shadow_r,
+  input logic [4:0]  west_q_in,
+  input logic [4:0]  east_r_in,
+  input logic [15:0] east_h_in,
+  input logic [4:0]  q_out,
+  input logic [4:0]  r_out,
+  input logic [15:0] h_out
+);
+
+  import pst_tb_pkg::*;
+
+  localparam int CENTRE       = ARRAY_CELLS / 2;
+  localparam int LAST_CELL    = ARRAY_CELLS - 1;
+  localparam int H_FLOOR      = -15 * 128;
+  localparam int FIRST        = 3;
+  localparam int VALID        = 4;
+  localparam int SHADOW_FIRST = 8;
+  localparam int SHADOW_VALID = 9;
+
+  int   cell_index = -1;
+  int   batches = 0;
+  bit   armed = 0;
+  bit   half = 0;
+  bit   query_place;
+  bit   reference_place;
+  bit   query_valid;
+  bit   reference_valid;
+  bit   first_row;
+  bit   first_column;
+  bit   computing;
+  bit   fresh;
+  bit   west_fresh;
+  bit   east_fresh;
+  bit   left_read;
+  bit   up_read;
+  bit   diagonal_read;
+  bit   up_low;
+  bit   h_low;
+
+  // Whether stage 4 holds an H of the checked alignment that this cell
+  // computed in this batch, carried unchanged through the steps in which it
+  // does not compute
+  bit   held = 0;
+
+  // A fill of 73 pushes leaves q[i] in cell 72 - 2i and r[j] in cell
+  // 72 + 2j. The previous fill's bases sit in the odd cells beyond them, so
+  // no cell but 72 holds both at the swap.
+  initial begin
+    cell_index      = path_cell($sformatf("%m"));
+    query_place     = (cell_index % 2 == 0) ? cell_index <= CENTRE : cell_index > CENTRE;
+    reference_place = (cell_index % 2 == 0) ? cell_index >= CENTRE : cell_index < CENTRE;
+  end
+
+  // Values are read on the falling edge, between the array's updates, and
+  // only once the first reset has reached the cell. To keep the runs short,
+  // each batch is checked in one of its four alignments, in turn. Row -1,
+  // column -1 and the chain ends give the H that a cell does not read from
+  // a neighbour.
+  always @(negedge clk) begin
+    armed = armed || reset === 1'b1;
+    if (armed && run && !reset && swap && phase == 2'd0) begin
+      batches++;
+    end
+    if (reset || phase == 2'(batches)) begin
+      check_edge();
+    end
+  end
+
+  task automatic check_edge();
+    query_valid     = swap ? shadow_q[SHADOW_VALID] : west_q_in[VALID];
+    reference_valid = swap ? shadow_r[SHADOW_VALID] : east_r_in[VALID];
+    first_row       = swap ? shadow_q[SHADOW_VALID] & shadow_q[SHADOW_FIRST] : west_q_in[VALID] & west_q_in[FIRST];
+    first_column    = swap ? shadow_r[SHADOW_VALID] & shadow_r[SHADOW_FIRST] : east_r_in[VALID] & east_r_in[FIRST];
+    computing       = run && !reset && query_valid && reference_valid;
+    fresh           = q_out[VALID] & r_out[VALID];
+    west_fresh      = cell_index > 0 && cell_fresh[!half][cell_index - 1];
+    east_fresh      = cell_index < LAST_CELL && cell_fresh[!half][cell_index + 1];
+    left_read       = computing && !first_column && cell_index > 0;
+    up_read         = computing && !first_row && cell_index < LAST_CELL;
+    diagonal_read   = computing && !first_row && !first_column;
+    up_low          = $signed(east_h_in) < H_FLOOR;
+    h_low           = $signed(h_out) < H_FLOOR;
+
+    if (armed && cell_index >= 0 && run && !reset) begin
+      if (swap && shadow_q[SHADOW_VALID] && !query_place) begin
+        $error("cell %0d holds a shadow query at the swap", cell_index);
+      end
+      if (swap && shadow_r[SHADOW_VALID] && !reference_place) begin
+        $error("cell %0d holds a shadow reference at the swap", cell_index);
+      end
+      if (swap && shadow_q[SHADOW_VALID] && shadow_r[SHADOW_VALID]) begin
+        seen_swap_pairs++;
+      end
+      if (left_read && !west_fresh) begin
+        $error("cell %0d reads h_left from cell %0d, which did not compute in the step before", cell_index, cell_index - 1);
+      end
+      if (up_read && !east_fresh) begin
+        $error("cell %0d reads h_up from cell %0d, which did not compute in the step before", cell_index, cell_index + 1);
+      end
+      if (diagonal_read && !held) begin
+        $error("cell %0d reads a diagonal H that it did not compute in this batch", cell_index);
+      end
+      if (up_read && up_low) begin
+        $error("cell %0d reads h_up %0d, below %0d", cell_index, $signed(east_h_in), H_FLOOR);
+      end
+      if (fresh && h_low) begin
+        $error("cell %0d computed H %0d, below %0d", cell_index, $signed(h_out), H_FLOOR);
+      end
+    end
+
+    // State after the next rising edge of this alignment. Neighbours read it
+    // from the other half of cell_fresh four cycles later, so no checker
+    // reads an entry in the edge that writes it.
+    if (cell_index >= 0) begin
+      cell_fresh[half][cell_index] = computing;
+    end
+    if (reset) begin
+      held = 0;
+    end else if (run) begin
+      held = computing || (!swap && !first_row && !first_column && held);
+    end
+    half = !half;
+  endtask
+
+endmodule
+
+// --------------------------------------------------------------------------
+// Tile reduce: end cells that arrive in drain cycles
+// --------------------------------------------------------------------------
+
+module pst_tile_reduce_checks (
+  input logic       clk,
+  input logic       reset,
+  input logic       drain_state,
+  input logic       candidate_valid,
+  input logic [3:0] candidate_cell
+);
+
+  import pst_tb_pkg::*;
+
+  localparam int CENTRE_TILE = 8;
+
+  int tile = -1;
+  bit armed = 0;
+
+  initial begin
+    tile = path_index($sformatf("%m"), "gen_tile");
+  end
+
+  // Only the end cell of diagonal 0 (cell 72, the first of tile 8) is
+  // computed in step 254, late enough to reach the reduce while it drains.
+  always @(negedge clk) begin
+    if (reset === 1'b1) begin
+      armed = 1;
+    end
+    if (armed && tile >= 0 && drain_state && candidate_valid) begin
+      seen_drain_candidates++;
+      if (!(tile == CENTRE_TILE && candidate_cell == 4'd0)) begin
+        $error("tile %0d: end cell of its cell %0d arrives in a drain cycle", tile, candidate_cell);
+      end
+    end
+  end
+
+endmodule
+
+// --------------------------------------------------------------------------
+// Merge: reset of the tree, result queue and winning end cells
+// --------------------------------------------------------------------------
+
+module pst_reduce_checks (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         column_take [8],
+  input logic         pair_take [4],
+  input logic         half_take [2],
+  input logic         strip_take,
+  input logic [1:0]   count,
+  input logic [1:0]   count_next,
+  input logic         pop,
+  input logic         complete,
+  input logic         batch_result_valid,
+  input logic [103:0] batch_result
+);
+
+  import pst_model_pkg::*;
+  import pst_tb_pkg::*;
+
+  logic previous_rst_n = 1'b1;
+  bit   armed = 0;
+  logic any_take;
+
+  always_comb begin
+    any_take = strip_take;
+    for (int k = 0; k < 8; k++) begin
+      any_take = any_take | column_take[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      any_take = any_take | pair_take[k];
+    end
+    for (int k = 0; k < 2; k++) begin
+      any_take = any_take | half_take[k];
+    end
+  end
+
+  always @(negedge clk) begin
+    // The take registers carry no reset. A right-hand entry that the reset
+    // missed stays unread only while every take is 0 in the first cycle
+    // after the reset.
+    if (armed && rst_n && !previous_rst_n && any_take) begin
+      $error("a merge take register is set in the first cycle after reset");
+    end
+    if (rst_n === 1'b0) begin
+      armed = 1;
+    end
+    previous_rst_n = rst_n;
+
+    if (armed && rst_n) begin
+      // held[1] is live only with two results held, and every cycle that
+      // brings the count to two writes it, so a third result must never come.
+      if (count_next > 2'd2) begin
+        $error("a third batch result completes while two are held");
+      end
+      if (pop && count == 2'd2) begin
+        seen_pops_of_two++;
+      end
+      if (pop && complete) begin
+        seen_pops_at_completion++;
+      end
+
+      // A column-127 end cell entered by an insertion never wins.
+      if (batch_result_valid) begin
+        for (int a = 0; a < 4; a++) begin
+          if ($signed(batch_result[26*a + 18 +: 8]) >= 0 &&
+              batch_result[26*a + 16 +: 2] == MOVE_INSERTION) begin
+            $error("A%0d wins on diagonal %0d with an insertion", a,
+                   $signed(batch_result[26*a + 18 +: 8]));
+          end
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind pst_cell pst_cell_checks u_checks (
+  .clk       (clk),
+  .reset     (reset),
+  .run       (run),
+  .swap      (swap),
+  .phase     (phase),
+  .shadow_q  (shadow_q),
+  .shadow_r  (shadow_r),
+  .west_q_in (west_q_in),
+  .east_r_in (east_r_in),
+  .east_h_in (east_h_in),
+  .q_out     (q_out),
+  .r_out     (r_out),
+  .h_out     (h_out)
+);
+
+bind pst_tile_reduce pst_tile_reduce_checks u_checks (
+  .clk             (clk),
+  .reset           (reset),
+  .drain_state     (drain_state),
+  .candidate_valid (candidate_valid),
+  .candidate_cell  (candidate_cell)
+);
+
+bind pst_reduce pst_reduce_checks u_checks (
+  .clk                (clk),
+  .rst_n              (rst_n),
+  .column_take        (column_take),
+  .pair_take          (pair_take),
+  .half_take          (half_take),
+  .strip_take         (strip_take),
+  .count              (count),
+  .count_next         (count_next),
+  .pop                (pop),
+  .complete           (complete),
+  .batch_result_valid (batch_result_valid),
+  .batch_result       (batch_result)
+);
