@@ -188,7 +188,7 @@ ci:
 # levels check reads its run. Every check runs, and any failure fails.
 OWN_CHECKS := tile-check-targets tile-check-fanout check-floorplan-tile check-floorplan-top top-check-fanout \
               check-slvt check-loop-depth-tile check-loop-depth-top scan-shift-tile scan-shift-top check-xstate \
-              flat-timing top-check-tile-skew
+              check-invariants flat-timing top-check-tile-skew
 
 signoff: tile top top-views
 	status=0; \
@@ -224,7 +224,7 @@ handoff: $(TILE)/final.odb $(TILE)/final.gds $(TILE_VIEWS) $(TILE_CHECKS) \
 # Small layout pictures for the documents, scaled from the routed views.
 doc-images: $(TILE)/final.png build/pst_top/final.png
 	convert $(TILE)/final.png -resize 600x doc/images/pst_tile.png
-	convert build/pst_top/final.png -resize 1200x doc/images/pst_top.png
+	convert build/pst_top/final.png -resize 800x doc/images/pst_top.png
 
 .PHONY: ci signoff handoff doc-images
 

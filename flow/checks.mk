@@ -159,3 +159,27 @@ check-slvt-broken:
 	$(call slvt,$(SLVT_BUILD)/broken)
 
 .PHONY: check-slvt check-slvt-broken
+
+# ==========================================================================
+# Invariants inside the design
+# ==========================================================================
+
+# The twelve bench runs with the checkers of tb/pst_invariants.sv bound into
+# the array and the merge. Each run must pass and print the checkers'
+# summary, or the checkers were not bound.
+INVARIANT_BUILD := build/invariants
+INVARIANT_FILES ?= tb/pst_invariants.sv
+INVARIANT_RUNS  ?= workload:1 latency:1 corner:1 hazard:1 reset:1 config:1 malformed:1 backpressure:1 \
+                   scoring:1 random:1 random:2 sweep:1
+
+check-invariants:
+	@mkdir -p $(INVARIANT_BUILD)
+	status=0; for run in $(INVARIANT_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(INVARIANT_BUILD)/$${test}_$${seed}.log; \
+	  $(SIMULATE) -f tb/pst_tb.f $(INVARIANT_FILES) --top pst_tb +test=$$test +seed=$$seed > $$log 2>&1 \
+	    && grep -q "^SUMMARY design checks saw" $$log \
+	    && echo "ok   $$test seed $$seed: $$(grep '^SUMMARY design checks saw' $$log | cut -c16-)" \
+	    || { echo "FAIL $$test seed $$seed, see $$log"; status=1; }; \
+	done; exit $$status
+
+.PHONY: check-invariants

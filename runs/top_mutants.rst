@@ -198,10 +198,14 @@ measured once in a scratch build that printed the fill pushes.
 6.3 Checks Inside the Design
 ----------------------------
 
-Checkers are bound to pst_cell, pst_tile_reduce and pst_reduce and run in
-every bench run, in Verilator and in the simulator. The mutant check builds
-a flattened netlist, in which these modules do not exist, so the binds find
-no target there and these checks catch no mutant by themselves. They check
+Checkers in tb/pst_invariants.sv are bound to pst_cell, pst_tile_reduce and
+pst_reduce. The sign-off's bench never reaches inside the design, so the
+checkers are compiled beside the bench only in the project's own invariant
+runs: ``make check-invariants`` runs all twelve bench runs in the simulator
+with them, and fails a run that does not pass or does not print the
+checkers' summary line (seen to fail with the checkers left out). It runs in
+CI and in ``make signoff``. The mutant check builds a flattened netlist
+from the bench's own files, so these checks catch no mutant by themselves. They check
 on the unmutated RTL the invariants that the arguments of section 4 rest
 on. Each check is listed below with the scratch input on which it was seen
 to fail (a copy of the RTL or bench under build/scratch, never committed).

@@ -79,6 +79,7 @@ step top_scan_shift make scan-shift-top
 step tile_loop_depth make check-loop-depth-tile
 step top_loop_depth make check-loop-depth-top
 step reset_xstate make check-xstate
+step invariants make check-invariants
 step top_fanout make top-check-fanout
 step block_slvt make check-slvt
 

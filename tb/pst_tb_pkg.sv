@@ -384,6 +384,9 @@ package pst_tb_pkg;
   // at alternate falling edges into the two halves
   bit cell_fresh [2][ARRAY_CELLS];
 
+  // Set by the checkers of tb/pst_invariants.sv where they are compiled
+  bit checks_bound = 0;
+
   // Events counted by the checkers
   int seen_swap_pairs         = 0;
   int seen_drain_candidates   = 0;
