@@ -460,6 +460,14 @@ drop is 0.4%. Most of the drop lies in the M1 and M2 rails between the M5
 straps, so the straps are wide and close. No M6 strap crosses the band of
 chain pins, which use M6 too.
 
+The routed tile is shown below (tile flow, final stage, drawn by ``make
+doc-images``). The M6 supply straps run across it, the chain pins sit in a
+band low on the west and east edges, and the broadcast, reset, clock and
+result pins on the south edge.
+
+.. image:: images/pst_tile.png
+   :width: 60%
+
 7.5 Check on the routed tile
 ----------------------------
 
