@@ -15,15 +15,15 @@ pst_tile,timed_endpoints,13054
 pst_tile,wire_length_um,44706.2
 pst_top,bench_cycles_per_subread,1024
 pst_top,bench_latency_cycles,1176
-pst_top,cell_area_um2,6604.36
+pst_top,cell_area_um2,6545.82
 pst_top,core_area_um2,52429.9
 pst_top,die_area_um2,105567
 pst_top,excepted_endpoints,32
 pst_top,exceptions,3
-pst_top,hold_slack_ns,0.00856
+pst_top,hold_slack_ns,0.011058
 pst_top,period_ns,0.7407
-pst_top,power_mw,252.703
-pst_top,setup_slack_ns,-0.006748
-pst_top,synth_cells,26225
+pst_top,power_mw,252.646
+pst_top,setup_slack_ns,0
+pst_top,synth_cells,26290
 pst_top,timed_endpoints,40020
-pst_top,wire_length_um,503230
+pst_top,wire_length_um,549185
