@@ -57,4 +57,8 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
 26    top       split bank, trial          detail route  --          --         --        0         0       --           Top Outline Attempts
 27    top       split banks, die 81,630    final         0.0         0          +40.6     0         0       --           Top Outline Attempts
                 um2 at 3.96:1
+28    top       input buffer fenced, next  sign-off      0.0         0          +7.5      0         0       --           Top Input Path
+                state from registers       checks
+29    top       every input pin buffered   sign-off      0.0         0          +3.7      0         0       --           Top Input Path
+                                           checks
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================

@@ -9,7 +9,7 @@ Top Sign-Off Runs
 1 Runs
 ======
 
-The routed top was judged three times by the whole sign-off run, in both
+The routed top was judged four times by the whole sign-off run, in both
 modes at SS, TT and FF, each time on a copy of the layout so that the next
 layout run could go on meanwhile::
 
@@ -28,6 +28,8 @@ B     repair at SS and FF, balanced clock    33 min       FAIL: slack (-11.8 ps,
       leaves and port registers (run 18)                  open: mutants
 C     with the ECO stage (run 19)            37 min       OPEN: mutants, slack (both listed in
                                                           signoff/pending)
+D     new clock structure and the input      29 min       FAIL: levels; open: mutants, goals
+      buffer's fence (run 24)
 ====  =====================================  ===========  ==================================================
 
 2 Misses of Run A and Their Causes
@@ -140,3 +142,57 @@ borrow time. The paths through the SRAMs rest on their typical-only views,
 and the IR drop and power on the SRAMs taken at 4 mW each, so those figures
 are estimates. The flat timing of the same layout (Flat Timing of the Top)
 misses on the same input path and on no other.
+
+5 Run D
+=======
+
+Run D judged the layout of the top's new clock structure with the input
+buffer fenced beside the west pins (run 24, records "Top Clock Structure"
+and "Top Input Path"). Its verdict was::
+
+    SIGNOFF FAIL pst_top (not signed off): 26 passed; failed: levels; open:
+    mutants, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every timing check passed. The levels check failed because the tile's GDS
+had been streamed again after the tile's own sign-off run, since a merge
+had left flow/gds.py newer than it::
+
+    fail pst_tile: no run of its own has judged this GDS
+
+With no run of its own, the tile counted in the power check with nothing,
+so run D's power read 99.7 mW and its IR drop 1.31%. The tile was judged
+again (SIGNOFF PASS, 27 passed, 8.5 minutes), and the top's levels, power
+and IR checks were run again on the same copy of run 24
+(``--only levels,power,ir --record``): levels passed, the power is 252.6 mW
+and the IR drop 2.02%. A clean ``make signoff`` judges the tile first, on the
+GDS that the top then merges. The open items are the mutants (22 of 30,
+record "Top Mutant Runs") and the die-area goal (105,567 against
+83,000 um2, record "Top Outline Attempts"). The main figures are listed
+below beside run C.
+
+=================================  ====================  ====================  ==================
+Figure                             Run C                 Run D                 Limit
+=================================  ====================  ====================  ==================
+setup slack, func, SS / TT / FF    -6.7 / 0.0 / 0.0      0.0 / 0.0 / 0.0       0
+hold slack, func, SS / TT / FF     +20.4 / +14.5 / +8.6  +33.4 / +19.3 / +11.1  0
+setup slack, shift, SS             +203.8 ps             +240.3 ps             0
+port skew, worst corner            32.4 ps               24.2 ps               37.0 ps
+clock slew, TT / clock skew        45.9 ps / 56.4 ps     48.4 ps / 49.7 ps     60 ps / --
+mean clock arrival, SS             575.1 ps              512.2 ps              --
+static IR drop                     2.04%                 2.02% (rerun)         2.6%
+power, workload, TT                252.7 mW              252.6 mW (rerun)      --
+router violations, DRC, LVS        0, 0, clean           0, 0, clean           0
+lines / branches covered           99.1% / 98.4%         99.1% / 98.4%         90% / 90%
+mutants caught (all / control)     73% / 95%             73% / 95%             85% / 70%
+bench cycles per subread           1,024                 1,024                 1,100
+bench latency                      1,176 cycles          1,176 cycles          1,250
+cells placed, die area             --                    42,057, 105,567 um2   --, 83,000 um2
+=================================  ====================  ====================  ==================
+
+The setup figure of 0.0 ps in functional mode is the scan lockup latches at
+the scan ports, which borrow time. Flat timing of the same layout gives the
+flops and ports apart: worst flop setup +20.75 ps at SS (inside tile 1),
+worst input to a flop +44.38 ps, worst output +120.10 ps, worst hold
++11.11 ps at FF, every mode and corner met (Flat Timing of the Top). Run D
+used the bench before the second and third rounds of mutant tests; those
+rounds changed no count (Top Mutant Runs).
