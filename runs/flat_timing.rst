@@ -311,9 +311,9 @@ at the tile's own west_e_in port.
 ===============
 
 The top was rebuilt many times while the work went on, twice on a new tile,
-and seven of its layouts were timed flat, each from its own copies. One
+and nine of its layouts were timed flat, each from its own copies. One
 layout finished between runs 5 and 6 was not timed flat. Runs 1 to 4 were
-timed by the router and runs 5 to 7 by OpenSTA. Runs 5 and 7 were
+timed by the router and runs 5 to 9 by OpenSTA. Runs 5 and 7 were
 also timed by the router on the same copies. The functional figures of each
 are compared below (WNS / WHS in ps).
 
@@ -329,6 +329,8 @@ Run        Layouts                       SS                    TT               
 6          top rebuilt, same tile        -8.47 / +21.77        0.00 / +12.92         0.00 / +7.72
 7          top rebuilt, same tile        -11.63 / +21.41       0.00 / +12.49         0.00 / +7.57
 7 router   same copies                   -67.12 / +18.15       0.00 / +10.30         0.00 / +4.88
+8          input buffer fenced           0.00 / +16.99         0.00 / +6.35          0.00 / +1.91
+9          new clock structure (run 24)  0.00 / +33.31         0.00 / +19.29         0.00 / +11.11
 =========  ============================  ====================  ====================  ====================
 
 Run 1 missed hold at FF on the write data of a chain-state SRAM
@@ -338,7 +340,12 @@ an input port (4.3). Runs 3 to 7 meet hold at every corner. The setup
 misses of runs 1 to 4 are those of 4.1 and 4.2. Runs 5 to 7 read the SDC
 with the exception by -through and miss setup only on in_ready at SS (2.3).
 The router adds 29 endpoints in the end cells of tiles 15 and 0 there, in
-both runs.
+both runs. Runs 8 and 9 time the layouts of records "Top Input Path" and
+"Top Clock Structure" and meet every mode and corner. From run 8 on, the
+summary also gives edge-triggered flops, inputs and outputs apart, because
+the functional 0.00 ps is the scan lockup latches. In run 9 the worst flop
+setup is +20.75 ps at SS (inside tile 1), the worst input to a flop +44.38 ps
+(rst_n) and the worst output +120.10 ps.
 
 6 Not Run
 =========
