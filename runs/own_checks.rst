@@ -183,8 +183,12 @@ failed in both cases.
 corner a session, and compares the clock arrival at the clk pins of each
 pair of neighbouring tiles along the chain with the 15 ps of the Design Plan,
 section 7.1. On the layout of run 19 it failed at SS, where tiles 3 and 4
-are 15.2 ps apart, and passed at TT (12.3 ps) and FF (11.4 ps). The miss is
-listed in signoff/pending.
+are 15.2 ps apart, and passed at TT (12.3 ps) and FF (11.4 ps). The miss
+was listed in signoff/pending, and it was the first fail of the check. On the
+layout of run 24, with the tiles on matched branches of their own (record
+"Top Clock Structure"), it passes at every corner: 2.6, 2.7 and 2.7 ps at
+SS, TT and FF at worst, and the sixteen clk pins spread by 2.6, 4.1 and
+5.9 ps. The row was removed.
 
 10 Fan-Out of the Strip
 =======================
