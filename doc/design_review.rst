@@ -110,7 +110,7 @@ The top's clock structure was changed after the layout's first sign-off
 the strip's tree was balanced to the tiles' registers. The changed plan was
 reviewed against the requirements alone in the same way. The findings are
 listed below. The figures of the covering runs come from the layout of
-record "Top Clock Structure", section 6.
+record "Top Clock Structure", section 5.
 
 ====  ==============================================  ========  =============================================  ==========================================
 No.   Failing case                                    Severity  Fix                                            Covered by
