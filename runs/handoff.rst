@@ -59,11 +59,11 @@ coupling).
 3 Standalone Constraints
 ========================
 
-The working SDCs source the sign-off installation's helper and read
+The working SDCs source the sign-off installation's SDC procedures and read
 SIGNOFF_MODE, so they cannot be handed off. flow/handoff_sdc.tcl reads the
 working SDC of one mode on the final database of one corner, after
 extraction as sign-off does, and writes the constraints out resolved. Every
-port delay that counts from the helper's reference register is written
+port delay that counts from the procedure's reference register is written
 against the clock port clk instead, with the insertion delay at the mean
 clock arrival added.
 
@@ -89,7 +89,7 @@ top      FF      8406       314.31      293.33     335.28     10.72 ps
 =======  ======  =========  ==========  =========  =========  ==================
 
 The flow's own sessions read the working SDC before extraction, so there the
-helper chooses its reference register on a clock tree without wires. On the
+procedure chooses its reference register on a clock tree without wires. On the
 tile at SS that register's late arrival was 221.63 ps against the mean of
 226.47 ps, and the router's worst setup slack was 14.69 ps against 14.31 ps
 with the SDC read after extraction. The generator therefore reads it after
