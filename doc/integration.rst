@@ -15,45 +15,129 @@ in the LEYTE-PST Interface Specification, and its structure in the LEYTE-PST
 Design Plan. The analysis ASIC carries four instances, so area is the cost
 that matters most.
 
-The figures below are those of one layout: run 19 of LEYTE-PST Runs, judged
-as run C of the record "Top Sign-Off Runs", with the tile of run 16 (record
-"Tile Sign-Off Run", section 4). The views were written from the same
-databases. Each table names the run or file that a figure comes from, so
-that the figures can be taken again from a later layout. The block is not
-signed off, and the items still open are listed in section 12.
+The figures below are those of one layout, run 24 of LEYTE-PST Runs (record
+"Top Clock Structure", section 5), with the tile of the second run of the
+record "Tile Sign-Off Run" (section 4). Each figure names the run that gave
+it, as listed below.
+
+==============================  ===============================================================
+Run                             What it judged or timed
+==============================  ===============================================================
+top sign-off run D              the merged top of run 24 (record "Top Sign-Off Runs", section 5)
+power and IR rerun of run D     power, IR drop and levels of the same copy, after the tile's
+                                third run
+tile sign-off, third run        the tile's GDS as the top merges it, SIGNOFF PASS (same record)
+flat timing of run 24           run 9 of the record "Flat Timing of the Top", section 5
+==============================  ===============================================================
+
+Run D passed every check but levels, which failed because the tile's GDS
+had been streamed again after the tile's own run, and the rerun passed it.
+Its mutants and its die-area goal are open, so the block is not signed off,
+and the items still open are listed in section 12. The views were written
+from the same databases. Each table names the run or file that a figure
+comes from, so that the figures can be taken again from a later layout.
 
 2 Views
 =======
 
-The views that ``make handoff`` collects in build/handoff/ are listed below.
-Every view is built from the committed sources, and none is committed.
+``make handoff`` collects the views of both levels in build/handoff/, one
+folder a level, with a manifest beside them. Every view is built from the
+committed sources and the routed database of its level, and none is
+committed. The views are listed below.
 
-======================  ==================================================  =======================
-View                    Level                                               Built by
-======================  ==================================================  =======================
-GDS                     pst_tile, pst_top (tiles and SRAMs merged)          make tile, make top
-LEF abstract            pst_tile, pst_top                                   make tile, make top-views
-Liberty SS, TT, FF      pst_tile, pst_top, one session each corner          make tile, make top-views
-netlist                 pst_tile, pst_top                                   make tile, make top-views
-SPEF                    pst_tile, pst_top                                   make tile, make top-views
-SDC                     constraints/pst_tile.sdc, constraints/pst_top.sdc   committed
-======================  ==================================================  =======================
+===========================  ==================================================  ==================
+View                         Content                                             Built by
+===========================  ==================================================  ==================
+LEVEL.gds                    layout, pst_top merged with its 16 tiles            make tile, make top
+LEVEL.lef                    abstract                                            make tile, make top-views
+LEVEL_SS/TT/FF.lib           timing view with its wires, one corner each         make tile, make top-views
+LEVEL.v                      routed netlist                                      make tile, make top-views
+LEVEL.spef                   parasitics, grounded, one RC set for every corner   make tile, make top-views
+LEVEL_MODE_CORNER.sdc        standalone constraints, func and shift, SS/TT/FF    make handoff
+LEVEL_scan_chains.txt        scan chain map (section 8)                          make handoff
+MANIFEST.txt                 commit, databases, sign-off verdicts, checksums,    make handoff
+                             result of each SDC's check
+===========================  ==================================================  ==================
 
-The SRAMs are the kit's fakeram_256x128 and fakeram_256x64. They have
-abstract views and a typical-only timing model, so every figure that rests on
-them is an estimate (section 11).
+LEVEL is pst_tile or pst_top, and MODE is func or shift. The SRAMs are the
+kit's fakeram_256x128 and fakeram_256x64. The kit has no layout of them, so
+they stay abstract cells in the top's GDS, and their timing model is typical
+only. Every figure that rests on them is therefore an estimate (section 11).
 
-The top's Liberty views of run 19 must not be used for timing yet. The
-sessions that wrote them report that the timer saw no wires, because the
-extraction was not passed to it, so every arc leaves out the wires. From clk
-to m_axis_tlast the views give 491.5, 338.9 and 252.3 ps at SS, TT and FF
-(0 ps slew, 0 fF), where OpenSTA on the routed netlist and the views' SPEF
-gives 796.9, 558.2 and 422.3 ps, about 12 ps of it the clock driver (record
-"Integration Figures of Run 19", section 4). The view's clk capacitance is
-the pin of the first clock buffer alone. The tile's views are written from
-the extraction and match flat timing within 0.7 ps (record "Flat Timing of
-the Top", section 4.5). Until the top's views are written again, the figures
-of sections 5 and 6 that come from the sign-off run are the ones to use.
+2.1 Timing views
+----------------
+
+The top's Liberty views are now written from a session that passes the
+extraction to the timer, so every arc holds the wires, the clock tree's
+included. A session in OpenSTA that reads each view as one cell, with the
+BUFx4_ASAP7_75t_R driver on clk, 10 fF on m_axis_tlast and 5% derate, is
+compared below with ``make clock-reference``, which times the routed
+netlist of run 24 on the SPEF of its views (clk to m_axis_tlast). The views
+of run 19, written without wires, are listed for comparison.
+
+======  =====================  =====================  ======================
+Corner  Liberty view, run 24   make clock-reference   Liberty view, run 19
+======  =====================  =====================  ======================
+SS      737.3 ps               736.1 ps               491.5 ps
+TT      521.8 ps               520.5 ps               338.9 ps
+FF      399.6 ps               398.4 ps               252.3 ps
+======  =====================  =====================  ======================
+
+The views of run 24 thus agree with timing on the routed netlist within
+1.3 ps on this path, and can be used for the block's timing on the chip.
+Only this path was compared (record "Integration Figures of Run 24",
+section 4). The tile's views were always written from the
+extraction.
+
+2.2 Standalone constraints
+--------------------------
+
+The working constraints (constraints/pst_top.sdc, constraints/pst_tile.sdc)
+depend on the sign-off installation and cannot be read alone. Each hand-off
+SDC holds the constraints of one level, mode and corner, resolved, and
+sources no file and reads no variable. Its port delays count from the edge
+at the clock port clk. The budgets of section 6 count from a register inside
+the block, so each hand-off delay holds the block's insertion delay at the
+mean clock arrival of the level.
+
+The figure is derived on the routed database of that corner, after
+extraction, with the corner's Liberty, the parasitics, the derates and the
+propagated clock. The clock arrival is taken at the clock pin of every
+rising-edge register of the level, early and late, and averaged over the
+registers (clock gates and macros left out). Input delays add the late mean
+to -max and the early mean to -min. Output delays subtract the early mean
+from -max and the late mean from -min, each moved by the early-late spread
+of the tree's root, because a timer credits a capture at an inside register
+with that common path and a delay against the clock port earns no such
+credit. The figures are the same in both modes and are listed below (ps).
+
+========  ======  =========  ==========  ==========  ==========  ===========
+Level     Corner  Registers  Mean        Early       Late        Root spread
+========  ======  =========  ==========  ==========  ==========  ===========
+pst_top   SS      8406       512.20      476.45      547.95      0.00
+pst_top   TT      8406       367.68      342.58      392.79      0.00
+pst_top   FF      8406       285.56      266.46      304.65      0.00
+pst_tile  SS      3194       206.97      187.47      226.47      7.09
+pst_tile  TT      3194       143.31      130.58      156.05      4.49
+pst_tile  FF      3194       108.11      98.94       117.28      3.09
+========  ======  =========  ==========  ==========  ==========  ===========
+
+The root spread of the top is 0.00 ps because clk drives the two trees of
+section 5 directly. At SS, for example, the 330 ps input budget of s_axis
+becomes -max 877.95 ps and -min 476.45 ps, and the 370 ps output budget of
+m_axis becomes -max -106.45 ps and -min -547.95 ps.
+
+Every hand-off SDC was read alone in OpenSTA with the kit's Liberty of its
+corner (and the SRAM and tile views at the top), the level's netlist and
+SPEF. All twelve checks passed, with no unconstrained endpoint or port, and
+their worst setup and hold are within 0.2 ps of the router on the working
+constraints, but for the tile's shift setup at FF (3.45 ps more
+pessimistic). Against the router on the working constraints, the top's
+output paths read 17.3 to 31.9 ps lower in functional mode (up to 39.2 ps
+in shift), because the working reference register shares the strip's tree
+with the launching registers and the clock port shares none. The top's
+input hold at SS reads 4.84 ps higher (49.17 against 44.33 ps), which is
+within the check's 5 ps.
 
 3 Outline and Orientation
 =========================
@@ -63,8 +147,8 @@ The outline in the LEF is listed below.
 ======================  ==========================  ==================================
 Item                    Value                       Source
 ======================  ==========================  ==================================
-size                    568.296 x 185.76 um         LEF SIZE, top views of run 19
-area                    105,567 um2                 top sign-off, run C
+size                    568.296 x 185.76 um         LEF SIZE, top views of run 24
+area                    105,567 um2                 top sign-off run D
 aspect                  3.06:1                      LEF SIZE
 class, origin           BLOCK, lower left at 0 0    LEF
 obstruction             M1 to M9, whole outline     LEF OBS
@@ -92,24 +176,25 @@ Every signal pin of pst_top is an M4 rectangle at the die edge, 0.084 um
 deep and 0.024 um wide, on a pitch of at least 0.096 um. The north and south
 edges carry no pin. The pins by edge are listed below, with the span of their
 rectangles along the edge (y, from the lower left corner at R0), as the LEF
-of the top views of run 19 gives them.
+of the top views of run 24 gives them.
 
 =====  ==================================  =====  ==================  ================
 Edge   Pins                                Count  Span (um)           Layer
 =====  ==================================  =====  ==================  ================
-west   s_axis_tdata[127:0]                 128    90.912 to 127.992   M4
-west   s_axis_tvalid, s_axis_tready,       4      94.080 to 95.736    M4
+west   s_axis_tdata[127:0]                 128    94.176 to 127.608   M4
+west   s_axis_tvalid, s_axis_tready,       4      96.960 to 99.576    M4
        s_axis_tlast, s_axis_tuser[0]
-west   clk                                 1      92.064 to 92.088    M4
+west   clk                                 1      93.120 to 93.144    M4
 west   scan_en                             1      92.832 to 92.856    M4
-west   rst_n                               1      93.984 to 94.008    M4
-west   scan_out[0]                         1      87.840 to 87.864    M4
-west   scan_out[1]                         1      93.792 to 93.816    M4
+west   rst_n                               1      97.536 to 97.560    M4
+west   scan_out[0]                         1      88.224 to 88.248    M4
+west   scan_out[1]                         1      94.464 to 94.488    M4
 west   scan_in[1:0]                        2      46.464 to 46.584    M4
-east   m_axis_tdata[127:0]                 128    83.328 to 103.896   M4
-east   m_axis_tuser[0], m_axis_tvalid,     4      93.312 to 94.200    M4
-       m_axis_tready, m_axis_tlast
-east   scan_out[3:2]                       2      86.976 to 87.192    M4
+east   m_axis_tdata[127:0]                 128    86.400 to 106.296   M4
+east   m_axis_tuser[0], m_axis_tlast,      4      96.960 to 97.464    M4
+       m_axis_tvalid, m_axis_tready
+east   scan_out[2]                         1      86.304 to 86.328    M4
+east   scan_out[3]                         1      106.368 to 106.392  M4
 east   scan_in[3:2]                        2      46.368 to 46.488    M4
 =====  ==================================  =====  ==================  ================
 
@@ -132,7 +217,8 @@ VSS    91      3.125 + 6.25 k, k = 0 to 90        1.071 to 185.175
 
 pst_tile is needed only where the top's netlist is read with its
 hierarchy. Its outline is 65.016 x 44.28 um, with the obstruction on M1 to
-M6. Its pins are listed below, from the tile's LEF of run 16.
+M6. Its pins are listed below, from the tile's LEF as the tile sign-off's
+third run judged it.
 
 ======  ==========================================  ===========  ===================
 Edge    Pins                                        Layers       Span (um)
@@ -147,54 +233,73 @@ inside  VDD and VSS, six straps each                M6           y 12.936 to 40.
 5 Clock
 =======
 
-clk enters on the west edge and is balanced inside the block, over 8,430
-clock pins. The sign-off driver of the clk pin is BUFx4_ASAP7_75t_R, and the
-pin accepts at most 320 ps of slew. The port budgets of section 6 count from
-the clock arrival at one register of the strip, the one nearest the mean
-arrival of the strip's registers (the reference register). A chip register
-that launches into the block or captures from it is therefore timed as if it
-were clocked at that arrival, which is the insertion delay that the chip's
-tree must match. The figures are listed below.
+clk enters on the west edge and feeds two trees inside the block, both
+balanced to the same arrival (LEYTE-PST Design Plan, section 5). The sixteen
+tiles hang on matched branches of their own, 19 buffers from the clk pin to
+the tiles' clk pins, with one buffer for the north and south tile of each
+column and forks where both arms are equally long. The strip's registers and
+the ten SRAMs are on a tree of their own, with delay stages at its root that
+set the mean arrival of the strip's registers to the tiles' clk arrival plus
+the tile's own insertion delay. The sign-off counts 8,430 clock pins on
+clk, the tiles' 16 among them. The clk pin drives the first buffer of each
+tree (tile_clk_buf_0, BUFx12f_ASAP7_75t_L, and register_clk_delay_buf_19,
+BUFx4_ASAP7_75t_L) over 4.79 fF of wire. The sign-off driver of the clk pin
+is BUFx4_ASAP7_75t_R, and the pin accepts at most 320 ps of slew.
 
-========================================  =======  =======  =======  ===========================
-Figure                                    SS       TT       FF       Source
-========================================  =======  =======  =======  ===========================
-clk pin, first clock buffer (fF)          2.176    2.343    2.602    Liberty, top views
-clk wire to the first buffer (fF)         0.106    0.106    0.106    SPEF, top views
-reference register, late arrival (ps)     610.7    434.9    335.2    make clock-reference
-reference register, early arrival (ps)    532.9    380.8    292.9    make clock-reference
-mean arrival, 411 port registers (ps)     575.1    412.0    318.4    top sign-off, run C
-worst port register from that mean (ps)   32.4     23.1     18.5     top sign-off, run C
-clock slew, worst pin (ps)                         45.9              top sign-off, run C
-========================================  =======  =======  =======  ===========================
+A chip register that launches into the block or captures from it is timed
+as if it were clocked at the mean arrival of the strip's registers, which
+is the insertion delay that the chip's tree must match. The hand-off SDCs
+already hold it (section 2.2). The working constraints count the same
+budgets from one strip register, the one nearest the mean arrival of the
+strip's registers (the reference register). The figures are listed below.
 
-The reference arrivals come from ``make clock-reference``, which times the
-routed top in OpenSTA on the SPEF of its views and the tiles' Liberty views,
-with the BUFx4_ASAP7_75t_R driver and 5% derate (record "Integration
-Figures of Run 19", section 4). The reference register is
-u_feeder.cycle_count[0] at SS, u_ingress.prev_windows[303] at TT and
-u_ingress.entry_readback[10] at FF, and it can change with every layout.
-The same session gives -8.3 ps on s_axis_tvalid at SS, where the sign-off
-run gives -6.7 ps. The port registers lie within 37.0 ps of their mean (5% of
-the period) at every corner, which is the skew that the block leaves at its
-ports, and their timing against the reference is part of the block's own
-slack. The min and max clock tree path arcs of the top's Liberty views (297
-to 413 ps at SS, rising, at 0 ps slew) come from the views without wires of
-section 2 and do not give the insertion delay.
+=========================================  ===============  ===============  ===============  ============================
+Figure                                     SS               TT               FF               Source
+=========================================  ===============  ===============  ===============  ============================
+clk pin capacitance, with its wire (fF)    7.574            7.784            8.109            Liberty, top views of run 24
+clk wire to the two first buffers (fF)     4.791            4.791            4.791            SPEF, top views of run 24
+clock tree path at 0 ps slew, rise (ps)    453.7 to 528.0   328.4 to 382.2   254.3 to 308.9   Liberty, top views of run 24
+mean arrival, 8,406 registers (ps)         512.20           367.68           285.56           hand-off SDC of run 24
+early and late means (ps)                  476.45, 547.95   342.58, 392.79   266.46, 304.65   hand-off SDC of run 24
+mean arrival, 411 port registers (ps)      512.2            369.1            287.6            top sign-off run D
+worst port register from that mean (ps)    24.2             16.6             12.5             top sign-off run D
+reference register, late arrival (ps)      546.8            392.5            304.6            make clock-reference
+reference register, early arrival (ps)     476.9            342.3            266.1            make clock-reference
+tiles' clk pins, 16 tiles (ps)             322.5 to 325.1   247.3 to 251.4   205.1 to 211.0   make top-check-tile-skew
+neighbouring-tile skew (ps)                2.6              2.7              2.7              make top-check-tile-skew
+tile's own mean arrival (ps)               206.1            142.8            107.8            tile sign-off, third run
+clock slew, worst pin (ps)                                  48.4                              top sign-off run D
+=========================================  ===============  ===============  ===============  ============================
 
-The clock skew between neighbouring tiles, which is inside the block, is
-15.2 ps at SS between tiles 3 and 4, against the 15 ps of the Design Plan,
-section 7.1 (record "Project Checks on Damaged Inputs", section 9). It is
-listed in section 12.
+The port registers lie within 24.2 ps of their mean at SS (16.6 ps at TT,
+12.5 ps at FF) against the 37.0 ps window (5% of the period), which is the
+skew that the block leaves at its ports. The worst of them is
+scan_lockup_in_1 at every corner. Their timing against the mean is part of
+the block's own slack. The clock tree path arcs of the Liberty views now
+hold the wires and bracket the mean arrival at every corner.
+
+``make clock-reference`` times the routed top in OpenSTA on the SPEF of its
+views and the tiles' Liberty views, with the BUFx4_ASAP7_75t_R driver and
+5% derate. Its reference register is u_reduce.edge_score[13][6] at SS,
+u_stream_buffer.entry_0[9] at TT and u_broadcast.tile_value[6][1] at FF, and
+it can change with every layout. The same sessions give +65.0, +166.5 and
++222.2 ps at SS, TT and FF on the path from s_axis_tvalid to
+u_stream_buffer.in_ready.
+
+The skew between neighbouring tiles, which is inside the block, is at most
+2.6 ps at SS, 2.7 ps at TT and 2.7 ps at FF, each between tiles 13 and 14,
+against the 15 ps of the Design Plan, section 7.1. The check times the
+router's extraction of run 24, not the sign-off's.
 
 6 Port Budgets
 ==============
 
-The constraints give every port a maximum delay outside the block, counted
-from the clock arrival of the reference register of section 5 (its late
-arrival for setup and its early arrival for hold), with 22 ps (setup) and
-8 ps (hold) of clock uncertainty and 5% early and late derate. Every
-minimum delay is 0 ps. The budgets, drivers and loads are listed below
+The working constraints give every port a maximum delay outside the block,
+counted from the clock arrival of the reference register of section 5 (its
+late arrival for setup and its early arrival for hold), with 22 ps (setup)
+and 8 ps (hold) of clock uncertainty and 5% early and late derate. Every
+minimum delay is 0 ps. The hand-off SDCs give the same budgets against the
+clk port (section 2.2). The budgets, drivers and loads are listed below
 (constraints/pst_top.sdc).
 
 ==================================  ===========  ============  ==================  ======
@@ -212,20 +317,23 @@ clk, scan_en                                                   BUFx4_ASAP7_75t_R
 
 scan_en is held at 0 in functional mode and at 1 in shift mode, and is not
 timed as data. The worst slack of the block's own part of the port paths in
-run C of the top sign-off is listed below.
+functional mode is listed below.
 
-======================  ======  ===============  ===============================================
-Check, functional mode  Corner  Slack            Path
-======================  ======  ===============  ===============================================
-input setup             SS      -6.7 ps (open)   s_axis_tvalid to u_stream_buffer.in_ready
-output setup            SS      +79.9 ps         u_stream_buffer.in_ready to s_axis_tready
-input hold              FF      +8.6 ps          m_axis_tready to u_egress.m_axis_tvalid
-output hold             FF      +46.9 ps         u_egress.m_axis_tdata[123] to scan_out[3]
-======================  ======  ===============  ===============================================
+==========================  ======  ==========  ====================================================  ==========================
+Check                       Corner  Slack       Path                                                  Run
+==========================  ======  ==========  ====================================================  ==========================
+input setup                 SS      0.0 ps      scan_in[0] to scan_lockup_in_0, a latch that borrows  top sign-off run D
+input setup, to a flop      SS      +44.38 ps   rst_n                                                 flat timing of run 24
+output setup                SS      +120.6 ps   u_egress.m_axis_tdata[108] to m_axis_tdata[108]       top sign-off run D
+input hold                  FF      +16.7 ps    not named by the check                                hand-off SDC check, run 24
+output hold                 FF      +61.9 ps    u_egress.m_axis_tdata[38] to m_axis_tdata[38]         top sign-off run D
+==========================  ======  ==========  ====================================================  ==========================
 
-Until the miss on s_axis_tvalid is closed, that path meets at SS only if
-s_axis_tvalid arrives 11.6 ps inside its budget, at 318.4 ps, which is the
-miss of the flat timing (section 12). Every other port meets its budget.
+Every port meets its budget at every corner. The sign-off report does not
+give input hold apart from the other hold paths, whose worst is +11.1 ps at
+FF, so the input hold figure is that of OpenSTA on the hand-off SDC of FF.
+Flat timing, whose input budgets count from a tile register, gives +120.10 ps
+on the worst output.
 
 7 Reset
 =======
@@ -239,18 +347,18 @@ Event                                          Cycle                           S
 =============================================  ==============================  ==========================
 s_axis_tready low                              from the second cycle of reset  specification, section 11
 m_axis_tvalid low                              from the third cycle of reset   specification, section 11
-s_axis_tready first high, bench                15th rising edge with rst_n     top sign-off, run C, all
+s_axis_tready first high, bench                15th rising edge with rst_n     top sign-off run D, all
                                                high                            16 resets of the 12 runs
 s_axis_tready first high, from X               cycle 15 after reset            make check-xstate, RTL and
-                                                                               run 19 netlists
+                                                                               run 24 netlists
 s_axis_tready first high, limit                16 cycles after rst_n rises     specification, section 11
 =============================================  ==============================  ==========================
 
 The four-state check and its rules are described in the record "Link Depth
-and Four-State Reset Runs", section 2, and its result on run 19 in "Integration
-Figures of Run 19", section 3. Reset lengths from 2 to 7 cycles also gave
-known and correct outputs on an earlier layout, but only 8 cycles or more are
-specified.
+and Four-State Reset Runs", section 2, and its result on run 24 in
+"Integration Figures of Run 24", section 3. Reset lengths from 2 to 7 cycles
+also gave known and correct outputs on an earlier layout, but only 8 cycles
+or more are specified.
 
 8 Scan
 ======
@@ -261,26 +369,32 @@ scan_in[k] to scan_out[k]. Each enters through a lockup latch, passes both
 chains of four tiles, leaves them through a second lockup latch and ends in
 the strip's own flops. ASAP7's scan flop has only an inverting output, so a
 chain with an odd number of inversions delivers its data inverted. The
-chains of the routed top of run 19 are listed below, as ``make
-scan-shift-top`` traced and shifted them (record "Integration Figures of Run
-19", section 2).
+chains of the routed top of run 24 are listed below, from its chain map.
 
-=======  ==========  ===========  =======  ========  ==============
-Chain    scan_in     scan_out     Length   Inverted  Lockup latches
-=======  ==========  ===========  =======  ========  ==============
-0        west        west         14,106   no        2
-1        west        west         15,671   yes       2
-2        east        east         14,755   yes       2
-3        east        east         14,968   no        2
-=======  ==========  ===========  =======  ========  ==============
+=======  ==========  ===========  =======  ========  =======================  ==============
+Chain    scan_in     scan_out     Length   Inverted  Tiles, in shift order    Lockup latches
+=======  ==========  ===========  =======  ========  =======================  ==============
+0        west        west         14,458   no        0, 1, 15, 14             2
+1        west        west         15,878   no        2, 3, 13, 12             2
+2        east        east         14,187   yes       4, 5, 11, 10             2
+3        east        east         14,977   yes       6, 7, 9, 8               2
+=======  ==========  ===========  =======  ========  =======================  ==============
 
-The chains are stitched by place after placement, so their lengths and
-inversions change with every layout and must be taken from the final one.
-The chains hold 59,500 flops, the strip's 8,396 and 3,194 in each tile.
-Shift is timed at 200 MHz (5 ns). The shift mode of run C of the top sign-off
-meets setup by +203.8 ps at SS and hold by +20.4, +14.5 and +8.6 ps at SS, TT
-and FF. A full load of the longest chain takes 15,671 shift cycles, 78.4 us at
-200 MHz. No chain map for the netlist's users is written yet.
+The chains hold 59,500 flops, the strip's 8,396 and 3,194 in each tile. Each
+tile has two chains of 1,597 flops, and both deliver their data inverted.
+The chain maps of the hand-off (pst_top_scan_chains.txt and
+pst_tile_scan_chains.txt) list every chain in shift order, with each
+element's instance and kind (lockup latch, tile chain or flop), and for each
+chain its flop count, its inversion count and whether data leaves true or
+inverted. ``make scan-shift-top`` traced the chains and shifted them
+through the routed netlist (PASS). The chains are stitched by place after
+placement, so their lengths and inversions change with every layout and
+must be taken from the chain map of the final one.
+
+Shift is timed at 200 MHz (5 ns). The shift mode of top sign-off run D meets
+setup by +240.3 ps at SS and hold by +33.4, +19.3 and +11.1 ps at SS, TT and
+FF. A full load of the longest chain takes 15,878 shift cycles, 79.4 us at
+200 MHz.
 
 9 Power
 =======
@@ -295,26 +409,43 @@ The figures are listed below.
 ==================================  ===============================  ================================
 Figure                              Value                            Source
 ==================================  ===============================  ================================
-static drop, top, VDD               1.23% (8.59 mV), limit 2.6%      top sign-off, run C
-static drop, top, VSS               2.04% (14.3 mV), limit 2.6%      top sign-off, run C
-static drop, tile, VDD              0.26% (1.84 mV), limit 0.4%      tile sign-off, second run
-static drop, tile, VSS              0.29% (2.05 mV), limit 0.4%      tile sign-off, second run
-power, workload, TT                 252.7 mW                         top sign-off, run C
-energy of the workload run          2,952 nJ in 11,680 ns            top sign-off, run C
-one tile, same workload             9.556 mW                         tile sign-off, second run
+static drop, top, VDD               1.23% (8.58 mV), limit 2.6%      power and IR rerun of run D
+static drop, top, VSS               2.02% (14.1 mV), limit 2.6%      power and IR rerun of run D
+static drop, tile, VDD              0.26% (1.84 mV), limit 0.4%      tile sign-off, third run
+static drop, tile, VSS              0.29% (2.05 mV), limit 0.4%      tile sign-off, third run
+power, workload, TT                 252.6 mW                         power and IR rerun of run D
+energy of the workload run          2,951 nJ in 11,680 ns            power and IR rerun of run D
+one tile, same workload             9.556 mW                         tile sign-off, third run
 ==================================  ===============================  ================================
 
 The drop is static, with the supplies ideal at the bump points, and both
-worst points lie in the tiles of the south row (gen_tile[14] and
-gen_tile[15]). The worst rail, VSS, adds up to 2.33% of the two levels
-against 3%. The power is that of the bench's workload run (test=workload,
-seed 1) at 1.35 GHz, with activity from a simulation without cell delays, so
-glitch power is left out. Of the 252.7 mW, the sixteen tiles take 152.9 mW,
-the ten SRAMs 77.6 mW and the strip's cells 22.2 mW (record "Integration
-Figures of Run 19", section 5). The SRAMs enter the total twice over, at 3.76 mW each
-from their typical Liberty view and at the 4 mW each that the sign-off
-configuration sets for them (power.macro_mw). With 4 mW an SRAM in place of
-both, the block would take 215.1 mW.
+worst points lie in the tiles of the south row (gen_tile[14] for VDD and
+gen_tile[15] for VSS). The worst rail, VSS, adds up to 2.31% of the two
+levels against 3%. The power is that of the bench's workload run
+(test=workload, seed 1) at 1.35 GHz, with activity from a simulation without
+cell delays, so glitch power is left out. Run D itself counted the tiles
+with nothing (99.7 mW), because no run of the tile had judged its GDS, and
+its power and IR checks were therefore run again after the tile's third
+run.
+
+Each tile counts with the power of its own run, and the sign-off adds 4 mW
+to each SRAM's Liberty power (power.macro_mw). The total splits as listed
+below.
+
+==================================  ==========  ==============================================
+Part                                Power       Basis
+==================================  ==========  ==============================================
+sixteen tiles                       152.9 mW    9.556 mW each, tile sign-off, third run
+eight fakeram_256x128, Liberty      30.1 mW     typical view, 3.76 mW each
+two fakeram_256x64, Liberty         7.5 mW      typical view, 3.76 mW each
+ten SRAMs, power.macro_mw           40.0 mW     4 mW each
+strip cells                         22.1 mW     instance list of the rerun
+total                               252.6 mW
+==================================  ==========  ==============================================
+
+The SRAMs thus take 77.6 mW, of which 40.0 mW is the sign-off's allowance.
+The SRAM figures rest on typical-only views and an allowance, so the power
+and the drop are estimates (section 11).
 
 10 Reference Model
 ==================
@@ -364,11 +495,11 @@ given to it, and reset() is called in the first cycle of reset.
 
 The top-level testbench compares every output beat of the block with the
 model, all 128 bits of m_axis_tdata with m_axis_tuser and m_axis_tlast. In
-run C of the top sign-off, its twelve runs passed on the RTL in Verilator
-with 542 outputs compared (272 pass records and 270 readbacks), so the model
-matched the RTL bit for bit on every output of those runs. The same twelve
-runs passed on the synthesized and the routed netlists from four start
-states (gate simulation check of the same run). The worked records of the
+top sign-off run D, its twelve runs passed on the RTL in Verilator with 542
+outputs compared (272 pass records and 270 readbacks), so the model matched
+the RTL bit for bit on every output of those runs. The same twelve runs
+passed on the synthesized and the routed netlists from four start states
+(gate simulation check of the same run). The worked records of the
 LEYTE-PST Interface Specification, section 5.1.1, come from the model by
 ``make record-examples``, which gave the same output in Verilator.
 
@@ -381,14 +512,14 @@ quality, and are estimates.
 ==================================  ==================================================================
 Figure                              Reason
 ==================================  ==================================================================
-timing through the SRAMs            typical-only SRAM views, derated 10% each way at every corner
-power and IR drop                   SRAMs at their typical view and at 4 mW each (section 9), and
+timing through the SRAMs            typical-only SRAM views, derated 10% each way at every corner,
+                                    in the sign-off, the top's Liberty views and the hand-off SDCs
+power and IR drop                   SRAMs at their typical view with 4 mW each added (section 9), and
                                     activity from a simulation without cell delays
 DRC of the top                      SRAMs taken as their LEF pins without layout, and the deck run on
-                                    217 of the die's 1,083 windows in run C
+                                    217 of the die's 1,083 windows in run D
 LVS                                 no LVS deck in the kit, so metal and vias were traced to the pins
                                     of the cells, SRAMs and tiles, and no device was extracted
-top Liberty views                   written without wires (section 2)
 ==================================  ==================================================================
 
 12 Open Items
@@ -399,24 +530,21 @@ The items still open are listed below as signoff/pending states them.
 ==============================  ================================================================
 Item                            Figure
 ==============================  ================================================================
-floorplan aspect                3.06:1 against about 4:1. Turned window-store SRAMs left 602
-                                router violations in the pin-access trial, so the strip stands
-                                upright at 95 um.
+floorplan aspect                3.06:1 against about 4:1 after three attempts (record "Top
+                                Outline Attempts"). A turned fakeram_256x128 cannot be reached
+                                on M4 under the kit's rules (602 and 267 router violations),
+                                and the split banks that routed at 3.96:1 need eighteen SRAMs
+                                where the requirements name ten.
+die area (sign-off goal)        105,567 um2 against 83,000 at 568.3 x 185.8 um, for the same
+                                cause as the floorplan aspect (split banks reached 81,630 um2
+                                with eighteen SRAMs).
 mutants (top sign-off)          22 of 30 caught (26 needed) and 19 of 20 control. The eight
                                 survivors are argued unreachable from legal inputs (record "Top
                                 Mutant Runs"), not proven.
-setup slack (top sign-off)      -6.7 ps at SS in functional mode on one input path
-                                (s_axis_tvalid to u_stream_buffer.in_ready), whose register is
-                                clocked early of the port reference. The ECO stage could not
-                                close it by sizing.
-tile skew                       15.2 ps between the clk pins of tiles 3 and 4 at SS against the
-                                plan's 15 ps (TT 12.3, FF 11.4 ps). The chain crossings that this
-                                budget covers meet setup and hold in flat timing.
-flat timing                     setup -11.6 ps at SS in functional mode on the same input path,
-                                timed flat in OpenSTA. Every other path of every mode and corner
-                                meets.
 ==============================  ================================================================
 
-Two further gaps are not among the sign-off items. The top's Liberty views
-leave out the wires (section 2), and the scan chain map is not written
-(section 8).
+The hand-off manifest lists pst_top as not judged, because it reads the
+top's verdict from the folder that ``make signoff`` writes, and run D and its
+rerun were made in folders of their own. A clean ``make signoff`` judges the
+tile first, on the GDS that the top then merges, and gives the top a single
+run.
