@@ -61,4 +61,8 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
                 state from registers       checks
 29    top       every input pin buffered   sign-off      0.0         0          +3.7      0         0       --           Top Input Path
                                            checks
+30    tile      release build from a       sign-off      +27.7       0          +10.6     0         0       1,961        Release 1.0 Sign-Off
+                clean checkout
+31    top       release build from a       sign-off      0.0         0          +11.1     0         0       6,546        Release 1.0 Sign-Off
+                clean checkout
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
