@@ -37,6 +37,13 @@ and the items still open are listed in section 12. The views were written
 from the same databases. Each table names the run or file that a figure
 comes from, so that the figures can be taken again from a later layout.
 
+Release 1.0 was built again from its commit on a fresh clone and judged by
+``make signoff`` (record "Release 1.0 Sign-Off"). That build's sign-off runs
+gave the same worst setup and hold slack at every mode and corner, mean
+clock arrival, port skew, clock slew, power and IR drop as run D and its
+rerun in their reports (the port-by-port slacks below were not compared),
+and the views of the hand-off are written from that build's databases.
+
 2 Views
 =======
 
