@@ -101,9 +101,8 @@ top mutants                     22 of 30 caught (26 needed), 19 of     the eight
 - The project's equivalence targets on the routed netlists were not run on
   the release build; they run in CI. The sign-off command's own equiv check
   passed at both levels.
-- Flat timing's flops-and-ports report and its comparison in the router's
-  timer were not run on the release build; the flops-and-ports figures above
-  come from flat timing run 9 on the same flow (Flat Timing of the Top).
+- Flat timing's comparison in the router's timer was not run on the release
+  build.
 - No second draw of mutants (``--seed``) was run.
 - CI was not run on the release commit on this machine; it last ran on a
   clean clone of an earlier commit whose successors up to the release change

@@ -105,12 +105,17 @@ extraction)::
     shift  FF         341.93        0.00        0      11.11        0.00        0
 
 The functional WNS of 0.00 ps is the scan input lockup latch
-(``scan_in[2] -> scan_lockup_in_2/D``), which borrows time. The flops and
-ports apart were read from the same layout in flat timing run 9 (Flat
-Timing of the Top): worst flop setup +20.75 ps, input +44.38 ps, output
-+120.10 ps at SS. The release build gives the same top database figures as
-run 24 (below), but the flops-and-ports report was not read again from the
-release build.
+(``scan_in[2] -> scan_lockup_in_2/D``), which borrows time. The same logs
+give the flops and ports apart; at SS in functional mode::
+
+    worst max flops slack 20.75   -> gen_tile[1].u_tile/g_cell[3].u_cell.stage4_h[2]$_DFF_P_/D
+    worst max inputs slack 44.38  -> rst_west_n$_DFF_P_/D
+    worst max outputs slack 120.10 -> m_axis_tdata[108]
+
+and the worst hold at FF is +11.11 ps inside tile 10
+(``g_cell[2].u_cell.stage3_f[12]``, a scan input) in both modes; the
+strip's own worst hold at FF is +11.20 ps. These equal the figures of flat
+timing run 9 (Flat Timing of the Top).
 
 The top's fan-out figure, 20 sinks, is higher than the 15 of the own-checks
 record, which was read on a netlist before the new clock structure and the
@@ -186,8 +191,8 @@ from this build (``make doc-images``).
   (``make tile-equivalence``, ``make top-equivalence``): they are part of CI,
   not of ``make signoff``, and were not run on this build. The sign-off
   command's own equiv check passed at both levels.
-- ``make flat-timing-router`` (the comparison in the router's timer) and the
-  flops-and-ports report of flat timing were not run on this build.
+- ``make flat-timing-router`` (the comparison in the router's timer) was
+  not run on this build.
 - Mutants were drawn with the default seed only; no review draw
   (``--seed``) was run.
 - CI (``make ci``) was not run on the release commit here. It last ran on a
