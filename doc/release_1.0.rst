@@ -64,7 +64,9 @@ mode and corner (flops +20.75 ps, inputs +44.38 ps, outputs +120.10 ps at
 SS in flat timing), hold +11.1 ps at FF, port skew 24.2 ps, IR drop 2.02%,
 power 252.6 mW at the workload (an estimate: the SRAMs' views are typical
 only), no router, DRC or LVS violation, throughput 1,024 cycles a subread and
-latency 1,176 cycles.
+latency 1,176 cycles. The project's equivalence targets, run on the same
+build after the release runs, proved both routed netlists equivalent to the
+RTL.
 
 4 Open Items
 ============
@@ -98,9 +100,6 @@ top mutants                     22 of 30 caught (26 needed), 19 of     the eight
 - The sign-off command's checks with nothing to judge: frozen, antenna (the
   kit has no antenna rules), rebuilt, faults, and at the tile macros and
   levels.
-- The project's equivalence targets on the routed netlists were not run on
-  the release build; they run in CI. The sign-off command's own equiv check
-  passed at both levels.
 - Flat timing's comparison in the router's timer was not run on the release
   build.
 - No second draw of mutants (``--seed``) was run.

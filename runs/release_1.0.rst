@@ -180,17 +180,27 @@ passed. The
 views are not committed. The layout pictures in doc/images were drawn again
 from this build (``make doc-images``).
 
-6 Not Run
+6 Equivalence
+=============
+
+The project's equivalence targets are part of CI, not of ``make signoff``.
+After the release runs they were run on the same build folder
+(``make tile-equivalence top-equivalence EQUIVALENCE_BUDGET=1800``, 32 s in
+all); each routed netlist was proved equivalent to a synthesis of the RTL,
+with scan_en held at 0 and the run starting from a reset::
+
+    pst_tile  Verdict: EQUIVALENT (exit 0)
+    pst_top   Verdict: EQUIVALENT (exit 0), 26 boxes compared at their pins
+
+The sign-off command's own equiv check passed at both levels as well.
+
+7 Not Run
 =========
 
 - The sign-off command's checks that had nothing to judge: frozen (the
   configuration freezes nothing), antenna (the kit has no antenna rules),
   rebuilt (no rebuilt view is listed), faults (no fault list), and at the
   tile macros and levels (no macro).
-- Equivalence of the routed netlists by the project's own targets
-  (``make tile-equivalence``, ``make top-equivalence``): they are part of CI,
-  not of ``make signoff``, and were not run on this build. The sign-off
-  command's own equiv check passed at both levels.
 - ``make flat-timing-router`` (the comparison in the router's timer) was
   not run on this build.
 - Mutants were drawn with the default seed only; no review draw
