@@ -103,9 +103,9 @@ top mutants                     22 of 30 caught (26 needed), 19 of     the eight
 - Flat timing's comparison in the router's timer was not run on the release
   build.
 - No second draw of mutants (``--seed``) was run.
-- CI was not run on the release commit on this machine; it last ran on a
-  clean clone of an earlier commit whose successors up to the release change
-  only documents and run records.
+- CI was not run on the release commit itself; it ran on a clean clone of a
+  later commit that differs from it in documents, run records and pictures
+  only (25 passed, 0 failed, record "Release 1.0 Sign-Off").
 - No silicon exists: every figure is from the layout tools and the sign-off
   command, and the SRAMs' timing and power are estimates: their timing comes from
   typical views only, and their power is what those views and the sign-off

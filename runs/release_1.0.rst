@@ -205,6 +205,7 @@ The sign-off command's own equiv check passed at both levels as well.
   not run on this build.
 - Mutants were drawn with the default seed only; no review draw
   (``--seed``) was run.
-- CI (``make ci``) was not run on the release commit here. It last ran on a
-  clean clone at commit 0fac77f (25 passed, 0 failed, 18.2 min); the commits
-  from there to the release commit change documents and run records only.
+- CI (``make ci``) was not run on the release commit itself. It ran on a
+  clean clone of commit 445ef83, whose changes from the release commit are
+  documents, run records and the layout pictures only, with an empty home
+  folder and a bare environment: 25 passed, 0 failed, 28.1 minutes.
