@@ -131,29 +131,30 @@ both report is the same (run D's power and IR drop taken from its rerun),
 except the line and branch coverage, which the later rounds of mutant tests
 raised.
 
-=================================  ====================  =========================  ==================
-Figure                             Run C                 Release build              Limit
-=================================  ====================  =========================  ==================
-verdict, plain run                 OPEN (slack, mutants) OPEN (mutants, goals)      PASS
-setup slack, func, SS / TT / FF    -6.7 / 0.0 / 0.0      0.0 / 0.0 / 0.0 ps         0
-flat timing, every mode and corner -11.6 ps (func, SS)   met, 6 of 6                0
-hold slack, func, SS / TT / FF     +20.4 / +14.5 / +8.6  +33.4 / +19.3 / +11.1 ps   0
-setup slack, shift, SS             +203.8 ps             +240.3 ps                  0
-neighbouring-tile skew, SS         15.2 ps               2.6 ps                     15 ps
-port skew, worst corner            32.4 ps               24.2 ps                    37.0 ps
-clock slew, TT                     45.9 ps               48.4 ps                    60 ps
-mean clock arrival, SS             575.1 ps              512.2 ps                   --
-static IR drop                     2.04%                 2.02%                      2.6%
-power, workload, TT                252.7 mW              252.6 mW                   --
-router violations, DRC, LVS        0, 0, clean           0, 0, clean                0
-lines / branches covered           99.1% / 98.4%         99.3% / 98.7%              90% / 90%
-mutants caught (all / control)     73% / 95%             73% / 95%                  85% / 70%
-bench cycles per subread           1,024                 1,024                      1,100
-bench latency                      1,176 cycles          1,176 cycles               1,250
-die area                           105,567 um2           105,567 um2                83,000 um2
-=================================  ====================  =========================  ==================
+====================================  =======================  ==========================  ============
+Figure                                Run C                    Release build               Limit
+====================================  =======================  ==========================  ============
+verdict, plain run                    OPEN (slack, mutants)    OPEN (mutants, goals)       PASS
+setup slack, func, SS / TT / FF       -6.7 / 0.0 / 0.0         0.0 / 0.0 / 0.0 ps          0
+flat timing, every mode and corner    -11.6 ps (func, SS)      met, 6 of 6                 0
+hold slack, func, SS / TT / FF        +20.4 / +14.5 / +8.6     +33.4 / +19.3 / +11.1 ps    0
+setup slack, shift, SS                +203.8 ps                +240.3 ps                   0
+neighbouring-tile skew, SS            15.2 ps                  2.6 ps                      15 ps
+port skew, worst corner               32.4 ps                  24.2 ps                     37.0 ps
+clock slew, TT                        45.9 ps                  48.4 ps                     60 ps
+mean clock arrival, SS                575.1 ps                 512.2 ps                    --
+static IR drop                        2.04%                    2.02%                       2.6%
+power, workload, TT                   252.7 mW                 252.6 mW                    --
+router violations, DRC, LVS           0, 0, clean              0, 0, clean                 0
+lines / branches covered              99.1% / 98.4%            99.3% / 98.7%               90% / 90%
+mutants caught (all / control)        73% / 95%                73% / 95%                   85% / 70%
+bench cycles per subread              1,024                    1,024                       1,100
+bench latency                         1,176 cycles             1,176 cycles                1,250
+die area                              105,567 um2              105,567 um2                 83,000 um2
+====================================  =======================  ==========================  ============
 
-The tile's figures are those of its third run: setup +27.7 ps at SS, hold
+The tile's figures in the release build equal those of its third run: setup
++27.7 ps at SS, hold
 +10.6 ps at FF, IR drop 0.29%, power 9.56 mW, lines and branches 97.9% and
 97.3%, mutants 90% and 90% control, die area 2,879 um2 (limit 2,960).
 
