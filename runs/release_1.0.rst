@@ -153,10 +153,9 @@ bench latency                         1,176 cycles             1,176 cycles     
 die area                              105,567 um2              105,567 um2                 83,000 um2
 ====================================  =======================  ==========================  ============
 
-The tile's figures in the release build equal those of its third run: setup
-+27.7 ps at SS, hold
-+10.6 ps at FF, IR drop 0.29%, power 9.56 mW, lines and branches 97.9% and
-97.3%, mutants 90% and 90% control, die area 2,879 um2 (limit 2,960).
+The tile's figures in the release build equal those of its third run:
+setup +27.7 ps at SS, hold +10.6 ps at FF, IR drop 0.29%, power 9.56 mW,
+lines and branches 97.9% and 97.3%, mutants 90% and 90% control, die area 2,879 um2 (limit 2,960).
 
 5 Hand-Off Views
 ================
