@@ -24,8 +24,11 @@ apostrophe := '"'"'
 # Proof recipe
 # ==========================================================================
 
-# prove FOLDER, TOP, RTL_FILES, PARAMETERS, BOX_LIBERTY, NETLIST, SCAN_OUTPUTS, CONSTANTS, BOX_SCAN_INPUTS, CONTROL_RULE
+# prove FOLDER, TOP, RTL_FILES, PARAMETERS, BOX_LIBERTY, NETLIST, SCAN_OUTPUTS, CONSTANTS, BOX_SCAN_INPUTS, CONTROL_RULE,
+#       DEFINES
 #
+# DEFINES are the build's macros (the derivative's PST_SPLIT_BANKS), given to
+# the reference and to the hint synthesis alike.
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real path of FOLDER and reads FOLDER/inputs.
 # The scan outputs are taken off the reference and off a copy of the netlist,
@@ -40,11 +43,11 @@ define prove
 	rm -rf $(1)/inputs $(1)/job.yaml $(1)/report.json $(1)/eqcheck.log $(1)/run.log
 	mkdir -p $(1)/inputs
 
-	SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMS="$(4)" SYNTH_SDC=constraints/$(2).sdc \
+	SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMS="$(4)" SYNTH_DEFINES="$(11)" SYNTH_SDC=constraints/$(2).sdc \
 	  SYNTH_NETLIST=$(1)/inputs/synth.v SYNTH_STAGES=$(1)/inputs/stages SYNTH_LIBS="$(call liberty,RVT LVT) $(5)" \
 	  SIGNOFF_MODE=func THREADS=$(EQUIVALENCE_THREADS) $(SYNTH) > $(1)/stages.log 2>&1
 
-	$(GATESYN) ref --top $(2) $(addprefix -G ,$(4)) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY) $(5)) \
+	$(GATESYN) ref --top $(2) $(addprefix -G ,$(4)) $(addprefix -D ,$(11)) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY) $(5)) \
 	  $(addprefix --remove-port ,$(7)) --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(3) \
 	  2>&1 | tee $(1)/reference.log
 
@@ -76,6 +79,6 @@ tile-equivalence: $(TILE)/final.odb $(TILE_RTL) $(EQUIVALENCE_JOB)
 # runs with the rule off. Its flops take clk through buffers alone and have no
 # clear, so the rule has no clock gate or clear to judge there.
 top-equivalence: $(TOP_NETLIST_SOURCE) $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib $(EQUIVALENCE_JOB)
-	$(call prove,$(TOP_EQUIVALENCE),pst_top,$(TOP_RTL),,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib,$(TOP_NETLIST),scan_out,scan_en: 0,scan_in,off)
+	$(call prove,$(TOP_EQUIVALENCE),pst_top,$(TOP_RTL),,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib,$(TOP_NETLIST),scan_out,scan_en: 0,scan_in,off,$(TOP_DEFINES))
 
 .PHONY: tile-equivalence top-equivalence

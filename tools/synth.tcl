@@ -36,7 +36,15 @@ if {[info exists ::env(SYNTH_PARAMS)]} {
     lappend parameters -G $assignment
   }
 }
-read_slang -top $top {*}$parameters {*}$sources
+# SYNTH_DEFINES: macros of the build, such as the derivative's
+# PST_SPLIT_BANKS, each given to the reader as -D.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -D $name
+  }
+}
+read_slang -top $top {*}$parameters {*}$defines {*}$sources
 link_design $top
 
 # The instantiated clock gates stay as written.
