@@ -64,8 +64,16 @@ module pst_ingress #(
   logic [511:0]   prev_windows;
   logic [511:0]   well_valid;
 
+`ifdef PST_SPLIT_BANKS
+  // The derivative's store takes the enables and the well from eight copies
+  // of their registers, one for each pair of SRAM halves.
+  logic [7:0]     store_enable;
+  logic [7:0]     store_write;
+  logic [71:0]    store_well;
+`else
   logic           store_enable;
   logic           store_write;
+`endif
   logic [511:0]   store_read_data;
   logic [1:0]     read_pending;
 
@@ -254,6 +262,37 @@ module pst_ingress #(
   // Window store
   // ------------------------------------------------------------------------
 
+`ifdef PST_SPLIT_BANKS
+  // One copy of the enables and of the well for each pair of halves, placed
+  // at that pair's channel. Each copy loads as the register that it stands
+  // for in release 1.0: the well with header_data, the enables each cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_enable <= '0;
+      store_write  <= '0;
+      read_pending <= '0;
+    end else begin
+      store_enable <= {8{admit_take || good_last}};
+      store_write  <= {8{good_last}};
+      read_pending <= {read_pending[0], admit_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == HEADER)
+      store_well <= {8{s_axis_tdata[8:0]}};
+  end
+
+  pst_window_store u_window_store (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (store_enable),
+    .write      (store_write),
+    .well       (store_well),
+    .write_data (beat_buffer),
+    .read_data  (store_read_data)
+  );
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_enable <= 1'b0;
@@ -275,6 +314,7 @@ module pst_ingress #(
     .write_data (beat_buffer),
     .read_data  (store_read_data)
   );
+`endif
 
   always_ff @(posedge clk) begin
     if (read_pending[1])
