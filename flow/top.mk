@@ -2,8 +2,20 @@
 # top.mk : synthesis and layout rules of pst_top
 # ==========================================================================
 
-TOP_BUILD   := build/pst_top
+# TOP_CONFIG names the configuration that is built: pst_top, release 1.0
+# with ten SRAMs, or pst_top_split, the derivative whose window-store banks
+# are two fakeram_256x64 halves each (the RTL's define PST_SPLIT_BANKS). Each
+# has its own build folder, design description, sign-off configuration and
+# layout settings (flow/top/CONFIG.config.tcl). The tile is shared.
+TOP_CONFIG  ?= pst_top
+TOP_CONFIGS := pst_top pst_top_split
+ifeq ($(filter $(TOP_CONFIG),$(TOP_CONFIGS)),)
+$(error TOP_CONFIG is $(TOP_CONFIG), not one of $(TOP_CONFIGS))
+endif
+TOP_DEFINES := $(if $(filter pst_top_split,$(TOP_CONFIG)),PST_SPLIT_BANKS)
+TOP_BUILD   := build/$(TOP_CONFIG)
 TILE_BUILD  := build/pst_tile
+export TOP_CONFIG
 TOP_KIT     := $(FLOW_HOME)/platforms/asap7
 
 TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64.sv \
@@ -13,7 +25,7 @@ TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64
 TOP_SRAMS   := $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
 TOP_TILE    := $(TILE_BUILD)/pst_tile.lef $(TILE_BUILD)/pst_tile_SS.lib $(TILE_BUILD)/pst_tile_FF.lib \
                $(TILE_BUILD)/pst_tile_TT.lib
-TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl constraints/pst_top.sdc tools/tools.mk
+TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/$(TOP_CONFIG).config.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl constraints/pst_top.sdc tools/tools.mk
 
 # ==========================================================================
 # Synthesis
@@ -23,10 +35,10 @@ TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/snap.tcl flow/t
 # last, because the first Liberty file sets the time unit.
 $(TOP_BUILD)/synth.sum: $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib constraints/pst_top.sdc \
     tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_DEFINES))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
-	SYNTH_TOP=pst_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="" SYNTH_SDC=constraints/pst_top.sdc \
+	SYNTH_TOP=pst_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="" SYNTH_DEFINES="$(TOP_DEFINES)" SYNTH_SDC=constraints/pst_top.sdc \
 	SYNTH_NETLIST=$@ SYNTH_LIBS="$(call liberty,RVT LVT) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib" \
 	SIGNOFF_MODE=func THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) 2>&1 | tee $(TOP_BUILD)/synth.log
@@ -115,23 +127,6 @@ top-report: $(TOP_BUILD)/$(TOP_STAGE).$(PNR_DB_EXT)
 	$(PNR) flow/top/report.tcl 2>&1 | tee $(TOP_BUILD)/report_$(TOP_STAGE)_$(MODE).log
 
 # ==========================================================================
-# Split-bank plan
-# ==========================================================================
-
-# The whole flow on a copy of the netlist whose window-store banks are two
-# fakeram_256x64 halves each, in a build folder of its own. The RTL keeps one
-# macro a bank, so this plan is a trial: its netlist is not the RTL's.
-SPLIT_BUILD := build/pst_top_split
-
-top-split: $(TOP_BUILD)/synth.v flow/top/split_banks.py
-	mkdir -p $(SPLIT_BUILD)
-	python3 flow/top/split_banks.py $(TOP_BUILD)/synth.v $(SPLIT_BUILD)/synth.v.new
-	cmp -s $(SPLIT_BUILD)/synth.v.new $(SPLIT_BUILD)/synth.v && rm $(SPLIT_BUILD)/synth.v.new \
-	  || { mv $(SPLIT_BUILD)/synth.v.new $(SPLIT_BUILD)/synth.v; cp -p $(TOP_BUILD)/synth.sum $(SPLIT_BUILD)/synth.sum; \
-	       touch $(SPLIT_BUILD)/synth.v; }
-	TOP_SRAM_PLAN=split $(MAKE) TOP_BUILD=$(SPLIT_BUILD) top
-
-# ==========================================================================
 # Pin-access trial
 # ==========================================================================
 
@@ -181,4 +176,4 @@ top-sdc: $(TOP_CHECKS)
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-.PHONY: top-pin-access top-pin-access-stub top-pin-access-split top-split top-synth top-floorplan top-place top-route top top-views top-sdc top-report top-check-tile-skew top-clean
+.PHONY: top-pin-access top-pin-access-stub top-pin-access-split top-synth top-floorplan top-place top-route top top-views top-sdc top-report top-check-tile-skew top-clean

@@ -242,3 +242,8 @@ TT and FF, port skew, scan shift and flat timing are unknown. Its netlist
 was not proved equal to the RTL, and pdngen dropped the M5 to M6 vias at 12
 places of the strip's bands (PDN-0195). The deck check of attempt 2 was run
 by hand on the M4 to V4 rules only, and not on the whole deck.
+
+The netlist-editing script of attempt 3 has been retired. Its replacement is
+the derivative's own synthesis from its RTL, with each bank split by the
+define PST_SPLIT_BANKS, described in the record "Derivative with Split
+Window-Store Banks".

@@ -131,7 +131,10 @@ foreach inst $tiles {
 # The window store's banks stand in four pairs at the west end of the
 # strip. In a pair, the even bank (MY) and the odd bank (R0) face one
 # channel with their pins, and the channel holds both banks' registers.
-# Split, each bank is a pair of its own, half 0 at MY and half 1 at R0.
+# Split, the halves pair by bit slice in the same way: half h of bank 2w
+# (MY) and half h of bank 2w + 1 (R0) face one channel, which carries the
+# slice's shared write data and its selected read data. Pairing the two
+# halves of one bank put twice the nets in each channel.
 set sram_y [expr {$strip_bottom + ($strip_height - $sram_height) / 2}]
 if {$split} {
   set halves {}
@@ -139,7 +142,8 @@ if {$split} {
   # The database keeps the backslashes of the names' escaped brackets.
   foreach inst [instances_of fakeram_256x64] {
     if {[regexp {g_bank\\?\[(\d+)\\?\].*g_half\\?\[(\d)\\?\]} [$inst getName] -> bank half]} {
-      lappend halves [list [expr {2 * $bank + $half}] $inst]
+      set pair [expr {2 * ($bank / 2) + $half}]
+      lappend halves [list [expr {2 * $pair + $bank % 2}] $inst]
     } else {
       lappend state_banks $inst
     }

@@ -20,18 +20,16 @@ set settings(tile_halo)       1.08
 set settings(signal_layers)   M2-M7
 set settings(clock_layers)    M4-M7
 
-# The SRAMs stand upright (R0 and MY): turned, their M4 pins could not be
-# reached without shorts to the macro's obstruction. The strip is one SRAM
-# high plus a band of rows on each side for the tile-facing registers.
-set settings(sram_orientation) upright
-
-# TOP_SRAM_PLAN=split places window-store banks of two 256 x 64 halves,
-# which only a netlist with split banks has (flow/top/split_banks.py). The
-# override is an array set, so that the floorplan check reads the plain
-# value above.
-if {[info exists ::env(TOP_SRAM_PLAN)]} {
-  array set settings [list sram_orientation $::env(TOP_SRAM_PLAN)]
+# The SRAM plan and the outline that the checks expect come from the
+# configuration being built (TOP_CONFIG, default pst_top): release 1.0 keeps
+# ten upright SRAMs (flow/top/pst_top.config.tcl), the derivative builds each
+# window-store bank from two fakeram_256x64 halves
+# (flow/top/pst_top_split.config.tcl).
+set top_config pst_top
+if {[info exists ::env(TOP_CONFIG)]} {
+  set top_config $::env(TOP_CONFIG)
 }
+source [file dirname [info script]]/$top_config.config.tcl
 set settings(strip_band)      5.4
 set settings(store_west)      40.0
 set settings(store_channel)   14.0
@@ -75,6 +73,8 @@ set settings(m89_cut_pitch)   0.114
 
 set settings(place_density)   0.62
 set settings(stream_fence_width) 24.0
+set settings(store_fence_width) 4.32
+set settings(store_fence_bottom) 18.9
 set settings(port_buffer)     BUFx4_ASAP7_75t_R
 set settings(seed)            1
 set settings(scan_chains)     4

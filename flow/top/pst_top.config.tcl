@@ -1,0 +1,13 @@
+# ==========================================================================
+# pst_top.config.tcl : configuration of release 1.0
+# ==========================================================================
+
+# Ten SRAMs, the window store's eight fakeram_256x128 and the chain state's
+# two fakeram_256x64, all upright (R0 and MY): turned, the window store's
+# M4 pins could not be reached without shorts to the macro's obstruction.
+# The strip is one 84 um SRAM high plus a band of rows on each side.
+set settings(sram_orientation) upright
+set settings(expected_srams)   {fakeram_256x128 8 fakeram_256x64 2}
+
+# The outline that the floorplan gives this configuration, in um
+set settings(expected_die)     {568.296 185.760}

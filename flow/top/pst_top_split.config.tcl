@@ -1,0 +1,14 @@
+# ==========================================================================
+# pst_top_split.config.tcl : configuration of the derivative (release 1.1)
+# ==========================================================================
+
+# Eighteen SRAMs, where the requirements name ten: each window-store bank is
+# two fakeram_256x64 halves (the RTL's define PST_SPLIT_BANKS), and the chain
+# state keeps its two. All stand upright. The halves stand in eight pairs by
+# bit slice, half h of bank 2w at MY and half h of bank 2w + 1 at R0 around
+# one pin channel. The strip is one 42 um SRAM high plus the two bands.
+set settings(sram_orientation) split
+set settings(expected_srams)   {fakeram_256x64 18}
+
+# The outline that the floorplan gives this configuration, in um
+set settings(expected_die)     {568.296 143.640}
