@@ -184,49 +184,90 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from the committed sources to GDS, then the sign-off runs and
-# the project's own checks. The tile is judged first, because the top's
-# levels check reads its run. Every check runs, and any failure fails.
-OWN_CHECKS := tile-check-targets tile-check-fanout check-floorplan-tile check-floorplan-top top-check-fanout \
-              check-slvt check-loop-depth-tile check-loop-depth-top scan-shift-tile scan-shift-top check-xstate \
-              check-invariants flat-timing top-check-tile-skew
+# the project's own checks, for the tile and both top configurations:
+# release 1.0 (pst_top) and the split-bank derivative (pst_top_split). The
+# tile is judged first, because each top's levels check reads its run; the
+# two tops are then judged side by side. Every check runs on each
+# configuration, and any failure fails.
+TILE_CHECKS_OWN := tile-check-targets tile-check-fanout check-floorplan-tile check-loop-depth-tile scan-shift-tile
+TOP_CHECKS_OWN  := check-floorplan-top top-check-fanout check-slvt check-loop-depth-top scan-shift-top check-xstate \
+                   check-invariants flat-timing top-check-tile-skew check-power-sources
+SIGNOFF_THREADS ?= 7
 
-signoff: tile top top-views
+signoff: tile
+	$(MAKE) --no-print-directory TOP_CONFIG=pst_top top top-views
+	$(MAKE) --no-print-directory TOP_CONFIG=pst_top_split top top-views
 	status=0; \
 	signoff run signoff/pst_tile.toml -j $(PNR_THREADS) || status=1; \
-	signoff run signoff/pst_top.toml -j $(PNR_THREADS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for config in $(TOP_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$$config.log 2>&1 & \
+	done; \
+	for config in $(TOP_CONFIGS); do \
+	  wait -n || status=1; \
+	done; \
+	for config in $(TOP_CONFIGS); do \
+	  tail -n 40 $(BUILD)/signoff_$$config.log; \
+	done; \
+	for check in $(TILE_CHECKS_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	for config in $(TOP_CONFIGS); do \
+	  for check in $(TOP_CHECKS_OWN); do \
+	    $(MAKE) --no-print-directory TOP_CONFIG=$$config $$check || { echo "FAIL $$check ($$config)"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
+# The bump feed points of each configuration, written from its outline into
+# its sign-off configuration's power file, and the check that the committed
+# files are the generator's.
+power-sources:
+	for config in $(TOP_CONFIGS); do \
+	  $(PYTHON_EXE) scripts/power_sources.py $$config -o signoff/$$config.power.toml || exit 1; \
+	done
+
+check-power-sources:
+	mkdir -p $(TOP_BUILD)/checks
+	$(PYTHON_EXE) scripts/power_sources.py $(TOP_CONFIG) -o $(TOP_BUILD)/checks/power.toml
+	cmp signoff/$(TOP_CONFIG).power.toml $(TOP_BUILD)/checks/power.toml && echo "ok   feed points of $(TOP_CONFIG) from its outline"
+
 # Views for chip integration: layout, abstract, a timing view a corner,
-# netlist, parasitics and standalone constraints of each level, all taken
-# from the routed databases, and a manifest of their checksums.
+# netlist, parasitics and standalone constraints of each level and of both
+# top configurations, all taken from the routed databases, and a manifest of
+# their checksums.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TILE)/final.odb $(TILE)/final.gds $(TILE_VIEWS) $(TILE_CHECKS) \
-    $(TOP_BUILD)/final.$(PNR_DB_EXT) $(TOP_BUILD)/final.gds $(TOP_VIEW_FILES) $(TOP_CHECKS) scripts/handoff_manifest.py
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pst_tile $(HANDOFF)/pst_top
+handoff: $(TILE)/final.odb $(TILE)/final.gds $(TILE_VIEWS) $(TILE_CHECKS) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pst_tile
 	cp $(TILE)/final.gds $(HANDOFF)/pst_tile/pst_tile.gds
 	cp $(TILE)/final.v $(HANDOFF)/pst_tile/pst_tile.v
 	cp $(TILE_VIEWS) $(TILE_SDCS) $(HANDOFF)/pst_tile/
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/pst_top/pst_top.gds
-	cp $(TOP_VIEW_FILES) $(TOP_SDCS) $(HANDOFF)/pst_top/
-	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
+	$(MAKE) --no-print-directory scan-shift-tile
 	cp $(SCAN_BUILD)/tile/chain_map.txt $(HANDOFF)/pst_tile/pst_tile_scan_chains.txt
-	cp $(SCAN_BUILD)/top/chain_map.txt $(HANDOFF)/pst_top/pst_top_scan_chains.txt
+	for config in $(TOP_CONFIGS); do \
+	  $(MAKE) --no-print-directory TOP_CONFIG=$$config handoff-top || exit 1; \
+	done
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) \
 	  --level pst_tile $(TILE)/final.odb $(BUILD)/signoff/pst_tile/report.json \
-	  --level pst_top $(TOP_BUILD)/final.$(PNR_DB_EXT) $(BUILD)/signoff/pst_top/report.json \
-	  --checks $(TILE_CHECKS) $(TOP_CHECKS)
-	ls -l $(HANDOFF)/pst_tile $(HANDOFF)/pst_top
+	  $(foreach config,$(TOP_CONFIGS),--level $(config) build/$(config)/final.$(PNR_DB_EXT) $(BUILD)/signoff/$(config)/report.json) \
+	  --checks $(TILE_CHECKS) $(foreach config,$(TOP_CONFIGS),$(HANDOFF_CASES:%=build/$(config)/views/pst_top_%.check))
+	ls -l $(HANDOFF)/*
+
+# One top configuration's views, in a folder of its name. The module is
+# pst_top in both, so the files keep that name.
+handoff-top: $(TOP_BUILD)/final.$(PNR_DB_EXT) $(TOP_BUILD)/final.gds $(TOP_VIEW_FILES) $(TOP_CHECKS)
+	mkdir -p $(HANDOFF)/$(TOP_CONFIG)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP_CONFIG)/pst_top.gds
+	cp $(TOP_VIEW_FILES) $(TOP_SDCS) $(HANDOFF)/$(TOP_CONFIG)/
+	$(MAKE) --no-print-directory scan-shift-top
+	cp $(SCAN_BUILD)/$(TOP_CONFIG)/chain_map.txt $(HANDOFF)/$(TOP_CONFIG)/pst_top_scan_chains.txt
 
 # Small layout pictures for the documents, scaled from the routed views.
 doc-images: $(TILE)/final.png build/pst_top/final.png
 	convert $(TILE)/final.png -resize 600x doc/images/pst_tile.png
 	convert build/pst_top/final.png -resize 800x doc/images/pst_top.png
 
-.PHONY: ci signoff handoff doc-images
+.PHONY: ci signoff power-sources check-power-sources handoff handoff-top doc-images
 
 # ==========================================================================
 # Worked records

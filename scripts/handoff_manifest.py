@@ -92,7 +92,9 @@ def main():
             path = os.path.join(folder, view)
             lines.append("  %-28s %12d  %s" % (view, os.path.getsize(path), sha256(path)))
         lines.append("")
-        checks = [path for path in arguments.checks if os.path.basename(path).startswith(name + "_")]
+        # A check belongs to the level in whose build folder it lies; both
+        # top configurations name their files pst_top_*.
+        checks = [path for path in arguments.checks if name in os.path.normpath(path).split(os.sep)[:-1]]
         if checks:
             lines.append("  standalone SDC read alone in OpenSTA, against the router on the working SDC")
             for path in checks:
