@@ -3,9 +3,9 @@
 # ==========================================================================
 
 LOOP_BUILD     := build/loop
-XCHECK_BUILD   := build/xcheck
-FANOUT_BUILD   := build/fanout
-SLVT_BUILD     := build/slvt
+XCHECK_BUILD   := build/xcheck/$(TOP_CONFIG)
+FANOUT_BUILD   := build/fanout/$(TOP_CONFIG)
+SLVT_BUILD     := build/slvt/$(TOP_CONFIG)
 CHECK_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SRAMS    := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
@@ -14,7 +14,9 @@ CHECK_TIMEOUT  ?= 1800
 
 # The targets read the routed netlists as they stand and never rebuild them,
 # because the layout folders belong to the flow. Each run copies them into
-# its own folder first.
+# its own folder first. The top's checks read the build of TOP_CONFIG and
+# write below a folder of that name, so that both configurations' results
+# stand side by side.
 
 # ==========================================================================
 # Link depth
@@ -34,11 +36,13 @@ check-loop-depth-tile:
 	cp build/pst_tile/final.v $(LOOP_BUILD)/tile/pst_tile.v
 	$(call loop_depth,tile,$(LOOP_BUILD)/tile,$(LOOP_BUILD)/tile/pst_tile.v)
 
+LOOP_TOP := $(LOOP_BUILD)/$(TOP_CONFIG)
+
 check-loop-depth-top:
-	mkdir -p $(LOOP_BUILD)/top
-	cp build/pst_tile/final.v $(LOOP_BUILD)/top/pst_tile.v
-	cp build/pst_top/final.v $(LOOP_BUILD)/top/pst_top.v
-	$(call loop_depth,top,$(LOOP_BUILD)/top,$(LOOP_BUILD)/top/pst_top.v,--tile-netlist $(LOOP_BUILD)/top/pst_tile.v)
+	mkdir -p $(LOOP_TOP)/top
+	cp build/pst_tile/final.v $(LOOP_TOP)/top/pst_tile.v
+	cp $(TOP_BUILD)/final.v $(LOOP_TOP)/top/pst_top.v
+	$(call loop_depth,top,$(LOOP_TOP)/top,$(LOOP_TOP)/top/pst_top.v,--tile-netlist $(LOOP_TOP)/top/pst_tile.v)
 
 # Expected to fail: one stage 1 register of g_cell[4] replaced by an inverter.
 check-loop-depth-bypass:
@@ -50,11 +54,11 @@ check-loop-depth-bypass:
 
 # Expected to fail: a register added at the turn, from tile 7 into tile 8.
 check-loop-depth-extra:
-	mkdir -p $(LOOP_BUILD)/extra
-	cp build/pst_tile/final.v $(LOOP_BUILD)/extra/pst_tile.v
-	cp build/pst_top/final.v $(LOOP_BUILD)/extra/final.v
-	$(PYTHON_EXE) scripts/damage_netlist.py insert $(LOOP_BUILD)/extra/final.v $(LOOP_BUILD)/extra/pst_top.v $(LOOP_EXTRA)
-	$(call loop_depth,top,$(LOOP_BUILD)/extra,$(LOOP_BUILD)/extra/pst_top.v,--tile-netlist $(LOOP_BUILD)/extra/pst_tile.v)
+	mkdir -p $(LOOP_TOP)/extra
+	cp build/pst_tile/final.v $(LOOP_TOP)/extra/pst_tile.v
+	cp $(TOP_BUILD)/final.v $(LOOP_TOP)/extra/final.v
+	$(PYTHON_EXE) scripts/damage_netlist.py insert $(LOOP_TOP)/extra/final.v $(LOOP_TOP)/extra/pst_top.v $(LOOP_EXTRA)
+	$(call loop_depth,top,$(LOOP_TOP)/extra,$(LOOP_TOP)/extra/pst_top.v,--tile-netlist $(LOOP_TOP)/extra/pst_tile.v)
 
 .PHONY: check-loop-depth-tile check-loop-depth-top check-loop-depth-bypass check-loop-depth-extra
 
@@ -63,6 +67,7 @@ check-loop-depth-extra:
 # ==========================================================================
 
 XCHECK_RESET_CYCLES ?= 7
+XCHECK_RTL          := --design designs/$(TOP_CONFIG).json $(addprefix --define ,$(TOP_DEFINES))
 
 # xcheck SOURCE, FOLDER, OPTIONS
 define xcheck
@@ -75,12 +80,12 @@ endef
 check-xstate check-xstate-short-reset: SIM_THREADS = $(CHECK_THREADS)
 
 check-xstate:
-	$(call xcheck,rtl,rtl)
-	$(call xcheck,netlist,netlist,--top-netlist build/pst_top/final.v --tile-netlist build/pst_tile/final.v)
+	$(call xcheck,rtl,rtl,$(XCHECK_RTL))
+	$(call xcheck,netlist,netlist,--top-netlist $(TOP_BUILD)/final.v --tile-netlist build/pst_tile/final.v)
 
 # Expected to fail: rst_n low for one cycle less than the minimum.
 check-xstate-short-reset:
-	$(call xcheck,rtl,short_reset,--plusargs +reset_cycles=$(XCHECK_RESET_CYCLES))
+	$(call xcheck,rtl,short_reset,$(XCHECK_RTL) --plusargs +reset_cycles=$(XCHECK_RESET_CYCLES))
 
 .PHONY: check-xstate check-xstate-short-reset
 
@@ -94,11 +99,21 @@ tile-check-targets:
 check-floorplan-tile:
 	$(PYTHON_EXE) scripts/check_floorplan.py tile build/pst_tile/placed.def flow/pst_tile.settings.tcl
 
-check-floorplan-top:
-	$(PYTHON_EXE) scripts/check_floorplan.py top build/pst_top/place.def flow/top/settings.tcl \
-	  --tile-lef build/pst_tile/pst_tile.lef
+# floorplan_top DEF, CONFIGURATION
+floorplan_top = $(PYTHON_EXE) scripts/check_floorplan.py top $(1) flow/top/settings.tcl \
+  --config flow/top/$(2).config.tcl --tile-lef build/pst_tile/pst_tile.lef
 
-.PHONY: tile-check-targets check-floorplan-tile check-floorplan-top
+check-floorplan-top:
+	$(call floorplan_top,$(TOP_BUILD)/place.def,$(TOP_CONFIG))
+
+TOP_CROSSED := $(filter-out $(TOP_CONFIG),$(TOP_CONFIGS))
+
+# Expected to fail: the other configuration's placed DEF judged as this one
+# (by default the derivative's against release 1.0).
+check-floorplan-top-crossed:
+	$(call floorplan_top,build/$(TOP_CROSSED)/place.def,$(TOP_CONFIG))
+
+.PHONY: tile-check-targets check-floorplan-tile check-floorplan-top check-floorplan-top-crossed
 
 # ==========================================================================
 # Fan-out of the strip
@@ -115,12 +130,12 @@ FANOUT_PHASE_TREE := 'u_broadcast.root[16]$$_DFF_P_' \
 # top_fanout FOLDER, NETLIST
 define top_fanout
 	$(PYTHON_EXE) scripts/check_top_fanout.py $(2) --tile-liberty $(1)/pst_tile_TT.lib --kit $(CHECK_NLDM) \
-	  --limit $(FANOUT_LIMIT) 2>&1 | tee $(1)/report.txt
+	  --limit $(FANOUT_LIMIT) --config $(TOP_CONFIG) 2>&1 | tee $(1)/report.txt
 endef
 
 top-check-fanout:
 	mkdir -p $(FANOUT_BUILD)/top
-	cp build/pst_top/final.v $(FANOUT_BUILD)/top/pst_top.v
+	cp $(TOP_BUILD)/final.v $(FANOUT_BUILD)/top/pst_top.v
 	cp build/pst_tile/pst_tile_TT.lib $(FANOUT_BUILD)/top/pst_tile_TT.lib
 	$(call top_fanout,$(FANOUT_BUILD)/top,$(FANOUT_BUILD)/top/pst_top.v)
 
@@ -128,7 +143,7 @@ top-check-fanout:
 # register drives every tile.
 top-check-fanout-broken:
 	mkdir -p $(FANOUT_BUILD)/broken
-	cp build/pst_top/final.v $(FANOUT_BUILD)/broken/final.v
+	cp $(TOP_BUILD)/final.v $(FANOUT_BUILD)/broken/final.v
 	cp build/pst_tile/pst_tile_TT.lib $(FANOUT_BUILD)/broken/pst_tile_TT.lib
 	$(PYTHON_EXE) scripts/damage_netlist.py bypass $(FANOUT_BUILD)/broken/final.v $(FANOUT_BUILD)/broken/pst_top.v \
 	  $(addprefix --instance ,$(FANOUT_PHASE_TREE)) > $(FANOUT_BUILD)/broken/damage.txt
@@ -142,19 +157,20 @@ top-check-fanout-broken:
 
 # slvt FOLDER
 define slvt
-	$(PYTHON_EXE) scripts/check_slvt.py $(1)/pst_top.def --tile-def $(1)/pst_tile.def 2>&1 | tee $(1)/report.txt
+	$(PYTHON_EXE) scripts/check_slvt.py $(1)/pst_top.def --tile-def $(1)/pst_tile.def --config $(TOP_CONFIG) \
+	  2>&1 | tee $(1)/report.txt
 endef
 
 check-slvt:
 	mkdir -p $(SLVT_BUILD)/block
-	cp build/pst_top/final.def $(SLVT_BUILD)/block/pst_top.def
+	cp $(TOP_BUILD)/final.def $(SLVT_BUILD)/block/pst_top.def
 	cp build/pst_tile/final.def $(SLVT_BUILD)/block/pst_tile.def
 	$(call slvt,$(SLVT_BUILD)/block)
 
 # Expected to fail: every RVT cell of the tile renamed to its SLVT twin.
 check-slvt-broken:
 	mkdir -p $(SLVT_BUILD)/broken
-	cp build/pst_top/final.def $(SLVT_BUILD)/broken/pst_top.def
+	cp $(TOP_BUILD)/final.def $(SLVT_BUILD)/broken/pst_top.def
 	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' build/pst_tile/final.def > $(SLVT_BUILD)/broken/pst_tile.def
 	$(call slvt,$(SLVT_BUILD)/broken)
 
@@ -165,9 +181,9 @@ check-slvt-broken:
 # ==========================================================================
 
 # The twelve bench runs with the checkers of tb/pst_invariants.sv bound into
-# the array and the merge. Each run must pass and print the checkers'
-# summary, or the checkers were not bound.
-INVARIANT_BUILD := build/invariants
+# the array and the merge, on the RTL of the configuration. Each run must pass
+# and print the checkers' summary, or the checkers were not bound.
+INVARIANT_BUILD := build/invariants/$(TOP_CONFIG)
 INVARIANT_FILES ?= tb/pst_invariants.sv
 INVARIANT_RUNS  ?= workload:1 latency:1 corner:1 hazard:1 reset:1 config:1 malformed:1 backpressure:1 \
                    scoring:1 random:1 random:2 sweep:1
@@ -176,7 +192,8 @@ check-invariants:
 	@mkdir -p $(INVARIANT_BUILD)
 	status=0; for run in $(INVARIANT_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(INVARIANT_BUILD)/$${test}_$${seed}.log; \
-	  $(SIMULATE) -f tb/pst_tb.f $(INVARIANT_FILES) --top pst_tb +test=$$test +seed=$$seed > $$log 2>&1 \
+	  $(SIMULATE) $(addprefix -D ,$(TOP_DEFINES)) -f tb/pst_tb.f $(INVARIANT_FILES) --top pst_tb \
+	    +test=$$test +seed=$$seed > $$log 2>&1 \
 	    && grep -q "^SUMMARY design checks saw" $$log \
 	    && echo "ok   $$test seed $$seed: $$(grep '^SUMMARY design checks saw' $$log | cut -c16-)" \
 	    || { echo "FAIL $$test seed $$seed, see $$log"; status=1; }; \

@@ -2,7 +2,7 @@
 # flat.mk : flat timing of the top with every tile from its gates
 # ==========================================================================
 
-FLAT         := $(BUILD)/flat
+FLAT         := $(BUILD)/flat/$(TOP_CONFIG)
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS TT FF
 FLAT_THREADS ?= 2
@@ -16,20 +16,21 @@ FLAT_THREADS ?= 2
 # date. A netlist older than its database means that the final stage is
 # being rerun. The copies must also be the files that the stages summed: the
 # tile's views made from this tile's database, and the top built on these
-# views. Otherwise one level is being rebuilt, and the copy stops.
+# views. Otherwise one level is being rebuilt, and the copy stops. The top is
+# that of TOP_CONFIG, and each configuration keeps its own copies.
 FLAT_TILE_FILES := final.odb final.v pst_tile.lef pst_tile_SS.lib pst_tile_TT.lib pst_tile_FF.lib
 FLAT_TOP_FILES  := final.odb final.v
 FLAT_COPIES     := $(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) \
                    $(addprefix $(FLAT)/inputs/pst_top/,$(FLAT_TOP_FILES))
 
-# flat_copy LEVEL, FILES
+# flat_copy SOURCE, LEVEL, FILES
 define flat_copy
-	@mkdir -p $(FLAT)/inputs/$(1)
-	@if [ $(BUILD)/$(1)/final.v -ot $(BUILD)/$(1)/final.odb ]; then \
-	  echo "$(BUILD)/$(1): netlist older than database, final stage running"; exit 1; fi
-	@for file in $(2); do \
-	  cmp -s $(BUILD)/$(1)/$$file $(FLAT)/inputs/$(1)/$$file || \
-	  { cp $(BUILD)/$(1)/$$file $(FLAT)/inputs/$(1)/$$file && echo "copied $(BUILD)/$(1)/$$file"; } || exit 1; \
+	@mkdir -p $(FLAT)/inputs/$(2)
+	@if [ $(1)/final.v -ot $(1)/final.odb ]; then \
+	  echo "$(1): netlist older than database, final stage running"; exit 1; fi
+	@for file in $(3); do \
+	  cmp -s $(1)/$$file $(FLAT)/inputs/$(2)/$$file || \
+	  { cp $(1)/$$file $(FLAT)/inputs/$(2)/$$file && echo "copied $(1)/$$file"; } || exit 1; \
 	done
 endef
 
@@ -37,13 +38,13 @@ endef
 flat_summed = grep -q "^$$(sha256sum < $(3) | cut -c1-64)  $(2)$$" $(1)
 
 $(FLAT_COPIES) &: FORCE
-	$(call flat_copy,pst_tile,$(FLAT_TILE_FILES))
-	$(call flat_copy,pst_top,$(FLAT_TOP_FILES))
+	$(call flat_copy,$(BUILD)/pst_tile,pst_tile,$(FLAT_TILE_FILES))
+	$(call flat_copy,$(TOP_BUILD),pst_top,$(FLAT_TOP_FILES))
 	@$(call flat_summed,$(BUILD)/pst_tile/views.sum,$(BUILD)/pst_tile/final.odb,$(FLAT)/inputs/pst_tile/final.odb) || \
 	  { echo "$(BUILD)/pst_tile: views not made from this final database"; exit 1; }
 	@for file in $(filter-out final.%,$(FLAT_TILE_FILES)); do \
-	  $(call flat_summed,$(BUILD)/pst_top/final.sum,$(BUILD)/pst_tile/$$file,$(FLAT)/inputs/pst_tile/$$file) || \
-	  { echo "$(BUILD)/pst_top: final stage not built on the tile's $$file"; exit 1; }; \
+	  $(call flat_summed,$(TOP_BUILD)/final.sum,$(BUILD)/pst_tile/$$file,$(FLAT)/inputs/pst_tile/$$file) || \
+	  { echo "$(TOP_BUILD): final stage not built on the tile's $$file"; exit 1; }; \
 	done
 
 # ==========================================================================

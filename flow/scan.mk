@@ -4,7 +4,7 @@
 
 SCAN_BUILD   := build/scan
 SCAN_TILE    := build/pst_tile/final.v
-SCAN_TOP     := build/pst_top/final.v
+SCAN_TOP     := $(TOP_BUILD)/final.v
 SCAN_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SRAMS   := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 SCAN_TIMEOUT ?= 1800
@@ -12,7 +12,7 @@ SCAN_DAMAGE  ?= si
 
 # The targets read the routed netlists as they stand and never rebuild them,
 # because the layout folders belong to the flow. The script copies them into
-# its own folder first.
+# its own folder first. The top runs in a folder named after TOP_CONFIG.
 
 # scan_shift LEVEL, FOLDER, OPTIONS
 define scan_shift
@@ -26,7 +26,7 @@ scan-shift-tile:
 	$(call scan_shift,tile,tile)
 
 scan-shift-top:
-	$(call scan_shift,top,top,--top-netlist $(SCAN_TOP) --sram-models $(SCAN_SRAMS))
+	$(call scan_shift,top,$(TOP_CONFIG),--top-netlist $(SCAN_TOP) --sram-models $(SCAN_SRAMS))
 
 # Expected to fail: the tile with one flop of chain 0 damaged (si or se).
 scan-shift-broken:

@@ -92,7 +92,7 @@ if os.path.exists("signoff/pending"):
 
 # A failing item that signoff/pending lists is open; a passing one must not be listed.
 def check(name, passed, detail):
-    key = "pst_%s_floorplan_%s" % (sys.argv[1], name.replace(" ", "_"))
+    key = "%s_floorplan_%s" % (design_name, name.replace(" ", "_"))
     listed = key in pending
     if passed and listed:
         results.append((name, False))
@@ -257,6 +257,10 @@ def check_tile(arguments):
 def check_top(arguments):
     die, components, pins, nets, _rows, _units = read_def(arguments.definition)
     settings = read_settings(arguments.settings)
+    settings.update(read_settings(arguments.config))
+    for name in ("sram_orientation", "expected_srams", "expected_die"):
+        if name not in settings:
+            raise SystemExit("FAIL: %s sets no %s" % (arguments.config, name))
     tile_size = None
     for line in open(arguments.tile_lef):
         words = line.split()
@@ -265,6 +269,9 @@ def check_top(arguments):
     width = die[2] - die[0]
     height = die[3] - die[1]
     check("aspect", 3.5 <= width / height <= 4.5, "%.1f x %.1f um, %.2f:1 (target about 4:1)" % (width, height, width / height))
+    expected_width, expected_height = (float(value) for value in settings["expected_die"].split())
+    check("die", abs(width - expected_width) <= 0.01 and abs(height - expected_height) <= 0.01,
+          "%.3f x %.3f um, %s expects %.3f x %.3f" % (width, height, design_name, expected_width, expected_height))
 
     tiles = {}
     for name, (master, x, y, orientation) in components.items():
@@ -289,9 +296,18 @@ def check_top(arguments):
     check("channels", max(channels) <= 10.0 and min(channels) >= 0.0,
           "between tiles %.2f to %.2f um (limit 10)" % (min(channels), max(channels)))
 
-    wanted = {"upright": ("N", "FN", "FS", "S"), "turned": ("R90", "E", "W", "FE", "FW")}[settings["sram_orientation"]]
-    srams = [(name, orientation) for name, (master, _x, _y, orientation) in components.items() if master.startswith("fakeram")]
-    check("macro orientation", len(srams) == 10 and all(orientation in wanted for _name, orientation in srams),
+    upright = ("N", "FN", "FS", "S")
+    wanted = {"upright": upright, "split": upright, "turned": ("R90", "E", "W", "FE", "FW")}[settings["sram_orientation"]]
+    words = settings["expected_srams"].split()
+    expected = {master: int(count) for master, count in zip(words[0::2], words[1::2])}
+    srams = [(master, orientation) for master, _x, _y, orientation in components.values() if master.startswith("fakeram")]
+    placed = {}
+    for master, _orientation in srams:
+        placed[master] = placed.get(master, 0) + 1
+    check("macros", placed == expected, "%s placed, %s expects %s" % (
+        ", ".join("%d %s" % (count, master) for master, count in sorted(placed.items())) or "no SRAMs",
+        design_name, ", ".join("%d %s" % (count, master) for master, count in sorted(expected.items()))))
+    check("macro orientation", srams and all(orientation in wanted for _master, orientation in srams),
           "%d SRAMs, %s as the floorplan decided" % (len(srams), settings["sram_orientation"]))
 
     west = [name for name in pins if name.startswith("s_axis_") or name in ("clk", "rst_n")]
@@ -317,11 +333,17 @@ parser.add_argument("level", choices=["tile", "top"])
 parser.add_argument("definition")
 parser.add_argument("settings")
 parser.add_argument("--tile-lef")
+parser.add_argument("--config", help="configuration of the top, flow/top/NAME.config.tcl")
 arguments = parser.parse_args()
 
+# Open items are keyed by the design, and at the top by its configuration.
 if arguments.level == "tile":
+    design_name = "pst_tile"
     check_tile(arguments)
+elif arguments.config is None or not arguments.config.endswith(".config.tcl"):
+    raise SystemExit("FAIL: the top needs --config NAME.config.tcl")
 else:
+    design_name = os.path.basename(arguments.config)[:-len(".config.tcl")]
     check_top(arguments)
 
 failed = sum(1 for _name, passed in results if not passed)

@@ -9,7 +9,6 @@ import re
 import sys
 from collections import Counter
 
-PENDING_KEY = "pst_top_slvt_share"
 FLAVOURS = ("R", "L", "SL")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_([A-Z]+)$")
@@ -65,7 +64,9 @@ def main():
     parser.add_argument("--tile-def", required=True, help="routed DEF of pst_tile")
     parser.add_argument("--tiles", type=int, default=16, help="tile instances the top must hold")
     parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share, percent")
+    parser.add_argument("--config", required=True, help="configuration of the top, which keys the open item")
     arguments = parser.parse_args()
+    pending_key = "%s_slvt_share" % arguments.config
 
     top_design, top_masters = read_components(arguments.top_def)
     tile_design, tile_masters = read_components(arguments.tile_def)
@@ -101,13 +102,13 @@ def main():
     share = 100.0 * block["SL"] / sum(block.values())
     passed = share <= arguments.limit
     detail = "%d of %d cells SLVT, %.1f%% (limit %.0f%%)" % (block["SL"], sum(block.values()), share, arguments.limit)
-    if passed and PENDING_KEY in pending:
-        print("FAIL  %s %s, but signoff/pending still lists it" % (PENDING_KEY, detail))
+    if passed and pending_key in pending:
+        print("FAIL  %s %s, but signoff/pending still lists it" % (pending_key, detail))
         return 1
-    if not passed and PENDING_KEY in pending:
-        print("open  %s %s" % (PENDING_KEY, detail))
+    if not passed and pending_key in pending:
+        print("open  %s %s" % (pending_key, detail))
         return 0
-    print("%-5s %s %s" % ("ok" if passed else "FAIL", PENDING_KEY, detail))
+    print("%-5s %s %s" % ("ok" if passed else "FAIL", pending_key, detail))
     return 0 if passed else 1
 
 

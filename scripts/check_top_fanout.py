@@ -13,7 +13,6 @@ from collections import Counter, defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_loop_depth import CheckError, parse_netlist, port_bits, read_liberty  # noqa: E402
 
-PENDING_KEY = "pst_top_fanout"
 
 # Registers under the rule, by module instance and RTL name. A clone keeps
 # the RTL name with a _clone suffix.
@@ -142,7 +141,9 @@ def main():
     parser.add_argument("--tile-liberty", required=True, help="Liberty view of pst_tile")
     parser.add_argument("--kit", required=True, help="folder of the kit's Liberty views")
     parser.add_argument("--limit", type=int, default=32)
+    parser.add_argument("--config", required=True, help="configuration of the top, which keys the open item")
     arguments = parser.parse_args()
+    pending_key = "%s_fanout" % arguments.config
 
     cells, instances, loads, outputs = read_design(arguments.netlist, arguments.kit, arguments.tile_liberty)
 
@@ -211,13 +212,13 @@ def main():
     print("worst: %s, %d sinks (%s)" % (worst[1], worst[0], parts[worst[1]]))
     detail = "%d registers, largest %d sinks, limit %d, %d over" % (
         len(everything), worst[0], arguments.limit, len(over))
-    if passed and PENDING_KEY in pending:
-        print("FAIL  %s %s, but signoff/pending still lists it" % (PENDING_KEY, detail))
+    if passed and pending_key in pending:
+        print("FAIL  %s %s, but signoff/pending still lists it" % (pending_key, detail))
         return 1
-    if not passed and PENDING_KEY in pending:
-        print("open  %s %s" % (PENDING_KEY, detail))
+    if not passed and pending_key in pending:
+        print("open  %s %s" % (pending_key, detail))
         return 0
-    print("%-5s %s %s" % ("ok" if passed else "FAIL", PENDING_KEY, detail))
+    print("%-5s %s %s" % ("ok" if passed else "FAIL", pending_key, detail))
     return 0 if passed else 1
 
 

@@ -26,6 +26,7 @@ parser.add_argument("--tile-netlist")
 parser.add_argument("--cell-models", required=True)
 parser.add_argument("--timeout", type=int, default=1800)
 parser.add_argument("--plusargs", nargs="*", default=[])
+parser.add_argument("--define", action="append", default=[], help="macro of the RTL, as the design defines it")
 arguments = parser.parse_args()
 
 BENCH_TOP = "pst_reset_xcheck"
@@ -61,6 +62,9 @@ if arguments.source == "rtl":
     design = json.load(open(arguments.design))
     if design.get("inc"):
         fail("include folders of %s are not handled" % arguments.design)
+    if sorted(design.get("defines", [])) != sorted(arguments.define):
+        fail("%s defines %s, the run %s" % (arguments.design, " ".join(design.get("defines", [])) or "nothing",
+                                            " ".join(arguments.define) or "nothing"))
     for path in design["files"]:
         if not os.path.isfile(path):
             fail("RTL file %s missing" % path)
@@ -123,7 +127,8 @@ with open(file_list, "w") as file:
 # ==========================================================================
 
 log_path = os.path.join(arguments.work, "simulation.log")
-command = simulator + ["-f", os.path.abspath(file_list), "--top", BENCH_TOP] + arguments.plusargs
+defines = [word for name in arguments.define for word in ("-D", name)]
+command = simulator + defines + ["-f", os.path.abspath(file_list), "--top", BENCH_TOP] + arguments.plusargs
 start = time.time()
 with open(log_path, "w") as log:
     log.write(" ".join(command) + "\n")
