@@ -76,14 +76,12 @@ puts "input buffer fence: $fenced cells, [microns [expr {$fence_east - $fence_we
 # ==========================================================================
 
 # With split banks, each pair of halves has its own copy of the store's
-# enables, well and read select, and its own 64-bit slice of the write
-# buffer. They are fenced in a narrow column at the middle of that pair's
-# channel, level with the halves' write-data and address pins, so that no
-# register drives halves across the strip. Left free, half of the write
-# buffer's slices stood at the west end, and their data crossed the store on
-# M6 beside the read data: 369 horizontal edges over the store were over
-# capacity at global route. A fence over the whole channel kept the read
-# select out of it, and legalisation failed.
+# enables, well and read select. The copies of a pair are fenced at the top
+# of that pair's channel, beside the halves' address and enable pins, so that
+# no register drives halves across the strip. A fence over the whole channel
+# kept the read select and write data out of it, and legalisation failed.
+# Fencing the write buffer's slices there as well cut the crowding over the
+# store but cost the strip's control 28 ps of setup.
 if {$settings(sram_orientation) eq "split"} {
   set channels {}
   foreach inst [instances_of fakeram_256x64] {
@@ -100,14 +98,13 @@ if {$settings(sram_orientation) eq "split"} {
     dict set channels $pair south [$box yMin]
     dict set channels $pair north [$box yMax]
   }
-  set half_width [expr {round($settings(store_fence_width) * $dbu / 2)}]
+  set halo [expr {round($settings(sram_halo) * $dbu)}]
   dict for {pair edges} $channels {
-    set middle [expr {([dict get $edges west] + [dict get $edges east]) / 2}]
+    set north [dict get $edges north]
     set region [odb::dbRegion_create $block store_pair_$pair]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {$middle - $half_width}] \
-      [expr {[dict get $edges south] + round($settings(store_fence_bottom) * $dbu)}] \
-      [expr {$middle + $half_width}] [dict get $edges north]
+    odb::dbBox_create $region [expr {[dict get $edges west] + $halo}] \
+      [expr {$north - round($settings(store_copy_height) * $dbu)}] [expr {[dict get $edges east] - $halo}] $north
     set copies($pair) [odb::dbGroup_create $region store_pair_$pair]
   }
   set fenced 0
@@ -117,15 +114,13 @@ if {$settings(sram_orientation) eq "split"} {
         || [regexp {^u_ingress\.u_window_store\.read_odd\\?\[(\d+)\\?\]} $name -> pair]} {
     } elseif {[regexp {^u_ingress\.store_well\\?\[(\d+)\\?\]} $name -> bit]} {
       set pair [expr {$bit / 9}]
-    } elseif {[regexp {^u_ingress\.beat_buffer\\?\[(\d+)\\?\]} $name -> bit]} {
-      set pair [expr {$bit / 64}]
     } else {
       continue
     }
     $copies($pair) addInst $inst
     incr fenced
   }
-  puts "store registers fenced: $fenced in [dict size $channels] channels"
+  puts "store copies fenced: $fenced registers in [dict size $channels] channels"
 }
 
 # ==========================================================================

@@ -73,8 +73,7 @@ set settings(m89_cut_pitch)   0.114
 
 set settings(place_density)   0.62
 set settings(stream_fence_width) 24.0
-set settings(store_fence_width) 4.32
-set settings(store_fence_bottom) 18.9
+set settings(store_copy_height) 6.48
 set settings(port_buffer)     BUFx4_ASAP7_75t_R
 set settings(seed)            1
 set settings(scan_chains)     4
