@@ -64,26 +64,41 @@ step tile_targets make tile-check-targets
 step_open pst_tile_fanout tile_fanout make tile-check-fanout
 step tile_equivalence make tile-equivalence
 
-step top_place make top-place
-step_open pst_top_route top_flow make top-route top
-step top_floorplan make check-floorplan-top
-step top_early signoff run signoff/pst_top.toml --early build/pst_top/place.def --out build/ci/signoff_top_early
-step_open pst_top_route top_route python3 scripts/check_route.py pst_top build/pst_top
+# The derivative (pst_top_split) is built through detailed routing and its
+# routed netlists are checked; release 1.0 (pst_top) is built through
+# placement, judged early and its synthesized netlist proved against its RTL.
+# make signoff builds and judges both.
+routed=pst_top_split
+placed=pst_top
+
+step ${routed}_place make TOP_CONFIG=$routed top-place
+step_open ${routed}_route ${routed}_flow make TOP_CONFIG=$routed top-route top
+step ${routed}_floorplan make TOP_CONFIG=$routed check-floorplan-top
+step ${routed}_early signoff run signoff/$routed.toml --early build/$routed/place.def --out build/ci/signoff_${routed}_early
+step_open ${routed}_route ${routed}_route python3 scripts/check_route.py $routed build/$routed
+
+step ${placed}_place make TOP_CONFIG=$placed top-place
+step ${placed}_floorplan make TOP_CONFIG=$placed check-floorplan-top
+step ${placed}_early signoff run signoff/$placed.toml --early build/$placed/place.def --out build/ci/signoff_${placed}_early
+step ${placed}_equivalence make TOP_CONFIG=$placed top-equivalence EQUIVALENCE_BUDGET=1800
+step ${routed}_function signoff run signoff/$routed.toml --only lock,design,bench -j 8 --out build/ci/signoff_${routed}_function
+step power_sources bash -c "make TOP_CONFIG=pst_top check-power-sources && make TOP_CONFIG=pst_top_split check-power-sources"
 
 # --------------------------------------------------------------------------
 # Own checks of the routed netlists
 # --------------------------------------------------------------------------
 
 step tile_scan_shift make scan-shift-tile
-step top_scan_shift make scan-shift-top
+step ${routed}_scan_shift make TOP_CONFIG=$routed scan-shift-top
 step tile_loop_depth make check-loop-depth-tile
-step top_loop_depth make check-loop-depth-top
-step reset_xstate make check-xstate
+step ${routed}_loop_depth make TOP_CONFIG=$routed check-loop-depth-top
+step ${routed}_reset_xstate make TOP_CONFIG=$routed check-xstate
 step invariants make check-invariants
-step top_fanout make top-check-fanout
-step block_slvt make check-slvt
+step ${routed}_invariants make TOP_CONFIG=$routed check-invariants
+step ${routed}_fanout make TOP_CONFIG=$routed top-check-fanout
+step ${routed}_block_slvt make TOP_CONFIG=$routed check-slvt
 
-step top_equivalence make top-equivalence EQUIVALENCE_BUDGET=1800
+step ${routed}_equivalence make TOP_CONFIG=$routed top-equivalence EQUIVALENCE_BUDGET=1800
 
 # --------------------------------------------------------------------------
 # Summary

@@ -83,7 +83,7 @@ vss_pads = len(vss) // 6
 
 lines = [
     "# " + "=" * 74,
-    "# %s : bump feed points of %s" % (arguments.output.split("/")[-1], arguments.configuration),
+    "# %s.power.toml : bump feed points of %s" % (arguments.configuration, arguments.configuration),
     "# " + "=" * 74,
     "",
     "# Written by scripts/power_sources.py from the die of %s (%.3f x %.3f um):"
