@@ -11,3 +11,7 @@ set settings(expected_srams)   {fakeram_256x128 8 fakeram_256x64 2}
 
 # The outline that the floorplan gives this configuration, in um
 set settings(expected_die)     {568.296 185.760}
+
+# Hold buffers on input paths near a setup miss are removed in the ECO where
+# hold allows (flow/top/eco.tcl)
+set settings(trim_input_hold)  0

@@ -12,3 +12,7 @@ set settings(expected_srams)   {fakeram_256x64 18}
 
 # The outline that the floorplan gives this configuration, in um
 set settings(expected_die)     {568.296 143.640}
+
+# Hold buffers on input paths near a setup miss are removed in the ECO where
+# hold allows (flow/top/eco.tcl)
+set settings(trim_input_hold)  1

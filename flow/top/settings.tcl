@@ -140,6 +140,7 @@ set settings(route_iterations) 64
 # met at sign-off and is left alone, because its buffers cost the same
 # input paths their setup.
 set settings(eco_setup_margin) 40
+set settings(input_hold_keep) 25
 
 # On extracted wires, the earlier side of each tile-trunk fork gets a
 # slower first buffer if the two sides differ by more than trim_tolerance.
