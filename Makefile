@@ -187,12 +187,14 @@ ci:
 # the project's own checks, for the tile and both top configurations:
 # release 1.0 (pst_top) and the split-bank derivative (pst_top_split). The
 # tile is judged first, because each top's levels check reads its run; the
-# two tops are then judged side by side. Every check runs on each
-# configuration, and any failure fails.
+# two tops are then judged side by side. The derivative's power and IR are
+# judged by a stand-in configuration as well, because its own cannot run them
+# (signoff/pending). Every check runs on each configuration, and any failure
+# fails.
 TILE_CHECKS_OWN := tile-check-targets tile-check-fanout check-floorplan-tile check-loop-depth-tile scan-shift-tile
 TOP_CHECKS_OWN  := check-floorplan-top top-check-fanout check-slvt check-loop-depth-top scan-shift-top check-xstate \
                    check-invariants flat-timing top-check-tile-skew check-power-sources
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 6
 
 signoff: tile
 	$(MAKE) --no-print-directory TOP_CONFIG=pst_top top top-views
@@ -202,11 +204,13 @@ signoff: tile
 	for config in $(TOP_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$$config.log 2>&1 & \
 	done; \
-	for config in $(TOP_CONFIGS); do \
+	signoff run signoff/pst_top_split_power.toml --only power,ir -j 2 --out $(BUILD)/signoff/pst_top_split_power \
+	  > $(BUILD)/signoff_pst_top_split_power.log 2>&1 & \
+	for run in $(TOP_CONFIGS) power; do \
 	  wait -n || status=1; \
 	done; \
-	for config in $(TOP_CONFIGS); do \
-	  tail -n 40 $(BUILD)/signoff_$$config.log; \
+	for run in $(TOP_CONFIGS) pst_top_split_power; do \
+	  tail -n 40 $(BUILD)/signoff_$$run.log; \
 	done; \
 	for check in $(TILE_CHECKS_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \

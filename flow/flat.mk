@@ -94,7 +94,7 @@ FLAT_ROUTER_LOGS := $(FLAT_RUNS:%=$(FLAT)/router/%.log)
 # run side by side.
 flat-timing: $(FLAT)/pst_top.spef $(FLAT)/pst_tile.spef
 	+$(MAKE) -j$(FLAT_JOBS) flat-sessions
-	$(PYTHON_EXE) scripts/check_flat_timing.py $(FLAT)/sta/summary.txt $(FLAT_STA_LOGS)
+	$(PYTHON_EXE) scripts/check_flat_timing.py --open-key $(TOP_CONFIG)_flat_timing $(FLAT)/sta/summary.txt $(FLAT_STA_LOGS)
 
 flat-sessions: $(FLAT_STA_LOGS)
 

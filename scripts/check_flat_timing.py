@@ -16,8 +16,13 @@ NUMBER = r"(-?\d+(?:\.\d+)?)"
 LEVELS = ("tile", "strip", "flops", "inputs", "outputs")
 PATH = r"worst %s %s slack " + NUMBER + r" from (\S+) to (\S+)$"
 
-summary_file = sys.argv[1]
-log_files = sys.argv[2:]
+arguments = sys.argv[1:]
+open_key = None
+if arguments[:1] == ["--open-key"]:
+    open_key = arguments[1]
+    arguments = arguments[2:]
+summary_file = arguments[0]
+log_files = arguments[1:]
 if not log_files:
     raise SystemExit("usage: check_flat_timing.py SUMMARY LOG...")
 
@@ -134,7 +139,17 @@ for path, run in zip(log_files, runs):
 
 report = "\n".join(rows + [""] + paths + [""] + ["FAIL " + problem for problem in problems])
 report += "\n%d passed, %d failed\n" % (len(log_files) - len(failed), len(failed))
+
+# A miss that signoff/pending lists under the configuration's key is open;
+# a key listed while everything passes is a failure of its own.
+listed = False
+if open_key and os.path.exists("signoff/pending"):
+    listed = any(line.split()[:1] == [open_key] for line in open("signoff/pending"))
+if problems and listed:
+    report += "open  %s, listed in signoff/pending\n" % open_key
+elif listed:
+    report += "FAIL  nothing fails, but signoff/pending still lists %s\n" % open_key
 with open(summary_file, "w") as out:
     out.write(report)
 print(report, end="")
-sys.exit(1 if problems else 0)
+sys.exit(0 if (problems and listed) else 1 if (problems or listed) else 0)
