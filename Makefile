@@ -266,10 +266,15 @@ handoff-top: $(TOP_BUILD)/final.$(PNR_DB_EXT) $(TOP_BUILD)/final.gds $(TOP_VIEW_
 	$(MAKE) --no-print-directory scan-shift-top
 	cp $(SCAN_BUILD)/$(TOP_CONFIG)/chain_map.txt $(HANDOFF)/$(TOP_CONFIG)/pst_top_scan_chains.txt
 
-# Small layout pictures for the documents, scaled from the routed views.
-doc-images: $(TILE)/final.png build/pst_top/final.png
+# Small layout pictures for the documents, scaled from the routed views, and
+# the derivative's global-route crowding over its outline.
+doc-images: $(TILE)/final.png build/pst_top/final.png build/pst_top_split/final.png build/pst_top_split/route_global.odb
 	convert $(TILE)/final.png -resize 600x doc/images/pst_tile.png
 	convert build/pst_top/final.png -resize 800x doc/images/pst_top.png
+	convert build/pst_top_split/final.png -resize 800x doc/images/pst_top_split.png
+	$(PYTHON_EXE) scripts/congestion_map.py build/pst_top_split/congestion.rpt build/pst_top_split/route_global.def \
+	  build/pst_top_split/congestion.ppm
+	convert build/pst_top_split/congestion.ppm doc/images/pst_top_split_congestion.png
 
 .PHONY: ci signoff power-sources check-power-sources handoff handoff-top doc-images
 
