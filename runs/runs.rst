@@ -65,4 +65,15 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
                 clean checkout
 31    top       release build from a       sign-off      0.0         0          +11.1     0         0       6,546        Release 1.0 Sign-Off
                 clean checkout
+32    top       split banks by bit slice,  route         0.0         0          +28.5     0         0       --           Derivative with Split
+      split     copies fenced at the                                                                                        Window-Store Banks
+                channels
+33    top       write-buffer slices        route         -27.97      --         +17.9     0         0       --           Derivative with Split
+      split     fenced too (not carried)                                                                                    Window-Store Banks
+34    top       run 32's layout            sign-off      0.0         0          +9.5      0         0       6,607        Derivative with Split
+      split                                                                                                                 Window-Store Banks
+35    top       ECO: input hold buffers    flat timing   -5.83       -18.80     +7.7      0         0       --           Derivative with Split
+      split     off above 45 ps                                                                                             Window-Store Banks
+36    top       ECO: input hold buffers    flat timing   -6.07       -20.28     +7.7      0         0       6,607        Derivative with Split
+      split     off above 25 ps                                                                                             Window-Store Banks
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
