@@ -18,6 +18,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 close := )
+open := (
 apostrophe := '"'"'
 
 # ==========================================================================
@@ -33,7 +34,11 @@ apostrophe := '"'"'
 # folder, so it runs in the real path of FOLDER and reads FOLDER/inputs.
 # The scan outputs are taken off the reference and off a copy of the netlist,
 # because the RTL ties them low and the layout stitches the chains. A port
-# may stand last in the module's header, where the comma before it goes too.
+# may stand last in the module's header, where the comma before it goes too,
+# and the header may be written on one line or one port a line.
+# Only the top module's header and declarations change: a synthesized
+# netlist also holds the hardened blocks' empty modules, whose scan outputs
+# stay.
 # The scan inputs of hardened blocks are tied low in the netlist copy as in
 # the RTL, since with scan_en at 0 no block reads them.
 # The RTL is synthesized again as the layout's netlist was, only to write the
@@ -53,10 +58,10 @@ define prove
 
 	cp $(6) $(1)/inputs/netlist.v
 	$(foreach pin,$(9),perl -0pi -e 's/\.$(pin)\x28(?:\{[^}]*\}|[^\x28\x29]*)\x29/.$(pin)\x282$(apostrophe)b00\x29/g' $(1)/inputs/netlist.v &&) true
-	$(foreach port,$(7),perl -0pi -e 's/,\s*\n\s*$(port)\$(close)\s*;/$(close);/' $(1)/inputs/netlist.v && \
+	$(foreach port,$(7),perl -0pi -e 's/(module $(2) ?\$(open)[^;]*?),\s*$(port)\$(close)\s*;/$$1$(close);/' $(1)/inputs/netlist.v && \
 	  sed -i -e '/^module $(2) (/,/);/{/^ *$(port),$$/d}' \
-	  -e 's/^ *output \(\[[0-9:]*\] \)\{0,1\}$(port);/ wire \1$(port);/' $(1)/inputs/netlist.v && \
-	  ! grep -q '^ *output .*\<$(port);' $(1)/inputs/netlist.v &&) true
+	  -e '/^module $(2) \{0,1\}$(open)/,/^endmodule/s/^ *output \(\[[0-9:]*\] \)\{0,1\}$(port);/ wire \1$(port);/' $(1)/inputs/netlist.v && \
+	  ! sed -n '/^module $(2) \{0,1\}$(open)/,/^endmodule/p' $(1)/inputs/netlist.v | grep -q '^ *output .*\<$(port);' &&) true
 
 	sed -e "s|@TOP@|$(2)|" \
 	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(realpath $(EQUIVALENCE_LIBERTY) $(5))))|" \
