@@ -144,3 +144,51 @@ K8    Column buffers or repeaters may fall on the     medium    The script moves
       SRAMs, unbalancing a column's two arms                    to the SRAM's edge; both tiles of the column   the buffer); column 1 and 14 buffer moved
                                                                 keep equal arms                                14.6 um
 ====  ==============================================  ========  =============================================  ==========================================
+
+5 Review of the Derivative
+==========================
+
+The derivative of the Design Plan, section 10, changes the architecture of
+the top, so it was reviewed against the requirements alone in the same way
+as the plan. The findings are listed below. The figures of the covering runs
+come from the derivative's flow and its own checks.
+
+====  ==============================================  ========  =============================================  ==========================================
+No.   Failing case                                    Severity  Fix                                            Covered by
+====  ==============================================  ========  =============================================  ==========================================
+D1    The derivative holds eighteen SRAMs where the   high      The deviation is stated for the derivative     make check-floorplan-top: 13 of 13 pass on
+      requirements name ten, and the floorplan check            alone (Design Plan 10.1), and the checks take  each configuration, and the crossed check
+      requires exactly ten, so every build of the               the SRAM masters, count and outline from the   (check-floorplan-top-crossed) fails on
+      derivative fails it                                       configuration                                  aspect, die and macros
+D2    A synthesis parameter is invisible to the       high      One define, PST_SPLIT_BANKS, listed in the     the derivative's equivalence proof and the
+      testbench, equivalence and sign-off. The RTL              design description, reaches synthesis,         sign-off's rtl and equiv checks (both
+      holds 26 boxes (16 tiles and 10 SRAMs) and the            testbench, equivalence and sign-off, and the   passed, and the proof found the routed
+      netlist 34, so the two are not equivalent                 netlist is synthesized from the RTL (Design    netlist equivalent in the release build),
+                                                                Plan 10.2)                                     and the twelve bench runs with the define
+D3    The feed points of release 1.0 lie off the      high      Feed points are written from each outline (33  sign-off power and ir on the derivative
+      derivative's die, VDD at y = 169 to 181 um and            VDD and 22 VSS pads for the derivative), and   (stand-in configuration, since the
+      VSS at 144 to 156 um above a 143.64 um                    power and IR are judged on the first routed    command refuses the derivative's own):
+      outline, so the IR margin is unmeasured                   derivative (Design Plan 10.5)                  314.6 mW, 2.30% on VSS against 2.6%; and
+                                                                                                               the feed-point check (make
+                                                                                                               check-power-sources)
+D4    Pairing the two halves of one bank puts 266     high      Halves are paired by bit slice, so a channel   the derivative's global route: no
+      nets in each 42 um channel and 1,024 store                carries one slice of an even and an odd bank,  overflow, 1,778 edges over the adjusted
+      nets across the first pair, and its global                about 139 nets (Design Plan 10.4)              capacity by 1,941 tracks, 369 of them over
+      route peaks at 137%                                                                                      the store by one track each (release 1.0
+                                                                                                               5,475 and 3,753)
+D5    One set of address and enable registers drives  medium    The registers are copied by pair, and each     sign-off slack at every corner and flat
+      sixteen halves over about 420 um, each SRAM               copy is fenced at the top of its pair's        timing: setup met at every SRAM input at
+      input needs about 50 ps of hold, and the trial            channel beside the address and enable pins     SS; worst hold +9.5 ps at FF, at a chain-
+      measured hold at SS only (+40.6 ps)                       (Design Plan 10.6)                             state SRAM input; flat hold +7.67 ps
+D6    Open items are keyed by level, so an item of    low       Keys by configuration (CONFIG_floorplan_ITEM,  each configuration's own checks against
+      one configuration reads as the other's                    and the same for the fan-out and SLVT checks)  its own open items
+D7    CI takes 28.1 min with one top flow, so a       low       One configuration is routed (the derivative,   CI's time: 43.2 min on a clean clone, run
+      second full top flow does not fit its 30                  with its routed-netlist checks and             at low priority beside the release run, so
+      minutes                                                   equivalence), and the other is placed and      not a measure of the 30-minute aim alone;
+                                                                given its early sign-off and the equivalence   its slowest steps are the two mutant runs
+                                                                of its synthesized netlist                     (13 and 10 min)
+D8    The copies of a pair are equal registers,       medium    Synthesis keeps equal registers apart, and     8,489 registers after synthesis (93 more
+      which synthesis may join back into one set.               the placement counts the registers it fences   than release 1.0), 96 registers fenced in
+      The fan-out of D5 would return and the channel                                                           8 channels in the derivative's placement,
+      fences would hold nothing                                                                                and its equivalence proof
+====  ==============================================  ========  =============================================  ==========================================

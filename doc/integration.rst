@@ -555,3 +555,92 @@ top's verdict from the folder that ``make signoff`` writes, and run D and its
 rerun were made in folders of their own. A clean ``make signoff`` judges the
 tile first, on the GDS that the top then merges, and gives the top a single
 run.
+
+13 Derivative pst_top_split
+===========================
+
+The derivative pst_top_split builds each window-store bank from two
+fakeram_256x64 halves, which lowers the strip and the die (LEYTE-PST Design
+Plan, section 10). Its module is pst_top, as in release 1.0, and ``make
+handoff`` writes its views to build/handoff/pst_top_split under the same
+file names (pst_top.gds, pst_top.lef and so on). A chip must take every
+view of an instance from one of the two folders.
+
+13.1 Differences
+----------------
+
+The items in which the derivative differs for chip integration are listed
+below.
+
+=========================  ====================================  ====================================
+Item                       pst_top (release 1.0)                 pst_top_split
+=========================  ====================================  ====================================
+outline                    568.296 x 185.760 um                  568.296 x 143.640 um
+area                       105,567 um2                           81,630 um2
+aspect                     3.06:1                                3.96:1
+SRAMs                      8 fakeram_256x128, 2 fakeram_256x64   18 fakeram_256x64
+VDD pads                   44                                    33
+VSS pads                   33                                    22
+SRAM power allowance       40 mW                                 72 mW
+strip flops                8,396                                 8,489
+hand-off folder            build/handoff/pst_top                 build/handoff/pst_top_split
+=========================  ====================================  ====================================
+
+The eighteen SRAMs are a deviation, because the requirements name ten, and
+release 1.0 remains the configuration that meets that requirement. The pads
+stand at the pitch and in the pattern of section 9, VDD at (25 + 50i,
+25 + 50j) um and VSS at (50i, 50j) um from the origin at R0, and only pads
+wholly inside the die are fed. The lower outline therefore loses the VDD
+row at y = 175 um and the VSS row at y = 150 um.
+
+13.2 Unchanged items
+--------------------
+
+The ports and the edge of each pin (section 4.1), the clock and its two
+trees (section 5), the port budgets, drivers and loads (section 6), the
+reset (section 7) and the four scan chains with their scan_in and scan_out
+edges (section 8) are those of release 1.0. The hand-off SDCs are written
+in the same way, and count the budgets from the derivative's own mean clock
+arrival. The pins lie within the lower strip, and the placer orders them
+along each edge afresh for every layout, so their positions must be taken
+from the derivative's LEF. The estimates of section 11 hold for the
+derivative in the same way.
+
+13.3 Figures of the views
+-------------------------
+
+The figures of the derivative's views and sign-off runs are listed below.
+
+====================================  ===============================  ========================
+Figure                                Value                            Source
+====================================  ===============================  ========================
+signal pin span, west edge (y)        68.08 to 97.26 um, 139 pins      view LEF
+signal pin span, east edge (y)        46.38 to 97.16 um, 136 pins      view LEF
+supply straps, span (y)               1.07 to 142.57 um                view LEF
+mean clock arrival, SS / TT / FF      509.0 / 372.6 / 294.0 ps         sign-off clocks check
+port skew, SS                         23.0 ps, window 37.0 ps          sign-off clocks check
+neighbouring-tile skew, SS / TT / FF  2.1 / 3.5 / 5.0 ps, limit 15 ps              make top-check-tile-skew
+worst hold, FF                        +9.5 ps                          sign-off slack check
+flat timing, setup SS / hold FF       -6.07 ps (open) / +7.67 ps       make flat-timing
+static drop, top, worst rail          2.30% (VSS), limit 2.6%          stand-in ir check
+power, workload, TT                   314.6 mW                         stand-in power check
+mutants, all / control                21 of 30 (open) / 19 of 20       sign-off mutants check
+====================================  ===============================  ========================
+
+The figures come from the release 1.1 build (record "Release 1.1 Sign-Off").
+Power and the static drop come from the stand-in configuration, because the
+derivative's own cannot run them.
+
+The chains hold 59,593 flops, the strip's 8,489 and 3,194 in each tile.
+They are stitched by place as in section 8, so their lengths and inversions
+must be taken from the chain map of the derivative's hand-off. The lengths
+are listed below.
+
+=======  ==========  ===========  ========================
+Chain    scan_in     scan_out     Length
+=======  ==========  ===========  ========================
+0        west        west         14,856
+1        west        west         14,230
+2        east        east         13,868
+3        east        east         16,639
+=======  ==========  ===========  ========================

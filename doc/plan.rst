@@ -602,12 +602,227 @@ both equivalence proofs called for no change to the RTL. Every later change
 to rtl/ must name its reason: a report, a review finding or a failing test.
 The changes after the freeze are listed below.
 
-=======  ==============================  ==========================================
-Unit     Change                          Reason
-=======  ==============================  ==========================================
-input    next state computed for both    top sign-off timing report, functional
-buffer   outcomes of a push from         mode at SS: setup -6.7 ps from
-         registered state, selected by   s_axis_tvalid to u_stream_buffer.in_ready,
-         s_axis_tvalid and s_axis_tlast  with five gates behind the pin
-         at the registers
-=======  ==============================  ==========================================
+========================  ==============================  ==========================================
+Unit                      Change                          Reason
+========================  ==============================  ==========================================
+input buffer              next state computed for both    top sign-off timing report, functional
+                          outcomes of a push from         mode at SS: setup -6.7 ps from
+                          registered state, selected by   s_axis_tvalid to u_stream_buffer.in_ready,
+                          s_axis_tvalid and s_axis_tlast  with five gates behind the pin
+                          at the registers
+window store and ingress  under PST_SPLIT_BANKS only,     the outline miss of release 1.0 (record
+                          each bank two 256 x 64 halves   "Top Outline Attempts"), for the
+                          and the store's enables, well   derivative of section 10 only
+                          and read select copied once a
+                          pair, with release 1.0's
+                          elaboration unchanged
+========================  ==============================  ==========================================
+
+10 Derivative with Split Window-Store Banks
+===========================================
+
+10.1 Reason
+-----------
+
+Release 1.0 stands its window store as eight upright fakeram_256x128 banks,
+so the strip is one 84 um macro high and the die is 568.3 x 185.8 um
+(3.06:1, 105,567 um2) against the aspect of about 4:1 and the 83,000 um2
+goal of section 8.3. A turned fakeram_256x128 cannot be reached on M4 under
+the kit's rules, and the kit has no lower macro of 256 x 128 bits (record
+"Top Outline Attempts"). The analysis ASIC carries four instances of the
+block, so area is its main cost (LEYTE-PST Integration Notes, section 1).
+
+The derivative pst_top_split builds each window-store bank from two
+fakeram_256x64 halves, which have the same width as a fakeram_256x128 and
+half its height. It is a derivative only. It holds eighteen SRAMs where the
+requirements name ten, which is a deviation of its own, and release 1.0
+remains the configuration that meets that requirement.
+
+10.2 Changes
+------------
+
+Two units change, and only under the define PST_SPLIT_BANKS. The define is
+listed in the derivative's design description (designs/pst_top_split.json,
+for the RTL and for the testbench), from which it reaches synthesis, the
+testbench, equivalence and sign-off alike. The build setting
+TOP_CONFIG=pst_top_split selects the derivative's build folder
+(build/pst_top_split), its layout settings and its sign-off configuration.
+Without it the build is release 1.0, whose synthesized netlist is byte for
+byte that of the release build and whose routed DEF and netlist came out
+identical. The changes are listed below.
+
+=================  ==================================================================
+Unit               Under PST_SPLIT_BANKS
+=================  ==================================================================
+pst_window_store   each bank two pst_sram_256x64 halves on the same clock, address,
+                   chip enable and write enable, half 0 holding bits 63 to 0, and
+                   one read-select register for each pair of halves (read_odd[p])
+pst_ingress        eight copies of store_enable, store_write and the well (header
+                   bits 8:0), one for each pair of halves
+=================  ==================================================================
+
+The logical store is that of section 6.1, eight banks of 256 x 128 with word
+w of well n in bank {w, n[0]} at address n[8:1], and a read during a write
+behaves as before. Synthesis gives the figures below.
+
+===========  ===========  ===========
+Figure       Release 1.0  Derivative
+===========  ===========  ===========
+cells        26,316       26,458
+registers    8,396        8,489
+SRAMs        10           18
+===========  ===========  ===========
+
+The eighteen SRAM clock pins hang on the strip's register tree, which is
+balanced to the tiles' registers as in section 5.
+
+10.3 Strip and die
+------------------
+
+The halves stand in eight pairs by bit slice. Pair p = 2w + h holds half h
+of bank 2w at MY, west of a 14 um pin channel, and half h of bank 2w + 1 at
+R0, east of it. The pairs fill the strip from 40 um east of the core edge to
+about 458 um, on a pitch of 52.84 um (two 16.72 um halves, the channel and a
+5.4 um gap). The chain-state SRAMs stand side by side at the east end, 14 um
+apart, so that the pins of the east one face the gap. The strip logic is
+placed in the two bands, in the channels and between the store and the
+chain state. The outline is derived below.
+
+===============  ===============  ===============  ==============================================
+Item             Release 1.0      Derivative       Basis
+===============  ===============  ===============  ==============================================
+tallest SRAM     84 um            42 um            fakeram_256x128, fakeram_256x64
+bands            2 x 5.4 um       2 x 5.4 um       strip logic north and south of the SRAMs
+strip            95.04 um         52.92 um         SRAM and bands, rounded up to a pair of rows
+tile rows        2 x 44.28 um     2 x 44.28 um     section 7.4
+die height       185.76 um        143.64 um        strip, tile rows and two 1.08 um margins
+die width        568.296 um       568.296 um       eight tiles, seven 5 um channels, 10.8 um of
+                                                   turn room and two margins, on the site grid
+aspect           3.06:1           3.96:1           about 4:1 in the requirements
+area             105,567 um2      81,630 um2       goal 83,000 um2 (section 8.3)
+===============  ===============  ===============  ==============================================
+
+The derivative meets the area goal by 1,370 um2 and lies within 1.1% of
+4:1.
+
+10.4 Nets a channel
+-------------------
+
+A channel carries one 64-bit slice of an even and an odd bank. Both halves
+of a pair take the same write data, because word w of a well goes to bank
+2w or 2w + 1 by n[0], and their read data leave the channel after the
+even/odd select. Pairing the two halves of one bank instead, as the trial of
+outline attempt 3 did, puts that bank's whole word through its channel. The
+nets between a 42 um channel and the rest of the strip are counted below.
+
+===============  ==============  ==================
+Nets             By bit slice    Halves of a bank
+===============  ==============  ==================
+write data       64              128
+read data        64              128
+address          8               8
+chip enable      2               1
+write enable     1               1
+total            about 139       266
+===============  ==============  ==================
+
+The trial of attempt 3 also ran all 1,024 store nets across the first pair,
+and its global route peaked at 137% near the input end. The global route of
+the derivative has no overflow, and every gcell edge keeps free tracks. Its
+edges over the adjusted capacity are compared with release 1.0 below.
+
+===================================  ===============  ===================
+Global route                         Release 1.0      Derivative
+===================================  ===============  ===================
+edges over the adjusted capacity     5,475            1,778
+tracks over, in all                  6,722            1,941
+edges over the store                 3,753            369, horizontal,
+                                                      one track each
+===================================  ===============  ===================
+
+A second placement that also fenced the write buffer's 64-bit slices into
+the channels cut the edges over the store to 107, but cost the strip's
+control 28 ps of setup (worst -27.97 ps after the ECO), and it was not
+kept. The derivative routed in the flow with no router violation, with setup
+met (the 0.0 ps is the lockup latches' time borrowing) and with hold
++28.5 ps at SS.
+
+10.5 Power a bump
+-----------------
+
+The sign-off adds 4 mW to each SRAM (LEYTE-PST Integration Notes, section
+9), so the eighteen macros carry 72 mW in place of the 40 mW of ten. The lower
+die also holds fewer bump pads at the same pitch, because only pads wholly
+inside it are fed. The current that a pad carries scales with the block's
+total power divided by the pads of its net. Each VDD pad of the derivative
+therefore carries the ratio of the two totals times 44/33 of release 1.0's
+current, and each VSS pad that ratio times 33/22. The allowance alone adds
+32 mW, 12.7% of release 1.0's total, which with the rest unchanged gives
+50% more current a VDD pad and 69% more a VSS pad. The figures are listed
+below.
+
+===============================  ===============  ======================
+Figure                           Release 1.0      Derivative
+===============================  ===============  ======================
+SRAMs at 4 mW                    40 mW            72 mW
+power, workload, TT              252.6 mW         314.6 mW
+VDD pads                         44               33
+VSS pads                         33               22
+more current a VDD pad                            +66%
+more current a VSS pad                            +87%
+static drop, top, worst rail     2.02% (VSS)      2.30% (VSS)
+===============================  ===============  ======================
+
+Scaled in proportion to the current a VSS pad, the 2.02% of release 1.0
+would become about 3.4%, over the top's share of 2.6%. The drop of the
+derivative is therefore not inferred from release 1.0, and is judged on its
+routed layout. The derivative's figures above are those of the stand-in
+power and IR run on the release build (record "Release 1.1 Sign-Off"),
+because the sign-off command cannot run power on the derivative's own
+configuration. The VSS rail reads 2.30% and the VDD rail 1.27%, under the
+2.6% share, and the pad currents are derived from the measured power: 314.6
+mW over 33 VDD and 22 VSS pads against 252.6 mW over 44 and 33.
+
+10.6 Address and enable copies
+------------------------------
+
+A single set of the store's address and enable registers would drive
+sixteen halves spread over about 420 um of strip. The registers are
+therefore copied once a pair, and each copy is fenced in the top 6.48 um of
+its pair's channel, beside the halves' address, write-enable and
+chip-enable pins. The pins of a fakeram_256x64 lie on its 42 um edge as
+listed below.
+
+==================================  ==================
+Pins                                y on the macro
+==================================  ==================
+read data                           0 to 18.2 um
+write data                          19.1 to 37.2 um
+address, write and chip enable      38.2 to 41.4 um
+==================================  ==================
+
+The registers of one pair are listed below. Release 1.0 has three of them
+once (the well is read from the header register), so the copies add 93
+registers.
+
+====================================  ====  ========================================
+Register                              Bits  Drives
+====================================  ====  ========================================
+u_ingress.store_enable[p]             1     chip enables of both halves, with n[0]
+u_ingress.store_write[p]              1     write enables of both halves
+u_ingress.store_well[9p+8:9p]         9     address (n[8:1]) and bank select (n[0])
+u_ingress.u_window_store.read_odd[p]  1     even/odd select of the pair's read data
+====================================  ====  ========================================
+
+Each copy lies a few micrometres from its pins, so its paths are short, and
+the SRAM inputs need about 50 ps of hold. Hold at these inputs is judged at
+SS and FF on the routed database, not at SS in the flow alone. The figures
+are listed below.
+
+===================  ======  ========================
+Check                Corner  Worst slack
+===================  ======  ========================
+SRAM input setup     SS      met (every endpoint)
+SRAM input hold      SS      met (worst of the design +28.7 ps)
+SRAM input hold      FF      +9.5 ps (chain state, wd_in)
+===================  ======  ========================
