@@ -76,4 +76,8 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       split     off above 45 ps                                                                                             Window-Store Banks
 36    top       ECO: input hold buffers    flat timing   -6.07       -20.28     +7.7      0         0       6,607        Derivative with Split
       split     off above 25 ps                                                                                             Window-Store Banks
+37    top       release 1.1 build from a   sign-off      0.0         0          +11.1     0         0       6,546        Release 1.1 Sign-Off
+                clean checkout
+38    top       release 1.1 build from a   sign-off      0.0         0          +9.5      0         0       6,607        Release 1.1 Sign-Off
+      split     clean checkout
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
