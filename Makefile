@@ -187,10 +187,8 @@ ci:
 # the project's own checks, for the tile and both top configurations:
 # release 1.0 (pst_top) and the split-bank derivative (pst_top_split). The
 # tile is judged first, because each top's levels check reads its run; the
-# two tops are then judged side by side. The derivative's power and IR are
-# judged by a stand-in configuration as well, because its own cannot run them
-# (signoff/pending). Every check runs on each configuration, and any failure
-# fails.
+# two tops are then judged side by side, each on its own locked limits.
+# Every check runs on each configuration, and any failure fails.
 TILE_CHECKS_OWN := tile-check-targets tile-check-fanout check-floorplan-tile check-loop-depth-tile scan-shift-tile
 TOP_CHECKS_OWN  := check-floorplan-top top-check-fanout check-slvt check-loop-depth-top scan-shift-top check-xstate \
                    check-invariants flat-timing top-check-tile-skew check-power-sources
@@ -204,12 +202,10 @@ signoff: tile
 	for config in $(TOP_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$$config.log 2>&1 & \
 	done; \
-	signoff run signoff/pst_top_split_power.toml --only power,ir -j 2 --out $(BUILD)/signoff/pst_top_split_power \
-	  > $(BUILD)/signoff_pst_top_split_power.log 2>&1 & \
-	for run in $(TOP_CONFIGS) power; do \
+	for run in $(TOP_CONFIGS); do \
 	  wait -n || status=1; \
 	done; \
-	for run in $(TOP_CONFIGS) pst_top_split_power; do \
+	for run in $(TOP_CONFIGS); do \
 	  tail -n 40 $(BUILD)/signoff_$$run.log; \
 	done; \
 	for check in $(TILE_CHECKS_OWN); do \

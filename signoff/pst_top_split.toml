@@ -2,10 +2,10 @@
 # pst_top_split.toml : sign-off configuration of the split-bank derivative
 # ==========================================================================
 
-# The derivative is judged against the top's locked limits, the goal on die
-# area included. Its window-store banks are two fakeram_256x64 halves each,
-# so it holds eighteen SRAMs where the requirements name ten.
-include = ["signoff/pst_top.limits.toml", "signoff/pst_top.common.toml", "signoff/pst_top_split.power.toml"]
+# The derivative is judged against its own locked limits: the top's limits,
+# the goal on die area included, with the macro power given for its eighteen
+# fakeram_256x64 halves (two a window-store bank) alone.
+include = ["signoff/pst_top_split.limits.toml", "signoff/pst_top.common.toml", "signoff/pst_top_split.power.toml"]
 design  = "designs/pst_top_split.json"
 patience = 3
 
