@@ -249,3 +249,199 @@ proc trim_tile_branches {masters tolerance} {
   }
   puts "tile clock trim: $trimmed forks trimmed"
 }
+
+# ==========================================================================
+# The tile's own tree from its timing view
+# ==========================================================================
+
+# The view gives the earliest and latest clock arrival at the tile's
+# registers (min and max clock tree path) at the slow corner. Their midpoint
+# at the slew of the tile's clk pin stands for the tile's own tree.
+proc table_value {index values at} {
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set point 1} {$point < [llength $index] - 1} {incr point} {
+    if {$at < [lindex $index $point]} { break }
+  }
+  set x0 [lindex $index $point-1]
+  set x1 [lindex $index $point]
+  set y0 [lindex $values $point-1]
+  set y1 [lindex $values $point]
+  return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+}
+
+proc tile_insertion {slew} {
+  set file [open $::tile_build/pst_tile_SS.lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  set sum 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set table [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $type]
+    if {![regexp -start $start $table $text -> template values]} {
+      error "tile clock: no $type on the tile's clk pin"
+    }
+    set axis [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template]
+    regexp $axis $text -> index
+    set sum [expr {$sum + [table_value $index $values $slew]}]
+  }
+  return [expr {$sum / 2}]
+}
+
+
+# ==========================================================================
+# Balance on routed wires
+# ==========================================================================
+
+# The balance at the clock-tree stage (tile_clock.tcl) judges the register
+# tree and the tile trunk on placement estimates, and the trim above then
+# slows the earlier side of each fork of the tile trunk. On extracted wires
+# the derivative's register tree came out 36 ps faster than its estimate
+# and the tile trunk 9 ps, and the trim added 7 ps to the tiles, so that the
+# strip's registers were clocked 28 ps before the tiles' registers, which
+# flat timing then takes as the port budgets' reference. The ECO measures
+# the two again on its extracted wires, in the sign-off's terms: each
+# register midway between its early and late arrival, and a tile's
+# registers at its clk pin plus the midpoint of its view's tree.
+
+# The slow corner's scene: SS where several corners are loaded, else the
+# only one.
+proc slow_scene {} {
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  return [expr {"SS" in $scenes ? "SS" : [lindex $scenes 0]}]
+}
+
+# A pin's rising clock arrival at the slow corner, midway between early and
+# late, read from report_arrival as the sign-off's mean clock arrival is.
+proc mid_arrival {pin} {
+  with_output_to_variable text {
+    report_arrival -scene [slow_scene] -digits 6 $pin
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock balance: no rising clk arrival at [get_full_name $pin]: $text"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc tile_clock_pins {} {
+  return [lmap inst [instances_of pst_tile] { get_pins "[$inst getName]/clk" }]
+}
+
+# Strip registers less tiles' registers, in ps; negative where the strip is
+# clocked first. The strip's registers are the sign-off's sinks of the tree
+# (mean_clock_arrival, which leaves the tiles and SRAMs out as macros).
+proc routed_offset {} {
+  set tiles [tile_clock_pins]
+  set slew [tcl::mathfunc::max {*}[lmap pin $tiles { get_property $pin slew_max }]]
+  set strip [mean_clock_arrival clk [slow_scene]]
+  set pins 0.0
+  foreach pin $tiles {
+    set pins [expr {$pins + [mid_arrival $pin]}]
+  }
+  set tile [expr {$pins / [llength $tiles] + [tile_insertion $slew]}]
+  return [list [expr {$strip - $tile}] $strip $tile]
+}
+
+proc report_routed_balance {label} {
+  lassign [routed_offset] offset strip tile
+  puts [format "clock balance, %s: strip registers %.1f ps, tiles' registers %.1f ps (clk pin and view), strip %+.1f ps" \
+    $label $strip $tile $offset]
+  return $offset
+}
+
+# The loads of the clk port's net: the head of the tile trunk and the roots
+# on the strip's side, which are the register tree's or its delay stages.
+proc clock_port_loads {} {
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  set trunk {}
+  set strip {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {[string match tile_clk_* [[$iterm getInst] getName]]} {
+      lappend trunk $iterm
+    } else {
+      lappend strip $iterm
+    }
+  }
+  return [list $trunk $strip]
+}
+
+# A buffer of MASTER between LOAD and its clock net, at the load's place;
+# the ECO's detailed placement legalises it.
+proc insert_clock_stage {load master name} {
+  set block [ord::get_db_block]
+  lassign [[$load getInst] getLocation] x y
+  set input [$load getNet]
+  $load disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $load connect $net
+}
+
+proc remove_clock_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Delay stages go in at the root of the earlier side, ahead of the strip's
+# roots or of the tile trunk's head. Each stage takes the master of the
+# list that brings the two sides closest, and stages are added until they
+# are within the tolerance or a stage no longer brings them closer.
+proc balance_routed {masters tolerance max_stages} {
+  set offset [report_routed_balance "routed, before"]
+  set count 0
+  while {abs($offset) > $tolerance && $count < $max_stages} {
+    lassign [clock_port_loads] trunk strip
+    set loads [expr {$offset < 0 ? $strip : $trunk}]
+    set prefix [expr {$offset < 0 ? "register_clk_delay_routed" : "tile_clk_delay_routed"}]
+    set stage {}
+    foreach load $loads {
+      set name ${prefix}_[llength $stage]_$count
+      insert_clock_stage $load [lindex $masters 0] $name
+      lappend stage [[ord::get_db_block] findInst $name]
+    }
+    set best ""
+    foreach master $masters {
+      foreach inst $stage {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      set trial [lindex [routed_offset] 0]
+      if {$best eq "" || abs($trial) < abs($best_offset)} {
+        set best $master
+        set best_offset $trial
+      }
+    }
+    foreach inst $stage {
+      $inst swapMaster [[ord::get_db] findMaster $best]
+    }
+    puts [format "clock balance: stage %d, %d x %s at the %s roots, strip %+.1f ps" \
+      $count [llength $stage] $best [expr {$offset < 0 ? "strip's" : "tile trunk's"}] $best_offset]
+    incr count
+    if {abs($best_offset) >= abs($offset)} {
+      foreach inst $stage {
+        remove_clock_stage $inst
+      }
+      puts "clock balance: the stage brought the sides no closer and was taken out"
+      break
+    }
+    set offset $best_offset
+  }
+  puts [format "clock balance: %d stages added on routed wires, strip %+.1f ps" $count $offset]
+}

@@ -34,12 +34,20 @@ clock_tree_synthesis \
   -root_buf $settings(clock_root) \
   -max_skew $settings(max_skew)
 
-# Each SRAM joins the clock net of the nearest flop of the tree.
-proc nearest_flop_clock {x y} {
+# Each SRAM joins the clock net of the nearest flop of the tree. An SRAM's
+# clk pin loads a leaf as much as several flops, so where the configuration
+# sets sram_leaf_share, a leaf takes at most that many SRAMs and the next
+# SRAM goes to the nearest flop on another leaf: in the derivative, two
+# halves of a pair on one leaf set the clock-pin slew at 59.1 ps at TT.
+proc nearest_flop_clock {x y taken} {
   set best ""
   set best_distance 0
   foreach inst [$::block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    if {$::settings(sram_leaf_share) > 0} {
+      set net [[$inst findITerm CLK] getNet]
+      if {[dict exists $taken [$net getId]] && [dict get $taken [$net getId]] >= $::settings(sram_leaf_share)} { continue }
+    }
     lassign [$inst getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -49,9 +57,12 @@ proc nearest_flop_clock {x y} {
   }
   return [[$best findITerm CLK] getNet]
 }
+set taken [dict create]
 foreach pin $sram_pins {
   set box [$pin getBBox]
-  $pin connect [nearest_flop_clock [$box xMin] [$box yMin]]
+  set net [nearest_flop_clock [$box xMin] [$box yMin] $taken]
+  dict incr taken [$net getId]
+  $pin connect $net
 }
 
 set_propagated_clock [all_clocks]

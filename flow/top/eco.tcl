@@ -21,6 +21,15 @@ foreach corner $settings(repair_corners) {
 global_route -start_incremental
 trim_tile_branches $settings(trim_buffers) $settings(trim_tolerance)
 
+# The strip's registers against the tiles' registers on extracted wires,
+# after the trim, and delay stages at the earlier side's root where the
+# configuration asks for them (clock_balance.tcl).
+if {$settings(routed_balance)} {
+  balance_routed $settings(balance_buffers) $settings(balance_tolerance) $settings(balance_stages)
+} else {
+  report_routed_balance "routed"
+}
+
 # Hold buffers on input paths near a setup miss
 # Hold repair at global route put hold buffers on s_axis_tvalid paths that
 # flat timing, with the tiles' real registers as the budget's reference,
@@ -63,6 +72,7 @@ detailed_route \
   -verbose 1
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_routed_balance "after the ECO"
 foreach corner $settings(repair_corners) {
   puts "after, corner $corner"
   report_checks -path_delay min_max -corner $corner -format end -group_path_count 1

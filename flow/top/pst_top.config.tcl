@@ -15,3 +15,10 @@ set settings(expected_die)     {568.296 185.760}
 # Hold buffers on input paths near a setup miss are removed in the ECO where
 # hold allows (flow/top/eco.tcl)
 set settings(trim_input_hold)  0
+
+# Release 1.0 keeps its released clock: the ECO only reports the balance on
+# routed wires (flow/top/clock_balance.tcl).
+set settings(routed_balance)   0
+
+# SRAM clock pins join the nearest flop's leaf, however many it holds.
+set settings(sram_leaf_share)  0

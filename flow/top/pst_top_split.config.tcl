@@ -16,3 +16,10 @@ set settings(expected_die)     {568.296 143.640}
 # Hold buffers on input paths near a setup miss are removed in the ECO where
 # hold allows (flow/top/eco.tcl)
 set settings(trim_input_hold)  1
+
+# On routed wires the strip's registers came 28 ps before the tiles' (record
+# "Derivative Clock Balance"): the ECO balances them again there.
+set settings(routed_balance)   1
+
+# One SRAM clock pin a leaf of the register tree (flow/top/cts.tcl).
+set settings(sram_leaf_share)  1

@@ -151,4 +151,13 @@ set settings(trim_buffers)    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_AS
                                BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set settings(trim_tolerance)  2.0
 
+# After the trim, the ECO measures the strip's registers against the tiles'
+# registers on its extracted wires (clock_balance.tcl). Where the
+# configuration sets routed_balance, delay stages from balance_buffers go in
+# at the earlier side's root, at most balance_stages, until the two are
+# within balance_tolerance.
+set settings(balance_buffers) {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                               BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set settings(balance_stages)  3
+
 set settings(fill_cells)      {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

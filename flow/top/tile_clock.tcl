@@ -158,40 +158,10 @@ estimate_parasitics -placement
 # ==========================================================================
 
 # The tile's view gives the earliest and latest clock arrival at its
-# registers (min and max clock tree path). Their midpoint at the branch slew
-# stands for the tile's own tree. It is scaled by the late cell derate,
-# because the arrivals below are late ones.
-proc table_value {index values at} {
-  set index [split $index ,]
-  set values [split $values ,]
-  for {set point 1} {$point < [llength $index] - 1} {incr point} {
-    if {$at < [lindex $index $point]} { break }
-  }
-  set x0 [lindex $index $point-1]
-  set x1 [lindex $index $point]
-  set y0 [lindex $values $point-1]
-  set y1 [lindex $values $point]
-  return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
-}
-
-proc tile_insertion {slew} {
-  set file [open $::tile_build/pst_tile_SS.lib]
-  set text [read $file]
-  close $file
-  set start [string first {pin("clk")} $text]
-  set sum 0.0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set table [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $type]
-    if {![regexp -start $start $table $text -> template values]} {
-      error "tile clock: no $type on the tile's clk pin"
-    }
-    set axis [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template]
-    regexp $axis $text -> index
-    set sum [expr {$sum + [table_value $index $values $slew]}]
-  }
-  return [expr {$sum / 2}]
-}
-
+# registers (min and max clock tree path); tile_insertion (clock_balance.tcl)
+# takes their midpoint at the branch slew, which stands for the tile's own
+# tree. It is scaled by the late cell derate, because the arrivals below
+# are late ones.
 proc mean_arrival {pins} {
   set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
