@@ -114,12 +114,35 @@ foreach side {max min} {
   report_worst strip $side -to $strip_ends
 }
 
+# Clock arrivals of the strip's and the tiles' registers
+# Each register counts midway between its early and late arrival, as the
+# port budgets' mean does. The top's ECO reports the same two figures on the
+# tiles' views ("clock balance" in its log), the tiles' registers there at
+# their clk pins plus the midpoint of the view's tree.
+set clock_sums {strip {0.0 0} tile {0.0 0}}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set side [expr {[string match "gen_tile*" [get_full_name $pin]] ? "tile" : "strip"}]
+  lassign [dict get $clock_sums $side] sum count
+  set mid [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  dict set clock_sums $side [list [expr {$sum + $mid}] [expr {$count + 1}]]
+}
+lassign [dict get $clock_sums strip] strip_sum strip_count
+lassign [dict get $clock_sums tile] tile_sum tile_count
+set strip_mean [expr {$strip_sum / $strip_count}]
+set tile_mean [expr {$tile_sum / $tile_count}]
+puts [format "clock arrival strip registers %.1f ps (%d), tiles' registers %.1f ps (%d), strip %+.1f ps" \
+  $strip_mean $strip_count $tile_mean $tile_count [expr {$strip_mean - $tile_mean}]]
+puts "port budget reference [get_full_name [lindex $::outside [expr {[lsearch $::outside -reference_pin] + 1}]]]"
+
 # Flops and ports apart
 # The scan lockup latches borrow time and read 0.0 ps of setup, which hides
 # the flops and ports behind them.
 set flop_ends [all_registers -edge_triggered -data_pins]
+set sram_ends [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+  -filter "direction == input && name != clk"]
 foreach side {max min} {
   report_worst flops $side -to $flop_ends
+  report_worst srams $side -to $sram_ends
   report_worst inputs $side -from [all_inputs -no_clocks] -to $flop_ends
   report_worst outputs $side -to [all_outputs]
 }

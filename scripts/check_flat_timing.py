@@ -13,7 +13,7 @@ TILES = 16
 # timer that loses a clock leaves many more.
 UNCONSTRAINED_ALLOWED = {"func": 2 * TILES, "shift": 0}
 NUMBER = r"(-?\d+(?:\.\d+)?)"
-LEVELS = ("tile", "strip", "flops", "inputs", "outputs")
+LEVELS = ("tile", "strip", "flops", "srams", "inputs", "outputs")
 PATH = r"worst %s %s slack " + NUMBER + r" from (\S+) to (\S+)$"
 
 arguments = sys.argv[1:]
@@ -62,6 +62,8 @@ def read_run(path):
         raise Unread("tile parasitics read for %s instances, not %d" % (tiles, TILES))
     run["unannotated"] = int(line(text, r"^Found (\d+) unannotated drivers")[0])
     run["unconstrained"] = int(line(text, r"^unconstrained endpoints (\d+)$")[0])
+    run["clock"] = line(text, r"^clock arrival strip registers (%s) ps \(\d+\), tiles' registers (%s) ps \(\d+\), strip ([-+]\d+\.\d+) ps$"
+                        % (NUMBER[1:-1], NUMBER[1:-1]))
 
     for side in ("max", "min"):
         section = text.split("section %s\n" % side, 1)
@@ -129,6 +131,8 @@ for path, run in zip(log_files, runs):
     rows.append("%-6s %-6s %10.2f %11.2f %8d %10.2f %11.2f %8d %14d %9.1f"
                 % (run["mode"], run["corner"], setup["worst"], setup["total"], setup["failing"],
                    hold["worst"], hold["total"], hold["failing"], run["unconstrained"], run["seconds"]))
+    paths.append("%s %s clock arrival: strip registers %s ps, tiles' registers %s ps, strip %s ps"
+                 % ((run["mode"], run["corner"]) + tuple(run["clock"])))
     for side, check in (("max", "setup"), ("min", "hold")):
         paths.append("%s %s %s, worst %.2f ps: %s -> %s"
                      % (run["mode"], run["corner"], check, run[side]["worst"], run[side]["start"],
