@@ -313,7 +313,16 @@ clock-reference:
 	  grep -A6 -E "^(reference|worst) " build/pst_top/checks/clock_reference_$$corner.log | grep -Ev "^(--|-+)?$$"; \
 	done
 
-.PHONY: integration-figures clock-reference
+# Power of both top configurations by class and by unit, read from their
+# sign-off runs' power reports (scripts/power_classes.py). The table of the
+# Integration Notes, section 13, is its output for the runs it names.
+POWER_RUNS ?= build/signoff
+
+power-classes:
+	$(PYTHON_EXE) scripts/power_classes.py "release 1.0=$(POWER_RUNS)/pst_top=signoff/pst_top.limits.toml" \
+	  "derivative=$(POWER_RUNS)/pst_top_split=signoff/pst_top_split.limits.toml"
+
+.PHONY: integration-figures clock-reference power-classes
 
 # ==========================================================================
 # Equivalence
