@@ -48,9 +48,11 @@ step tools bash scripts/require_tools.sh
 # Sign-off of the sources
 # --------------------------------------------------------------------------
 
+# The mutant runs (about 10 minutes for the top and 4 for the tile) are left
+# to make signoff, which runs them on the tile and both configurations.
 step lock signoff lock
-step top_function signoff run signoff/pst_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
-step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_tile_function
+step top_function signoff run signoff/pst_top.toml --only lock,design,bench,coverage -j 8 --out build/ci/signoff_top_function
+step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage -j 8 --out build/ci/signoff_tile_function
 
 # --------------------------------------------------------------------------
 # Layout at full size
