@@ -29,14 +29,15 @@ pst_top,timed_endpoints,40020
 pst_top,wire_length_um,549185
 pst_top_split,bench_cycles_per_subread,1024
 pst_top_split,bench_latency_cycles,1176
-pst_top_split,cell_area_um2,6606.64
+pst_top_split,cell_area_um2,6650.26
 pst_top_split,core_area_um2,28737.1
 pst_top_split,die_area_um2,81630
 pst_top_split,excepted_endpoints,32
 pst_top_split,exceptions,3
-pst_top_split,hold_slack_ns,0.009517
+pst_top_split,hold_slack_ns,0.008141
 pst_top_split,period_ns,0.7407
+pst_top_split,power_mw,314.684
 pst_top_split,setup_slack_ns,0
 pst_top_split,synth_cells,26424
 pst_top_split,timed_endpoints,40552
-pst_top_split,wire_length_um,520552
+pst_top_split,wire_length_um,521499
