@@ -192,3 +192,8 @@ D8    The copies of a pair are equal registers,       medium    Synthesis keeps 
       The fan-out of D5 would return and the channel                                                           8 channels in the derivative's placement,
       fences would hold nothing                                                                                and its equivalence proof
 ====  ==============================================  ========  =============================================  ==========================================
+
+In release 1.2, D3's covering run is the derivative's own sign-off run: its
+locked limits give the power for fakeram_256x64 alone, so power and ir run
+there and the stand-in configuration was removed (LEYTE-PST Release 1.2
+Notes). D7's CI time is renewed in the README.

@@ -783,6 +783,10 @@ configuration. The VSS rail reads 2.30% and the VDD rail 1.27%, under the
 2.6% share, and the pad currents are derived from the measured power: 314.6
 mW over 33 VDD and 22 VSS pads against 252.6 mW over 44 and 33.
 
+From release 1.2 the derivative's own sign-off run judges power and IR on
+its own locked limits, and the stand-in is gone; the release 1.2 figures
+and the power by class are in the Integration Notes, section 13.
+
 10.6 Address and enable copies
 ------------------------------
 

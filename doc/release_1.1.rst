@@ -112,3 +112,14 @@ pst_top_split:power, :ir        not run by the derivative's own        tool: the
 - Flat timing in the router's timer.
 - No silicon exists: every figure is from the layout tools and the sign-off
   command, and the SRAMs' timing and power are estimates.
+
+6 Replaced in Release 1.2
+=========================
+
+The stand-in configuration pst_top_split_power and the rows
+pst_top_split:power and pst_top_split:ir were replaced in release 1.2 by the
+derivative's own locked limits (signoff/pst_top_split.limits.toml, which give
+the power for fakeram_256x64 alone), with which power and IR run in the
+derivative's own sign-off run. The flat-timing miss was closed at its cause
+in the same release (record "Derivative Clock Balance"). See the LEYTE-PST
+Release 1.2 Notes.

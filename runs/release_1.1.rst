@@ -170,3 +170,10 @@ router violations, DRC, LVS           0, clean, clean             0, clean, clea
   the release commit itself.
 - Flat timing in the router's timer, a second draw of mutants and any test
   for the derivative's new survivor (the testbench is held as released).
+
+Replaced in release 1.2: the stand-in configuration pst_top_split_power and
+the rows pst_top_split:power and pst_top_split:ir gave way to the
+derivative's own locked limits (signoff/pst_top_split.limits.toml), with
+which power and IR run in its own sign-off run; the flat-timing miss was
+closed at its cause (records "Derivative Clock Balance" and "Release 1.2
+Sign-Off").

@@ -167,3 +167,10 @@ the derivative's own netlist and RTL. The failures are these:
 The 3/4-of-insertion balance and a later clock for the port registers were
 not tried on the derivative. Power and IR are judged only by the stand-in
 configuration. The flat timing in the router's timer was not run.
+
+Replaced in release 1.2: the stand-in configuration pst_top_split_power and
+the rows pst_top_split:power and pst_top_split:ir gave way to the
+derivative's own locked limits (signoff/pst_top_split.limits.toml), with
+which power and IR run in its own sign-off run; the flat-timing miss was
+closed at its cause (records "Derivative Clock Balance" and "Release 1.2
+Sign-Off").
