@@ -123,7 +123,8 @@ def main() -> None:
         runs.append(read_run(Path(parts[1]), Path(parts[2])))
 
     def mw(value):
-        return f"{value:.2f}"
+        text = f"{value:.2f}"
+        return "0.00" if text == "-0.00" else text
 
     def delta(values):
         return [mw(values[-1] - values[0])] if len(values) > 1 else []
