@@ -112,15 +112,37 @@ proc port_slack {side direction} {
   return [format %.2f [get_property [lindex $paths 0] slack]]
 }
 
-set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]]]
+# Worst slack of the paths that end inside the level, at a register or a
+# macro pin, not at an output port. The port paths may differ between the
+# two constraint sets (the check below), and must not hide this figure.
+proc inner_slack {side} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set end [get_full_name [get_property $path endpoint]]
+    set port [get_ports -quiet $end]
+    if {$port eq "" || [get_property $port direction] ne "output"} {
+      return [format %.2f [get_property $path slack]]
+    }
+  }
+  if {![llength $paths]} {
+    return none
+  }
+  error "inner_slack: the [llength $paths] worst $side paths all end at output ports"
+}
+
+set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]] \
+  inner_setup [inner_slack max] inner_hold [inner_slack min]]
 foreach {label side direction} {input_setup max from input_hold min from output_setup max to output_hold min to} {
   dict set slacks $label [port_slack $side $direction]
 }
-# The worst setup and hold slack must agree within the tolerance. On the
-# port paths the hand-off SDC may be more pessimistic, because the
-# reference register of the working SDC earns common-path credit on the
-# branches that it shares with a launching register. It must never be
-# more optimistic by more than the tolerance.
+# The worst setup and hold slack of the paths inside the level must agree
+# within the tolerance. On the port paths the hand-off SDC may be more
+# pessimistic, because the reference register of the working SDC earns
+# common-path credit on the branches that it shares with a launching
+# register. It must never be more optimistic by more than the tolerance.
+# The overall worst slack is held to the same rule as the port paths where
+# the hand-off SDC's worst path of that side ends at an output port, since
+# that pessimism then sets it; else it must agree like the inner figure.
 dict for {label here} $slacks {
   set there $router(${label}_slack_ps)
   if {$here eq "none" || $there eq "none"} {
@@ -129,7 +151,8 @@ dict for {label here} $slacks {
   }
   set gap [expr {$here - $there}]
   set text [format "worst %-12s slack %8.2f ps, router on the working SDC %8.2f ps, gap %+6.2f ps" $label $here $there $gap]
-  if {$label in {setup hold}} {
+  set output_worst [expr {$label in {setup hold} && $here eq [dict get $slacks output_$label]}]
+  if {$label in {inner_setup inner_hold} || ($label in {setup hold} && !$output_worst)} {
     verdict [expr {abs($gap) <= $tolerance}] $text
   } elseif {$gap < -$tolerance} {
     puts "note $text"

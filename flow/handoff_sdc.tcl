@@ -39,7 +39,26 @@ proc port_slack {side direction} {
   return [format %.2f [get_property [lindex $paths 0] slack]]
 }
 
-set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]]]
+# Worst slack of the paths that end inside the level, at a register or a
+# macro pin, not at an output port. The port paths may differ between the
+# two constraint sets (the check below), and must not hide this figure.
+proc inner_slack {side} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set end [get_full_name [get_property $path endpoint]]
+    set port [get_ports -quiet $end]
+    if {$port eq "" || [get_property $port direction] ne "output"} {
+      return [format %.2f [get_property $path slack]]
+    }
+  }
+  if {![llength $paths]} {
+    return none
+  }
+  error "inner_slack: the [llength $paths] worst $side paths all end at output ports"
+}
+
+set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]] \
+  inner_setup [inner_slack max] inner_hold [inner_slack min]]
 foreach {label side direction} {input_setup max from input_hold min from output_setup max to output_hold min to} {
   dict set slacks $label [port_slack $side $direction]
 }
