@@ -146,6 +146,21 @@ with the launching registers and the clock port shares none. The top's
 input hold at SS reads 4.84 ps higher (49.17 against 44.33 ps), which is
 within the check's 5 ps.
 
+From release 1.2 the check also compares the worst setup and hold of the
+paths that end inside the level (not at an output port), which must agree
+within 5 ps, and holds the overall worst to the port paths' rule where the
+stand-alone worst path ends at an output. The derivative's stand-alone
+output hold read 17.57 ps at SS against 74.76 ps for the router on the
+working constraints, so that it set the overall worst hold and failed the
+former check, while the paths inside agree within 0.5 ps; the SDCs
+themselves are unchanged. Timed in OpenSTA, which the sign-off uses, the
+working constraints take the reference register on the side of the path
+(late for a setup check, early for a hold check), and read the derivative's
+outputs at +94.9 ps of setup and +92.9 ps of hold at SS on the views, so
+the stand-alone output figures are more pessimistic than the sign-off by
+about the early-late spread of the mean (75.8 ps at SS). That conversion
+was left as released.
+
 3 Outline and Orientation
 =========================
 
@@ -617,19 +632,27 @@ Figure                                Value                            Source
 signal pin span, west edge (y)        68.08 to 97.26 um, 139 pins      view LEF
 signal pin span, east edge (y)        46.38 to 97.16 um, 136 pins      view LEF
 supply straps, span (y)               1.07 to 142.57 um                view LEF
-mean clock arrival, SS / TT / FF      509.0 / 372.6 / 294.0 ps         sign-off clocks check
-port skew, SS                         23.0 ps, window 37.0 ps          sign-off clocks check
-neighbouring-tile skew, SS / TT / FF  2.1 / 3.5 / 5.0 ps, limit 15 ps              make top-check-tile-skew
-worst hold, FF                        +9.5 ps                          sign-off slack check
-flat timing, setup SS / hold FF       -6.07 ps (open) / +7.67 ps       make flat-timing
-static drop, top, worst rail          2.30% (VSS), limit 2.6%          stand-in ir check
-power, workload, TT                   314.6 mW                         stand-in power check
+mean clock arrival, SS / TT / FF      534.8 / 390.9 / 307.7 ps         sign-off clocks check
+port skew, SS                         21.6 ps, window 37.0 ps          sign-off clocks check
+clock-pin slew, TT                    43.9 ps, limit 60 ps             sign-off clocks check
+neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps  make top-check-tile-skew
+worst hold, SS / TT / FF              +31.0 / +19.1 / +8.1 ps          sign-off slack check
+flat timing, setup SS / hold FF       +9.59 ps (flops) / +10.77 ps     make flat-timing
+strip against tiles' registers, SS    -0.4 ps flat, -3.2 ps views      make flat-timing, ECO
+static drop, top, VSS / VDD           2.30% / 1.27%, limit 2.6%        sign-off ir check
+power, workload, TT                   314.7 mW (estimate)              sign-off power check
 mutants, all / control                21 of 30 (open) / 19 of 20       sign-off mutants check
 ====================================  ===============================  ========================
 
-The figures come from the release 1.1 build (record "Release 1.1 Sign-Off").
-Power and the static drop come from the stand-in configuration, because the
-derivative's own cannot run them.
+The figures come from the release 1.2 build (record "Release 1.2 Sign-Off").
+Since release 1.2 the derivative is judged on its own locked limits, which
+give the power for fakeram_256x64 alone, so power and the static drop come
+from its own sign-off run. Release 1.1 took them from a stand-in
+configuration (pst_top_split_power), which release 1.2 removed. The clock
+figures changed in release 1.2 with the balance on routed wires and one
+SRAM clock pin a leaf (record "Derivative Clock Balance"): the strip's
+registers are now clocked within a few ps of the tiles' registers at SS,
+and the hand-off SDCs count the port budgets from the new mean arrival.
 
 The chains hold 59,593 flops, the strip's 8,489 and 3,194 in each tile.
 They are stitched by place as in section 8, so their lengths and inversions
@@ -644,3 +667,59 @@ Chain    scan_in     scan_out     Length
 2        east        east         13,868
 3        east        east         16,639
 =======  ==========  ===========  ========================
+
+13.4 Power by Class
+-------------------
+
+The power of both configurations on the same workload (the bench's workload
+run, 11,680 ns at 0.74 ns, TT) is listed below by class and by unit, from
+the power reports of the release 1.2 build's sign-off runs (make
+power-classes, which reads each run's power figures, its instance list and
+the instances that its power check counts as the clock network). Both count
+each tile at its own run's 9.556 mW. Every row that includes the SRAMs is an
+estimate: their Liberty power is the fakeram view's, and the limits add
+4 mW to each SRAM on top of it.
+
+======================================  ===========  ==========  ==========
+Class (mW)                              release 1.0  derivative  difference
+======================================  ===========  ==========  ==========
+SRAMs, Liberty power (estimate)         37.64        67.75       30.11
+SRAMs, power.macro_mw added (estimate)  40.00        72.00       32.00
+tiles, from the tile's run              152.90       152.90      0.00
+clock network                           7.21         7.09        -0.12
+registers                               13.65        13.80       0.15
+combinational                           1.25         1.14        -0.11
+total (estimate)                        252.65       314.68      62.04
+of which leakage                        1.31         2.34        1.04
+SRAMs / tiles                           10 / 16      18 / 16
+workload (ns)                           11680        11680
+======================================  ===========  ==========  ==========
+
+===================  ===========  ==========  ==========
+Cells by unit (mW)   release 1.0  derivative  difference
+===================  ===========  ==========  ==========
+u_broadcast          0.90         0.89        -0.01
+u_decide             1.81         1.83        0.02
+u_egress             0.41         0.42        0.01
+u_feeder             3.79         3.83        0.05
+u_ingress            2.99         3.07        0.08
+u_reduce             3.28         3.30        0.02
+u_stream_buffer      0.44         0.43        -0.01
+clock network        7.21         7.09        -0.12
+no unit in the name  1.27         1.16        -0.11
+cells, total         22.10        22.03       -0.07
+===================  ===========  ==========  ==========
+
+The derivative's 62 mW more than release 1.0 are all in the SRAMs. Eight
+more SRAMs at the limits' 4 mW make 32 mW. The other 30 mW are the eight
+more SRAMs' own Liberty power: each fakeram reads 3.76 mW, of which 3.63 mW
+is the 1.345 pJ that its view charges to each edge of its clk pin at
+1.35 GHz, whatever ce_in does, and 0.13 mW leakage. A 64-bit half costs as
+much as a 128-bit macro under this view, so two halves a bank cost twice
+one. The clock network, the registers and the combinational cells differ by
+less than 0.2 mW each, and the pair copies in the ingress by less than 0.1
+mW, so neither the copies nor the clock tree to the halves is a defect: the
+30 mW is the derivative's cost under these views. Gating the SRAMs' clocks
+by their enables would lower both configurations' figures under this view;
+it changes release 1.0's RTL and was not made. Tiles' power, 152.9 mW, is
+the same in both.

@@ -80,4 +80,12 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
                 clean checkout
 38    top       release 1.1 build from a   sign-off      0.0         0          +9.5      0         0       6,607        Release 1.1 Sign-Off
       split     clean checkout
+39    top       ECO balance on routed      flat timing   +7.34       0          +10.4     0         0       --           Derivative Clock Balance
+      split     wires
+40    top       one SRAM clock pin a leaf  sign-off      0.0         0          +8.1      0         0       6,650        Derivative Clock Balance
+      split
+41    top       release 1.2 build from a   sign-off      0.0         0          +11.1     0         0       6,546        Release 1.2 Sign-Off
+                clean checkout
+42    top       release 1.2 build from a   sign-off      0.0         0          +8.1      0         0       6,650        Release 1.2 Sign-Off
+      split     clean checkout
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
