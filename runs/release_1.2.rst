@@ -32,6 +32,13 @@ script in a clone elsewhere was stopped after the tile's run, because the
 lock check there had no locked files to compare with and read N/A; the
 build above is the second start.
 
+The derivative's routed layout of this release (make doc-images, from the
+same routed DEF as the release build's: tiles in two rows of eight, the
+strip with the eight pairs of window-store halves and the chain state):
+
+.. image:: ../doc/images/pst_top_split.png
+   :width: 100%
+
 2 Sign-Off Lines
 ================
 
