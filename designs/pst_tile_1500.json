@@ -1,0 +1,82 @@
+{
+  "top": "pst_tile",
+  "files": [
+    "rtl/pst_clock_gate.sv",
+    "rtl/pst_cell.sv",
+    "rtl/pst_tile_reduce.sv",
+    "rtl/pst_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pst_tb",
+    "files": [
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
+      "rtl/pst_sram_256x128.sv",
+      "rtl/pst_sram_256x64.sv",
+      "rtl/pst_window_store.sv",
+      "rtl/pst_config.sv",
+      "rtl/pst_stream_buffer.sv",
+      "rtl/pst_ingress.sv",
+      "rtl/pst_feeder.sv",
+      "rtl/pst_broadcast.sv",
+      "rtl/pst_reduce.sv",
+      "rtl/pst_decide.sv",
+      "rtl/pst_egress.sv",
+      "rtl/pst_top.sv",
+      "model/pst_model_pkg.sv",
+      "tb/pst_tb_pkg.sv",
+      "tb/pst_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.gen_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=corner +seed=1",
+      "+test=hazard +seed=1",
+      "+test=reset +seed=1",
+      "+test=config +seed=1",
+      "+test=malformed +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=scoring +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=sweep +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pst_tile_1500.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/interface.rst",
+      "doc/plan.rst"
+    ]
+  }
+}
