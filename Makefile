@@ -35,28 +35,30 @@ liberty = $(foreach vt,$(1),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBU
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)))
 
-# synthesis_rules DESIGN, RTL_FILES, PARAMETERS
+# synthesis_rules CONFIG, RTL_FILES, PARAMETERS: the tile (module pst_tile)
+# in build/CONFIG, constrained by constraints/CONFIG.sdc
 define synthesis_rules
 $(BUILD)/$(1)/synth.sum: $(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(3))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
-	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_PARAMS="$(3)" SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_TOP=pst_tile SYNTH_FILES="$(2)" SYNTH_PARAMS="$(3)" SYNTH_SDC=constraints/$(1).sdc \
 	SYNTH_NETLIST=$$@ SYNTH_LIBS="$(call liberty,RVT LVT)" SIGNOFF_MODE=func THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/synth.log
 endef
 
-# layout_stage DESIGN, STAGE, PREVIOUS_OUTPUT
+# layout_stage CONFIG, STAGE, PREVIOUS_OUTPUT: settings from
+# flow/CONFIG.settings.tcl
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(3) flow/$(2).tcl flow/setup.tcl flow/$(1).settings.tcl constraints/$(1).sdc tools/tools.mk $(PNR_HOOKS) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1).sdc \
+	DESIGN=pst_tile $(if $(filter-out pst_tile,$(1)),CONFIG=$(1) )BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1).sdc \
 	THREADS=$(PNR_THREADS) $(PNR) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log
 endef
 
-# layout_chain DESIGN, STAGES: each stage reads the database of the one before.
+# layout_chain CONFIG, STAGES: each stage reads the database of the one before.
 define layout_chain
 $(eval previous := $(BUILD)/$(1)/synth.v)
 $(foreach stage,$(2),$(eval $(call layout_stage,$(1),$(stage),$(previous)))$(eval previous := $(BUILD)/$(1)/$(stage).odb))
@@ -106,49 +108,68 @@ TILE_RTL    := rtl/pst_clock_gate.sv rtl/pst_cell.sv rtl/pst_tile_reduce.sv rtl/
 TILE_PARAMS ?=
 TILE_STAGES := floorplan taps grid scan_swap place_global scan_stitch repair place_detail \
                clock_tree route_global route_detail fill final
-TILE        := $(BUILD)/pst_tile
 
-$(eval $(call synthesis_rules,pst_tile,$(TILE_RTL),$(TILE_PARAMS)))
-$(eval $(call layout_chain,pst_tile,$(TILE_STAGES)))
+# TILE_CONFIG names the tile that the tile targets build: pst_tile, the
+# released tile at 1.35 GHz, or pst_tile_1500, the speed grade at 1.5 GHz.
+# Both are the module pst_tile from the same RTL, each with its own build
+# folder, constraints and layout settings. The rules of both always exist,
+# since each top reads its own tile.
+TILE_CONFIGS := pst_tile pst_tile_1500
+TILE_CONFIG  ?= pst_tile
+ifeq ($(filter $(TILE_CONFIG),$(TILE_CONFIGS)),)
+$(error TILE_CONFIG is $(TILE_CONFIG), not one of $(TILE_CONFIGS))
+endif
+TILE     := $(BUILD)/$(TILE_CONFIG)
+TILE_SDC := constraints/$(TILE_CONFIG).sdc
+
+# Views of a tile, one session a corner
+tile_views = $(1)/pst_tile.lef $(1)/pst_tile.spef $(1)/pst_tile_SS.lib $(1)/pst_tile_TT.lib $(1)/pst_tile_FF.lib
+
+# tile_rules CONFIG
+define tile_rules
+$(eval $(call synthesis_rules,$(1),$(TILE_RTL),$(TILE_PARAMS)))
+$(eval $(call layout_chain,$(1),$(TILE_STAGES)))
 
 # The DEF files are written by the stages beside their databases, so what
 # is made from them depends on the database.
-$(TILE)/placed.png: $(TILE)/place_detail.odb flow/image.tcl
-	$(call picture,$(TILE)/placed.def,$@)
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/place_detail.odb flow/image.tcl
+	$$(call picture,$(BUILD)/$(1)/placed.def,$$@)
 
-$(TILE)/final.png: $(TILE)/final.odb flow/image.tcl
-	$(call picture,$(TILE)/final.def,$@)
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/image.tcl
+	$$(call picture,$(BUILD)/$(1)/final.def,$$@)
 
-$(TILE)/final.gds: $(TILE)/final.odb flow/gds.py
-	$(call stream,$(TILE)/final.def,pst_tile,$@)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py
+	$$(call stream,$(BUILD)/$(1)/final.def,pst_tile,$$@)
 
-# Views, one session a corner. Every view is a target of the one rule, so
-# that none is taken from an older database.
-TILE_VIEWS := $(TILE)/pst_tile.lef $(TILE)/pst_tile.spef $(TILE)/pst_tile_SS.lib $(TILE)/pst_tile_TT.lib \
-              $(TILE)/pst_tile_FF.lib
+# Every view is a target of the one rule, so that none is taken from an
+# older database.
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/final.odb flow/views.tcl flow/setup.tcl constraints/$(1).sdc $(PNR_HOOKS) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 
-$(TILE)/views.sum: $(TILE)/final.odb flow/views.tcl flow/setup.tcl constraints/pst_tile.sdc $(PNR_HOOKS) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^))
-
-$(TILE_VIEWS) &: $(TILE)/views.sum
+$(call tile_views,$(BUILD)/$(1)) &: $(BUILD)/$(1)/views.sum
 	for corner in SS TT FF; do \
-	  DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc VIEW_CORNER=$$corner \
-	  THREADS=$(PNR_THREADS) $(PNR) flow/views.tcl 2>&1 | tee $(TILE)/views_$$corner.log || exit 1; \
+	  DESIGN=pst_tile $(if $(filter-out pst_tile,$(1)),CONFIG=$(1) )BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc VIEW_CORNER=$$$$corner \
+	  THREADS=$(PNR_THREADS) $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/views_$$$$corner.log || exit 1; \
 	done
 
 # Hand-off constraints from the routed database, and their check
+$(HANDOFF_CASES:%=$(BUILD)/$(1)/pst_tile_%.sdc): $(BUILD)/$(1)/pst_tile_%.sdc: $(BUILD)/$(1)/final.odb flow/handoff_sdc.tcl \
+    flow/setup.tcl constraints/$(1).sdc $(PNR_HOOKS)
+	HANDOFF_LEVEL=pst_tile HANDOFF_MODE=$$(call mode_of,$$*) HANDOFF_CORNER=$$(call corner_of,$$*) HANDOFF_SDC=$$@ \
+	DESIGN=pst_tile $(if $(filter-out pst_tile,$(1)),CONFIG=$(1) )BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc THREADS=$(PNR_THREADS) \
+	$(PNR) flow/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_sdc_$$*.log 2>&1 || { tail $(BUILD)/$(1)/handoff_sdc_$$*.log; exit 1; }
+	grep -E "^(working|mean|tree)" $(BUILD)/$(1)/handoff_sdc_$$*.log
+
+$(HANDOFF_CASES:%=$(BUILD)/$(1)/pst_tile_%.check): $(BUILD)/$(1)/pst_tile_%.check: $(BUILD)/$(1)/pst_tile_%.sdc \
+    $(BUILD)/$(1)/final.odb $(call tile_views,$(BUILD)/$(1)) flow/handoff_check.tcl
+	$$(call handoff_check,pst_tile,$$*,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/pst_tile.spef,)
+endef
+
+$(foreach config,$(TILE_CONFIGS),$(eval $(call tile_rules,$(config))))
+
+TILE_VIEWS  := $(call tile_views,$(TILE))
 TILE_SDCS   := $(HANDOFF_CASES:%=$(TILE)/pst_tile_%.sdc)
 TILE_CHECKS := $(HANDOFF_CASES:%=$(TILE)/pst_tile_%.check)
-
-$(TILE_SDCS): $(TILE)/pst_tile_%.sdc: $(TILE)/final.odb flow/handoff_sdc.tcl flow/setup.tcl constraints/pst_tile.sdc \
-    $(PNR_HOOKS)
-	HANDOFF_LEVEL=pst_tile HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) HANDOFF_SDC=$@ \
-	DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc THREADS=$(PNR_THREADS) \
-	$(PNR) flow/handoff_sdc.tcl > $(TILE)/handoff_sdc_$*.log 2>&1 || { tail $(TILE)/handoff_sdc_$*.log; exit 1; }
-	grep -E "^(working|mean|tree)" $(TILE)/handoff_sdc_$*.log
-
-$(TILE_CHECKS): $(TILE)/pst_tile_%.check: $(TILE)/pst_tile_%.sdc $(TILE)/final.odb $(TILE_VIEWS) flow/handoff_check.tcl
-	$(call handoff_check,pst_tile,$*,$(TILE)/final.v,$(TILE)/pst_tile.spef,)
 
 all: tile
 
@@ -162,12 +183,12 @@ tile-sdc: $(TILE_CHECKS)
 STAGE ?= place_detail
 MODE  ?= func
 tile-report: $(TILE)/$(STAGE).odb
-	DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc REPORT_STAGE=$(STAGE) REPORT_MODE=$(MODE) \
+	DESIGN=pst_tile CONFIG=$(TILE_CONFIG) BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC) REPORT_STAGE=$(STAGE) REPORT_MODE=$(MODE) \
 	THREADS=$(PNR_THREADS) $(PNR) flow/report.tcl 2>&1 | tee $(TILE)/report_$(STAGE)_$(MODE).log
 
 # Fan-out of the receive and clone registers, counted through buffers.
 tile-check-fanout: $(TILE)/final.odb
-	DESIGN=pst_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/pst_tile.sdc CHECK_STAGE=final FANOUT_LIMIT=32 \
+	DESIGN=pst_tile CONFIG=$(TILE_CONFIG) BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC) CHECK_STAGE=final FANOUT_LIMIT=32 \
 	THREADS=$(PNR_THREADS) $(PNR) flow/check_fanout.tcl 2>&1 | tee $(TILE)/check_fanout.log
 
 tile-clean:
@@ -184,32 +205,44 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from the committed sources to GDS, then the sign-off runs and
-# the project's own checks, for the tile and both top configurations:
-# release 1.0 (pst_top) and the split-bank derivative (pst_top_split). The
-# tile is judged first, because each top's levels check reads its run; the
-# two tops are then judged side by side, each on its own locked limits.
-# Every check runs on each configuration, and any failure fails.
+# the project's own checks, for both tiles and the three top configurations:
+# release 1.0 (pst_top), the split-bank derivative (pst_top_split) and its
+# speed grade at 1.5 GHz (pst_top_split_1500). The tiles are judged first,
+# because each top's levels check reads its tile's run; the tops are then
+# judged side by side, each on its own locked limits. Every check runs on
+# each configuration, and any failure fails.
 TILE_CHECKS_OWN := tile-check-targets tile-check-fanout check-floorplan-tile check-loop-depth-tile scan-shift-tile
 TOP_CHECKS_OWN  := check-floorplan-top top-check-fanout check-slvt check-loop-depth-top scan-shift-top check-xstate \
                    check-invariants flat-timing top-check-tile-skew check-power-sources
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 5
 
-signoff: tile
-	$(MAKE) --no-print-directory TOP_CONFIG=pst_top top top-views
-	$(MAKE) --no-print-directory TOP_CONFIG=pst_top_split top top-views
+signoff:
+	for config in $(TILE_CONFIGS); do \
+	  $(MAKE) --no-print-directory TILE_CONFIG=$$config tile || exit 1; \
+	done
+	for config in $(TOP_CONFIGS); do \
+	  $(MAKE) --no-print-directory TOP_CONFIG=$$config top top-views || exit 1; \
+	done
 	status=0; \
-	signoff run signoff/pst_tile.toml -j $(PNR_THREADS) || status=1; \
+	for config in $(TILE_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j 7 > $(BUILD)/signoff_$$config.log 2>&1 & \
+	done; \
+	for run in $(TILE_CONFIGS); do \
+	  wait -n || status=1; \
+	done; \
 	for config in $(TOP_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$$config.log 2>&1 & \
 	done; \
 	for run in $(TOP_CONFIGS); do \
 	  wait -n || status=1; \
 	done; \
-	for run in $(TOP_CONFIGS); do \
+	for run in $(TILE_CONFIGS) $(TOP_CONFIGS); do \
 	  tail -n 40 $(BUILD)/signoff_$$run.log; \
 	done; \
-	for check in $(TILE_CHECKS_OWN); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	for config in $(TILE_CONFIGS); do \
+	  for check in $(TILE_CHECKS_OWN); do \
+	    $(MAKE) --no-print-directory TILE_CONFIG=$$config $$check || { echo "FAIL $$check ($$config)"; status=1; }; \
+	  done; \
 	done; \
 	for config in $(TOP_CONFIGS); do \
 	  for check in $(TOP_CHECKS_OWN); do \
@@ -237,21 +270,33 @@ check-power-sources:
 # their checksums.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TILE)/final.odb $(TILE)/final.gds $(TILE_VIEWS) $(TILE_CHECKS) scripts/handoff_manifest.py
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pst_tile
-	cp $(TILE)/final.gds $(HANDOFF)/pst_tile/pst_tile.gds
-	cp $(TILE)/final.v $(HANDOFF)/pst_tile/pst_tile.v
-	cp $(TILE_VIEWS) $(TILE_SDCS) $(HANDOFF)/pst_tile/
-	$(MAKE) --no-print-directory scan-shift-tile
-	cp $(SCAN_BUILD)/tile/chain_map.txt $(HANDOFF)/pst_tile/pst_tile_scan_chains.txt
+tile_handoff_files = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(call tile_views,$(BUILD)/$(1)) \
+  $(HANDOFF_CASES:%=$(BUILD)/$(1)/pst_tile_%.check)
+
+handoff: $(foreach config,$(TILE_CONFIGS),$(call tile_handoff_files,$(config))) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for config in $(TILE_CONFIGS); do \
+	  $(MAKE) --no-print-directory TILE_CONFIG=$$config handoff-tile || exit 1; \
+	done
 	for config in $(TOP_CONFIGS); do \
 	  $(MAKE) --no-print-directory TOP_CONFIG=$$config handoff-top || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) \
-	  --level pst_tile $(TILE)/final.odb $(BUILD)/signoff/pst_tile/report.json \
+	  $(foreach config,$(TILE_CONFIGS),--level $(config) $(BUILD)/$(config)/final.odb $(BUILD)/signoff/$(config)/report.json) \
 	  $(foreach config,$(TOP_CONFIGS),--level $(config) build/$(config)/final.$(PNR_DB_EXT) $(BUILD)/signoff/$(config)/report.json) \
-	  --checks $(TILE_CHECKS) $(foreach config,$(TOP_CONFIGS),$(HANDOFF_CASES:%=build/$(config)/views/pst_top_%.check))
+	  --checks $(foreach config,$(TILE_CONFIGS),$(HANDOFF_CASES:%=$(BUILD)/$(config)/pst_tile_%.check)) \
+	  $(foreach config,$(TOP_CONFIGS),$(HANDOFF_CASES:%=build/$(config)/views/pst_top_%.check))
 	ls -l $(HANDOFF)/*
+
+# One tile's views, in a folder of its configuration's name. The module is
+# pst_tile in both, so the files keep that name.
+handoff-tile: $(call tile_handoff_files,$(TILE_CONFIG))
+	mkdir -p $(HANDOFF)/$(TILE_CONFIG)
+	cp $(TILE)/final.gds $(HANDOFF)/$(TILE_CONFIG)/pst_tile.gds
+	cp $(TILE)/final.v $(HANDOFF)/$(TILE_CONFIG)/pst_tile.v
+	cp $(TILE_VIEWS) $(TILE_SDCS) $(HANDOFF)/$(TILE_CONFIG)/
+	$(MAKE) --no-print-directory scan-shift-tile
+	cp $(SCAN_BUILD)/$(SCAN_TILE_RUN)/chain_map.txt $(HANDOFF)/$(TILE_CONFIG)/pst_tile_scan_chains.txt
 
 # One top configuration's views, in a folder of its name. The module is
 # pst_top in both, so the files keep that name.
@@ -264,15 +309,18 @@ handoff-top: $(TOP_BUILD)/final.$(PNR_DB_EXT) $(TOP_BUILD)/final.gds $(TOP_VIEW_
 
 # Small layout pictures for the documents, scaled from the routed views, and
 # the derivative's global-route crowding over its outline.
-doc-images: $(TILE)/final.png build/pst_top/final.png build/pst_top_split/final.png build/pst_top_split/route_global.odb
-	convert $(TILE)/final.png -resize 600x doc/images/pst_tile.png
+doc-images: build/pst_tile/final.png build/pst_tile_1500/final.png build/pst_top/final.png build/pst_top_split/final.png \
+    build/pst_top_split_1500/final.png build/pst_top_split/route_global.odb
+	convert build/pst_tile/final.png -resize 600x doc/images/pst_tile.png
+	convert build/pst_tile_1500/final.png -resize 600x doc/images/pst_tile_1500.png
 	convert build/pst_top/final.png -resize 800x doc/images/pst_top.png
 	convert build/pst_top_split/final.png -resize 800x doc/images/pst_top_split.png
+	convert build/pst_top_split_1500/final.png -resize 800x doc/images/pst_top_split_1500.png
 	$(PYTHON_EXE) scripts/congestion_map.py build/pst_top_split/congestion.rpt build/pst_top_split/route_global.def \
 	  build/pst_top_split/congestion.ppm
 	convert build/pst_top_split/congestion.ppm doc/images/pst_top_split_congestion.png
 
-.PHONY: ci signoff power-sources check-power-sources handoff handoff-top doc-images
+.PHONY: ci signoff power-sources check-power-sources handoff handoff-tile handoff-top doc-images
 
 # ==========================================================================
 # Worked records
@@ -320,7 +368,8 @@ POWER_RUNS ?= build/signoff
 
 power-classes:
 	$(PYTHON_EXE) scripts/power_classes.py "release 1.0=$(POWER_RUNS)/pst_top=signoff/pst_top.limits.toml" \
-	  "derivative=$(POWER_RUNS)/pst_top_split=signoff/pst_top_split.limits.toml"
+	  "derivative=$(POWER_RUNS)/pst_top_split=signoff/pst_top_split.limits.toml" \
+	  "grade=$(POWER_RUNS)/pst_top_split_1500=signoff/pst_top_split_1500.limits.toml"
 
 .PHONY: integration-figures clock-reference power-classes
 

@@ -31,23 +31,27 @@ define loop_depth
 	$(PYTHON_EXE) scripts/check_loop_depth.py $(1) $(3) $(4) --kit $(CHECK_NLDM) 2>&1 | tee -a $(2)/report.txt
 endef
 
+# The tile's checks judge the tile of TILE_CONFIG, in a folder of its own
+# for the grade.
+LOOP_TILE = $(LOOP_BUILD)/$(if $(filter pst_tile,$(TILE_CONFIG)),tile,$(TILE_CONFIG))
+
 check-loop-depth-tile:
-	mkdir -p $(LOOP_BUILD)/tile
-	cp build/pst_tile/final.v $(LOOP_BUILD)/tile/pst_tile.v
-	$(call loop_depth,tile,$(LOOP_BUILD)/tile,$(LOOP_BUILD)/tile/pst_tile.v)
+	mkdir -p $(LOOP_TILE)
+	cp $(TILE)/final.v $(LOOP_TILE)/pst_tile.v
+	$(call loop_depth,tile,$(LOOP_TILE),$(LOOP_TILE)/pst_tile.v)
 
 LOOP_TOP := $(LOOP_BUILD)/$(TOP_CONFIG)
 
 check-loop-depth-top:
 	mkdir -p $(LOOP_TOP)/top
-	cp build/pst_tile/final.v $(LOOP_TOP)/top/pst_tile.v
+	cp $(TILE_BUILD)/final.v $(LOOP_TOP)/top/pst_tile.v
 	cp $(TOP_BUILD)/final.v $(LOOP_TOP)/top/pst_top.v
 	$(call loop_depth,top,$(LOOP_TOP)/top,$(LOOP_TOP)/top/pst_top.v,--tile-netlist $(LOOP_TOP)/top/pst_tile.v)
 
 # Expected to fail: one stage 1 register of g_cell[4] replaced by an inverter.
 check-loop-depth-bypass:
 	mkdir -p $(LOOP_BUILD)/bypass
-	cp build/pst_tile/final.v $(LOOP_BUILD)/bypass/final.v
+	cp $(TILE)/final.v $(LOOP_BUILD)/bypass/final.v
 	$(PYTHON_EXE) scripts/damage_netlist.py bypass $(LOOP_BUILD)/bypass/final.v $(LOOP_BUILD)/bypass/pst_tile.v \
 	  --instance '$(LOOP_BYPASS)'
 	$(call loop_depth,tile,$(LOOP_BUILD)/bypass,$(LOOP_BUILD)/bypass/pst_tile.v)
@@ -55,7 +59,7 @@ check-loop-depth-bypass:
 # Expected to fail: a register added at the turn, from tile 7 into tile 8.
 check-loop-depth-extra:
 	mkdir -p $(LOOP_TOP)/extra
-	cp build/pst_tile/final.v $(LOOP_TOP)/extra/pst_tile.v
+	cp $(TILE_BUILD)/final.v $(LOOP_TOP)/extra/pst_tile.v
 	cp $(TOP_BUILD)/final.v $(LOOP_TOP)/extra/final.v
 	$(PYTHON_EXE) scripts/damage_netlist.py insert $(LOOP_TOP)/extra/final.v $(LOOP_TOP)/extra/pst_top.v $(LOOP_EXTRA)
 	$(call loop_depth,top,$(LOOP_TOP)/extra,$(LOOP_TOP)/extra/pst_top.v,--tile-netlist $(LOOP_TOP)/extra/pst_tile.v)
@@ -81,7 +85,7 @@ check-xstate check-xstate-short-reset: SIM_THREADS = $(CHECK_THREADS)
 
 check-xstate:
 	$(call xcheck,rtl,rtl,$(XCHECK_RTL))
-	$(call xcheck,netlist,netlist,--top-netlist $(TOP_BUILD)/final.v --tile-netlist build/pst_tile/final.v)
+	$(call xcheck,netlist,netlist,--top-netlist $(TOP_BUILD)/final.v --tile-netlist $(TILE_BUILD)/final.v)
 
 # Expected to fail: rst_n low for one cycle less than the minimum.
 check-xstate-short-reset:
@@ -94,19 +98,19 @@ check-xstate-short-reset:
 # ==========================================================================
 
 tile-check-targets:
-	$(PYTHON_EXE) scripts/check_tile_targets.py pst_tile build/pst_tile/final.log build/pst_tile/final.def
+	$(PYTHON_EXE) scripts/check_tile_targets.py pst_tile $(TILE)/final.log $(TILE)/final.def
 
 check-floorplan-tile:
-	$(PYTHON_EXE) scripts/check_floorplan.py tile build/pst_tile/placed.def flow/pst_tile.settings.tcl
+	$(PYTHON_EXE) scripts/check_floorplan.py tile $(TILE)/placed.def flow/$(TILE_CONFIG).settings.tcl
 
 # floorplan_top DEF, CONFIGURATION
 floorplan_top = $(PYTHON_EXE) scripts/check_floorplan.py top $(1) flow/top/settings.tcl \
-  --config flow/top/$(2).config.tcl --tile-lef build/pst_tile/pst_tile.lef
+  --config flow/top/$(2).config.tcl --tile-lef $(TILE_BUILD)/pst_tile.lef
 
 check-floorplan-top:
 	$(call floorplan_top,$(TOP_BUILD)/place.def,$(TOP_CONFIG))
 
-TOP_CROSSED := $(filter-out $(TOP_CONFIG),$(TOP_CONFIGS))
+TOP_CROSSED := $(if $(filter pst_top,$(TOP_CONFIG)),pst_top_split,pst_top)
 
 # Expected to fail: the other configuration's placed DEF judged as this one
 # (by default the derivative's against release 1.0).
@@ -136,7 +140,7 @@ endef
 top-check-fanout:
 	mkdir -p $(FANOUT_BUILD)/top
 	cp $(TOP_BUILD)/final.v $(FANOUT_BUILD)/top/pst_top.v
-	cp build/pst_tile/pst_tile_TT.lib $(FANOUT_BUILD)/top/pst_tile_TT.lib
+	cp $(TILE_BUILD)/pst_tile_TT.lib $(FANOUT_BUILD)/top/pst_tile_TT.lib
 	$(call top_fanout,$(FANOUT_BUILD)/top,$(FANOUT_BUILD)/top/pst_top.v)
 
 # Expected to fail: the phase tree bypassed, so that the feeder's phase
@@ -144,7 +148,7 @@ top-check-fanout:
 top-check-fanout-broken:
 	mkdir -p $(FANOUT_BUILD)/broken
 	cp $(TOP_BUILD)/final.v $(FANOUT_BUILD)/broken/final.v
-	cp build/pst_tile/pst_tile_TT.lib $(FANOUT_BUILD)/broken/pst_tile_TT.lib
+	cp $(TILE_BUILD)/pst_tile_TT.lib $(FANOUT_BUILD)/broken/pst_tile_TT.lib
 	$(PYTHON_EXE) scripts/damage_netlist.py bypass $(FANOUT_BUILD)/broken/final.v $(FANOUT_BUILD)/broken/pst_top.v \
 	  $(addprefix --instance ,$(FANOUT_PHASE_TREE)) > $(FANOUT_BUILD)/broken/damage.txt
 	$(call top_fanout,$(FANOUT_BUILD)/broken,$(FANOUT_BUILD)/broken/pst_top.v)
@@ -164,14 +168,14 @@ endef
 check-slvt:
 	mkdir -p $(SLVT_BUILD)/block
 	cp $(TOP_BUILD)/final.def $(SLVT_BUILD)/block/pst_top.def
-	cp build/pst_tile/final.def $(SLVT_BUILD)/block/pst_tile.def
+	cp $(TILE_BUILD)/final.def $(SLVT_BUILD)/block/pst_tile.def
 	$(call slvt,$(SLVT_BUILD)/block)
 
 # Expected to fail: every RVT cell of the tile renamed to its SLVT twin.
 check-slvt-broken:
 	mkdir -p $(SLVT_BUILD)/broken
 	cp $(TOP_BUILD)/final.def $(SLVT_BUILD)/broken/pst_top.def
-	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' build/pst_tile/final.def > $(SLVT_BUILD)/broken/pst_tile.def
+	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(TILE_BUILD)/final.def > $(SLVT_BUILD)/broken/pst_tile.def
 	$(call slvt,$(SLVT_BUILD)/broken)
 
 .PHONY: check-slvt check-slvt-broken

@@ -38,12 +38,12 @@ endef
 flat_summed = grep -q "^$$(sha256sum < $(3) | cut -c1-64)  $(2)$$" $(1)
 
 $(FLAT_COPIES) &: FORCE
-	$(call flat_copy,$(BUILD)/pst_tile,pst_tile,$(FLAT_TILE_FILES))
+	$(call flat_copy,$(TILE_BUILD),pst_tile,$(FLAT_TILE_FILES))
 	$(call flat_copy,$(TOP_BUILD),pst_top,$(FLAT_TOP_FILES))
-	@$(call flat_summed,$(BUILD)/pst_tile/views.sum,$(BUILD)/pst_tile/final.odb,$(FLAT)/inputs/pst_tile/final.odb) || \
-	  { echo "$(BUILD)/pst_tile: views not made from this final database"; exit 1; }
+	@$(call flat_summed,$(TILE_BUILD)/views.sum,$(TILE_BUILD)/final.odb,$(FLAT)/inputs/pst_tile/final.odb) || \
+	  { echo "$(TILE_BUILD): views not made from this final database"; exit 1; }
 	@for file in $(filter-out final.%,$(FLAT_TILE_FILES)); do \
-	  $(call flat_summed,$(TOP_BUILD)/final.sum,$(BUILD)/pst_tile/$$file,$(FLAT)/inputs/pst_tile/$$file) || \
+	  $(call flat_summed,$(TOP_BUILD)/final.sum,$(TILE_BUILD)/$$file,$(FLAT)/inputs/pst_tile/$$file) || \
 	  { echo "$(TOP_BUILD): final stage not built on the tile's $$file"; exit 1; }; \
 	done
 
@@ -67,7 +67,7 @@ FLAT_JOBS        ?= 3
 FLAT_STA_THREADS ?= 1
 
 FLAT_INPUTS := $(FLAT)/pst_top.spef $(FLAT)/pst_tile.spef $(FLAT)/inputs/pst_top/final.v \
-               $(FLAT)/inputs/pst_tile/final.v constraints/pst_top.sdc
+               $(FLAT)/inputs/pst_tile/final.v $(TOP_SDC)
 
 # A run that crashes keeps its log for the summary, dated back so that the
 # next make runs it again.
@@ -75,7 +75,7 @@ FLAT_INPUTS := $(FLAT)/pst_top.spef $(FLAT)/pst_tile.spef $(FLAT)/inputs/pst_top
 define flat_run
 $(FLAT)/$(1)/$(2)_$(3).log: $(FLAT_INPUTS) flow/$(4)
 	@mkdir -p $(FLAT)/$(1)
-	{ FLAT_DIR=$(FLAT) FLAT_CORNER=$(3) SIGNOFF_MODE=$(2) SDC_FILE=constraints/pst_top.sdc \
+	{ FLAT_DIR=$(FLAT) FLAT_CORNER=$(3) SIGNOFF_MODE=$(2) SDC_FILE=$(TOP_SDC) \
 	  THREADS=$(6) $(5) flow/$(4); echo "exit status $$$$?"; } > $$@ 2>&1
 	@tail -n 2 $$@
 	@grep -q "^exit status 0$$$$" $$@ || touch -d @0 $$@
@@ -110,16 +110,18 @@ flat-timing-router: $(FLAT_ROUTER_LOGS)
 # flat_abstract MODE, CORNER
 define flat_abstract
 $(FLAT)/abstract_$(1)_$(2).log: $(FLAT_COPIES) flow/top/report.tcl $(TOP_SCRIPTS)
-	TOP_BUILD=$(FLAT)/inputs/pst_top TILE_BUILD=$(FLAT)/inputs/pst_tile SDC_FILE=constraints/pst_top.sdc \
+	TOP_BUILD=$(FLAT)/inputs/pst_top TILE_BUILD=$(FLAT)/inputs/pst_tile SDC_FILE=$(TOP_SDC) \
 	REPORT_STAGE=final REPORT_CORNER=$(2) SIGNOFF_MODE=$(1) THREADS=$(FLAT_THREADS) \
 	$(PNR) flow/top/report.tcl 2>&1 | tee $$@.new && mv $$@.new $$@
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_abstract,$(mode),$(corner)))))
 
+FLAT_TILE_CONFIG := $(notdir $(TILE_BUILD))
+
 $(FLAT)/tile_alone_%.log: $(addprefix $(FLAT)/inputs/pst_tile/,$(FLAT_TILE_FILES)) flow/report.tcl flow/setup.tcl \
-    flow/pst_tile.settings.tcl constraints/pst_tile.sdc
-	DESIGN=pst_tile BUILD_DIR=$(FLAT)/inputs/pst_tile SDC_FILE=constraints/pst_tile.sdc REPORT_STAGE=final \
+    flow/$(FLAT_TILE_CONFIG).settings.tcl constraints/$(FLAT_TILE_CONFIG).sdc
+	DESIGN=pst_tile CONFIG=$(FLAT_TILE_CONFIG) BUILD_DIR=$(FLAT)/inputs/pst_tile SDC_FILE=constraints/$(FLAT_TILE_CONFIG).sdc REPORT_STAGE=final \
 	REPORT_MODE=$* THREADS=$(FLAT_THREADS) $(PNR) flow/report.tcl 2>&1 | tee $@.new && mv $@.new $@
 
 flat-compare: $(foreach mode,$(FLAT_MODES),$(FLAT)/tile_alone_$(mode).log \

@@ -35,6 +35,9 @@ set row_height 0.27
 set row_pair [expr {2 * $row_height}]
 set core_height [expr {$row_pair * round(sqrt($core_area / $settings(aspect)) / $row_pair)}]
 set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[info exists settings(core_size)]} {
+  lassign $settings(core_size) core_width core_height
+}
 set margin $settings(core_margin)
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

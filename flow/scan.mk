@@ -3,7 +3,7 @@
 # ==========================================================================
 
 SCAN_BUILD   := build/scan
-SCAN_TILE    := build/pst_tile/final.v
+SCAN_TILE     = $(TILE)/final.v
 SCAN_TOP     := $(TOP_BUILD)/final.v
 SCAN_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SRAMS   := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
@@ -22,9 +22,13 @@ define scan_shift
 	  2>&1 | tee $(SCAN_BUILD)/$(2).log
 endef
 
-scan-shift-tile:
-	$(call scan_shift,tile,tile)
+# The tile of TILE_CONFIG alone, and the top with its own tile
+SCAN_TILE_RUN = $(if $(filter pst_tile,$(TILE_CONFIG)),tile,$(TILE_CONFIG))
 
+scan-shift-tile:
+	$(call scan_shift,tile,$(SCAN_TILE_RUN))
+
+scan-shift-top: SCAN_TILE = $(TILE_BUILD)/final.v
 scan-shift-top:
 	$(call scan_shift,top,$(TOP_CONFIG),--top-netlist $(SCAN_TOP) --sram-models $(SCAN_SRAMS))
 

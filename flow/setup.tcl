@@ -7,7 +7,13 @@ set build    $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
-source [file dirname [info script]]/$design.settings.tcl
+# CONFIG names the settings when they are not the design's own (the speed
+# grade pst_tile_1500 of pst_tile).
+set config $design
+if {[info exists ::env(CONFIG)]} {
+  set config $::env(CONFIG)
+}
+source [file dirname [info script]]/$config.settings.tcl
 set_thread_count $::env(THREADS)
 
 # Options that only the present router takes come from its hook file.

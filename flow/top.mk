@@ -8,13 +8,18 @@
 # has its own build folder, design description, sign-off configuration and
 # layout settings (flow/top/CONFIG.config.tcl). The tile is shared.
 TOP_CONFIG  ?= pst_top
-TOP_CONFIGS := pst_top pst_top_split
+TOP_CONFIGS := pst_top pst_top_split pst_top_split_1500
 ifeq ($(filter $(TOP_CONFIG),$(TOP_CONFIGS)),)
 $(error TOP_CONFIG is $(TOP_CONFIG), not one of $(TOP_CONFIGS))
 endif
-TOP_DEFINES := $(if $(filter pst_top_split,$(TOP_CONFIG)),PST_SPLIT_BANKS)
+TOP_DEFINES := $(if $(filter pst_top_split%,$(TOP_CONFIG)),PST_SPLIT_BANKS)
 TOP_BUILD   := build/$(TOP_CONFIG)
-TILE_BUILD  := build/pst_tile
+
+# pst_top_split_1500 is the derivative's speed grade at 1.5 GHz: its own
+# constraints, and the grade's tile.
+TOP_GRADE   := $(filter %_1500,$(TOP_CONFIG))
+TOP_SDC     := constraints/$(if $(TOP_GRADE),$(TOP_CONFIG),pst_top).sdc
+TILE_BUILD  := build/$(if $(TOP_GRADE),pst_tile_1500,pst_tile)
 export TOP_CONFIG
 TOP_KIT     := $(FLOW_HOME)/platforms/asap7
 
@@ -25,7 +30,7 @@ TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64
 TOP_SRAMS   := $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
 TOP_TILE    := $(TILE_BUILD)/pst_tile.lef $(TILE_BUILD)/pst_tile_SS.lib $(TILE_BUILD)/pst_tile_FF.lib \
                $(TILE_BUILD)/pst_tile_TT.lib
-TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/$(TOP_CONFIG).config.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl constraints/pst_top.sdc tools/tools.mk
+TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/$(TOP_CONFIG).config.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl $(TOP_SDC) tools/tools.mk
 
 # ==========================================================================
 # Synthesis
@@ -33,12 +38,12 @@ TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/$(TOP_CONFIG).c
 
 # The tile is a black box, bound to its slow Liberty view. Macros' views go
 # last, because the first Liberty file sets the time unit.
-$(TOP_BUILD)/synth.sum: $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib constraints/pst_top.sdc \
+$(TOP_BUILD)/synth.sum: $(TOP_RTL) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib $(TOP_SDC) \
     tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_DEFINES))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
-	SYNTH_TOP=pst_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="" SYNTH_DEFINES="$(TOP_DEFINES)" SYNTH_SDC=constraints/pst_top.sdc \
+	SYNTH_TOP=pst_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="" SYNTH_DEFINES="$(TOP_DEFINES)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_LIBS="$(call liberty,RVT LVT) $(TOP_SRAMS) $(TILE_BUILD)/pst_tile_SS.lib" \
 	SIGNOFF_MODE=func THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) 2>&1 | tee $(TOP_BUILD)/synth.log
@@ -54,7 +59,7 @@ $(TOP_BUILD)/$(1).sum: $(2) flow/top/$(1).tcl $(TOP_SCRIPTS) $(TOP_TILE) FORCE
 
 $(TOP_BUILD)/$(1).$(PNR_DB_EXT): $(TOP_BUILD)/$(1).sum
 	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) NETLIST=$(TOP_BUILD)/synth.v \
-	SDC_FILE=constraints/pst_top.sdc THREADS=$(PNR_THREADS) \
+	SDC_FILE=$(TOP_SDC) THREADS=$(PNR_THREADS) \
 	$(PNR) flow/top/$(1).tcl 2>&1 | tee $(TOP_BUILD)/$(1).log
 endef
 
@@ -90,7 +95,7 @@ $(TOP_VIEWS)/views.sum: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/top/views.tcl $(TO
 
 $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/views.sum
 	for corner in SS TT FF; do \
-	  TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc VIEW_CORNER=$$corner \
+	  TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=$(TOP_SDC) VIEW_CORNER=$$corner \
 	  VIEW_DIR=$(TOP_VIEWS) THREADS=$(PNR_THREADS) \
 	  $(PNR) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$$corner.log || exit 1; \
 	done
@@ -103,7 +108,7 @@ TOP_CHECKS := $(HANDOFF_CASES:%=$(TOP_VIEWS)/pst_top_%.check)
 $(TOP_SDCS): $(TOP_VIEWS)/pst_top_%.sdc: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/handoff_sdc.tcl $(TOP_SCRIPTS) $(TOP_TILE)
 	mkdir -p $(TOP_VIEWS)
 	HANDOFF_LEVEL=pst_top HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) HANDOFF_SDC=$@ \
-	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc THREADS=$(PNR_THREADS) \
+	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=$(TOP_SDC) THREADS=$(PNR_THREADS) \
 	$(PNR) flow/handoff_sdc.tcl > $(TOP_VIEWS)/handoff_sdc_$*.log 2>&1 || { tail $(TOP_VIEWS)/handoff_sdc_$*.log; exit 1; }
 	grep -E "^(working|mean|tree)" $(TOP_VIEWS)/handoff_sdc_$*.log
 
@@ -114,7 +119,7 @@ $(TOP_CHECKS): $(TOP_VIEWS)/pst_top_%.check: $(TOP_VIEWS)/pst_top_%.sdc $(TOP_VI
 top-check-tile-skew: $(TOP_BUILD)/final.$(PNR_DB_EXT)
 	mkdir -p $(TOP_BUILD)/checks
 	status=0; for corner in SS TT FF; do \
-	  TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc SKEW_CORNER=$$corner \
+	  TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=$(TOP_SDC) SKEW_CORNER=$$corner \
 	  THREADS=$(PNR_THREADS) $(PNR) flow/top/tile_skew.tcl > $(TOP_BUILD)/checks/tile_skew_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(ok|FAIL) |^worst|Error" $(TOP_BUILD)/checks/tile_skew_$$corner.log; \
 	done; exit $$status
@@ -122,7 +127,7 @@ top-check-tile-skew: $(TOP_BUILD)/final.$(PNR_DB_EXT)
 # Timing of one stage in one mode: make top-report TOP_STAGE=place MODE=func
 TOP_STAGE ?= place
 top-report: $(TOP_BUILD)/$(TOP_STAGE).$(PNR_DB_EXT)
-	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=constraints/pst_top.sdc \
+	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=$(TOP_SDC) \
 	REPORT_STAGE=$(TOP_STAGE) SIGNOFF_MODE=$(MODE) THREADS=$(PNR_THREADS) \
 	$(PNR) flow/top/report.tcl 2>&1 | tee $(TOP_BUILD)/report_$(TOP_STAGE)_$(MODE).log
 
