@@ -7,10 +7,13 @@
 
 VDD pads stand at (25 + 50i, 25 + 50j) um and VSS pads at (50i, 50j) um, 16
 um square on M9, and only pads that lie wholly inside the die are kept. Each
-VDD pad feeds the M9 straps at its centre and one mesh pitch either side,
-each VSS pad the two straps half a pitch either side, at the pad's centre
-row and 6 um above and below it. The pitch, the pad and the mesh come from
-the top's layout settings, the die from the configuration's own settings.
+VDD pad feeds the M9 straps at its centre and one mesh pitch either side, at
+the pad's centre row and 6 um above and below it. A VSS pad whose centre
+falls between two VSS straps (a half bump pitch that is an even number of
+half mesh pitches, as at 6.25 um) feeds the two straps half a pitch either
+side; one centred on a VSS strap (an odd number, as at 50/9 um) feeds three,
+as a VDD pad does. The pitch, the pad and the mesh come from the top's
+layout settings, the die and any own mesh pitch from the configuration's.
 """
 
 import argparse
@@ -70,16 +73,21 @@ own = read_settings("flow/top/%s.config.tcl" % arguments.configuration)
 try:
     width, height = (float(value) for value in own["expected_die"].split())
     pitch = float(common["bump_pitch"])
-    mesh = float(common["mesh_pitch"])
+    mesh = float(own.get("mesh_pitch", common["mesh_pitch"]))
 except (KeyError, ValueError) as error:
     sys.exit("power_sources: settings incomplete: %s" % error)
 
 # VDD straps at the pad's centre and one mesh pitch either side; VSS straps
-# half a pitch either side of its pad's centre.
+# likewise where they are centred on the pad, else half a pitch either side.
+half_steps = (pitch / 2) / (mesh / 2)
+if abs(half_steps - round(half_steps)) > 1e-3:
+    sys.exit("power_sources: a half bump pitch of %.3f um is no whole number of half mesh pitches" % (pitch / 2))
+vss_centred = round(half_steps) % 2 == 1
+vss_offsets = (-mesh, 0.0, mesh) if vss_centred else (-mesh / 2, mesh / 2)
 vdd = points(pads(pitch / 2, pitch, width), pads(pitch / 2, pitch, height), (-mesh, 0.0, mesh))
-vss = points(pads(pitch, pitch, width), pads(pitch, pitch, height), (-mesh / 2, mesh / 2))
+vss = points(pads(pitch, pitch, width), pads(pitch, pitch, height), vss_offsets)
 vdd_pads = len(vdd) // 9
-vss_pads = len(vss) // 6
+vss_pads = len(vss) // (3 * len(vss_offsets))
 
 lines = [
     "# " + "=" * 74,

@@ -83,9 +83,11 @@ pull_port_registers $settings(port_window)
 estimate_parasitics -placement
 report_port_arrivals
 
+bar_cells $settings(repair_slvt)
 repair_timing -setup -hold \
   -setup_margin $settings(setup_margin) \
   -hold_margin $settings(hold_margin)
+bar_cells
 detailed_placement
 check_placement
 

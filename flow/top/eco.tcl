@@ -60,8 +60,13 @@ if {$settings(trim_input_hold)} {
   }
   puts "hold buffers on input paths: [llength $candidates], removed $removed"
 }
+bar_cells $settings(repair_slvt)
 repair_timing -setup -few_cells -skip_cell_moves -skip_last_gasp \
   -setup_margin $settings(eco_setup_margin)
+bar_cells
+if {$settings(repair_slvt)} {
+  repair_timing -hold -hold_margin $settings(eco_hold_margin)
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt

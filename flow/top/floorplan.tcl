@@ -273,7 +273,8 @@ set_voltage_domain -power VDD -ground VSS
 
 # The M8 and M9 straps sit under the bumps: VDD straps on the line through
 # each VDD bump centre and one mesh pitch either side, VSS straps half a
-# pitch away, two under each VSS bump.
+# pitch away. At a pitch of 6.25 um two VSS straps pass under each VSS bump;
+# at 50/9 um the VSS bumps are centred on three straps of their own.
 set mesh_pitch $settings(mesh_pitch)
 set mesh_width $settings(mesh_width)
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]

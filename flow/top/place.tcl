@@ -69,6 +69,10 @@ foreach inst [$block getInsts] {
     incr fenced
   }
 }
+foreach name $settings(stream_fence_extra) {
+  $group addInst [$block findInst $name]
+  incr fenced
+}
 puts "input buffer fence: $fenced cells, [microns [expr {$fence_east - $fence_west}]] um wide"
 
 # ==========================================================================
@@ -281,7 +285,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+bar_cells $settings(repair_slvt)
 repair_timing -setup -setup_margin $settings(setup_margin)
+bar_cells
 detailed_placement
 check_placement
 

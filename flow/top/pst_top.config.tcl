@@ -22,3 +22,8 @@ set settings(routed_balance)   0
 
 # SRAM clock pins join the nearest flop's leaf, however many it holds.
 set settings(sram_leaf_share)  0
+
+# Repair keeps to RVT and LVT, and the input buffer's fence holds its own
+# registers alone.
+set settings(repair_slvt)     0
+set settings(stream_fence_extra) {}

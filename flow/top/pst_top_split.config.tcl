@@ -23,3 +23,8 @@ set settings(routed_balance)   1
 
 # One SRAM clock pin a leaf of the register tree (flow/top/cts.tcl).
 set settings(sram_leaf_share)  1
+
+# Repair keeps to RVT and LVT, and the input buffer's fence holds its own
+# registers alone.
+set settings(repair_slvt)     0
+set settings(stream_fence_extra) {}

@@ -18,9 +18,11 @@ estimate_parasitics -global_routing
 # No design repair on routed estimates: where a few channels read as closed,
 # it buffered 140,000 nets round them and left the route congested. Slew and
 # load were repaired at placement.
+bar_cells $settings(repair_slvt)
 repair_timing -setup -hold \
   -setup_margin $settings(setup_margin) \
   -hold_margin $settings(hold_margin)
+bar_cells
 detailed_placement
 check_placement
 

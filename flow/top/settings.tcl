@@ -62,7 +62,10 @@ set settings(sram_strap_pitch) 2.16
 # The M8 and M9 straps of each net pass under every pad of that net.
 set settings(bump_pitch)      50.0
 set settings(mesh_width)      1.6
-set settings(mesh_pitch)      6.25
+# A configuration may set its own pitch (flow/top/NAME.config.tcl).
+if {![info exists settings(mesh_pitch)]} {
+  set settings(mesh_pitch)    6.25
+}
 set settings(m67_cut_pitch)   0.078
 set settings(m78_cut_pitch)   0.114
 set settings(m89_cut_pitch)   0.114
@@ -141,6 +144,7 @@ set settings(route_iterations) 64
 # input paths their setup.
 set settings(eco_setup_margin) 40
 set settings(input_hold_keep) 25
+set settings(eco_hold_margin) 5
 
 # On extracted wires, the earlier side of each tile-trunk fork gets a
 # slower first buffer if the two sides differ by more than trim_tolerance.
@@ -161,3 +165,13 @@ set settings(balance_buffers) {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_7
 set settings(balance_stages)  3
 
 set settings(fill_cells)      {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# ==========================================================================
+# Configuration's own values
+# ==========================================================================
+
+# A configuration gives its own value of a shared setting in own_settings,
+# which replaces the value above.
+if {[array exists own_settings]} {
+  array set settings [array get own_settings]
+}

@@ -55,6 +55,9 @@ proc bar_cells {{slvt 0}} {
   set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
   if {!$slvt && "SL" ni $::settings(flavours)} {
     lappend barred *_ASAP7_75t_SL
+  } elseif {$slvt} {
+    unset_dont_use *_ASAP7_75t_SL
+    lappend barred SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL
   }
   set_dont_use $barred
 }
