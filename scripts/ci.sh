@@ -48,59 +48,71 @@ step tools bash scripts/require_tools.sh
 # Sign-off of the sources
 # --------------------------------------------------------------------------
 
-# The mutant runs (about 10 minutes for the top and 4 for the tile) are left
-# to make signoff, which runs them on the tile and both configurations.
+# Function, coverage and the mutant runs of the tile and of the derivative,
+# whose RTL the grade shares. The derivative's mutants are an open item.
 step lock signoff lock
-step top_function signoff run signoff/pst_top.toml --only lock,design,bench,coverage -j 8 --out build/ci/signoff_top_function
 step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage -j 8 --out build/ci/signoff_tile_function
+step tile_mutants signoff run signoff/pst_tile.toml --only mutants -j 8 --out build/ci/signoff_tile_mutants
+step pst_top_split_function signoff run signoff/pst_top_split.toml --only lock,design,bench,coverage -j 8 \
+  --out build/ci/signoff_pst_top_split_function
+step_open pst_top_split:mutants pst_top_split_mutants signoff run signoff/pst_top_split.toml --only mutants -j 8 \
+  --out build/ci/signoff_pst_top_split_mutants
+step pst_top_function signoff run signoff/pst_top.toml --only lock,design,bench -j 8 --out build/ci/signoff_pst_top_function
+step grade_design bash -c "signoff run signoff/pst_tile_1500.toml --only lock,design --out build/ci/signoff_tile_1500_design && \
+  signoff run signoff/pst_top_split_1500.toml --only lock,design --out build/ci/signoff_pst_top_split_1500_design"
 
 # --------------------------------------------------------------------------
-# Layout at full size
+# The grade at 1.5 GHz, routed
 # --------------------------------------------------------------------------
 
+grade_tile=pst_tile_1500
+grade=pst_top_split_1500
+
+step ${grade_tile}_flow make TILE_CONFIG=$grade_tile tile
+step ${grade_tile}_floorplan make TILE_CONFIG=$grade_tile check-floorplan-tile
+step ${grade_tile}_early signoff run signoff/$grade_tile.toml --early build/$grade_tile/placed.def \
+  --out build/ci/signoff_${grade_tile}_early
+step ${grade_tile}_route python3 scripts/check_route.py $grade_tile build/$grade_tile
+step ${grade_tile}_targets make TILE_CONFIG=$grade_tile tile-check-targets
+step_open ${grade_tile}_fanout ${grade_tile}_fanout make TILE_CONFIG=$grade_tile tile-check-fanout
+step ${grade_tile}_equivalence make TILE_CONFIG=$grade_tile tile-equivalence
+step ${grade_tile}_scan_shift make TILE_CONFIG=$grade_tile scan-shift-tile
+step ${grade_tile}_loop_depth make TILE_CONFIG=$grade_tile check-loop-depth-tile
+
+step ${grade}_place make TOP_CONFIG=$grade top-place
+step_open ${grade}_route ${grade}_flow make TOP_CONFIG=$grade top-route top
+step ${grade}_floorplan make TOP_CONFIG=$grade check-floorplan-top
+step ${grade}_early signoff run signoff/$grade.toml --early build/$grade/place.def --out build/ci/signoff_${grade}_early
+step_open ${grade}_route ${grade}_route python3 scripts/check_route.py $grade build/$grade
+step ${grade}_scan_shift make TOP_CONFIG=$grade scan-shift-top
+step ${grade}_loop_depth make TOP_CONFIG=$grade check-loop-depth-top
+step ${grade}_reset_xstate make TOP_CONFIG=$grade check-xstate
+step ${grade}_fanout make TOP_CONFIG=$grade top-check-fanout
+step ${grade}_block_slvt make TOP_CONFIG=$grade check-slvt
+step ${grade}_equivalence make TOP_CONFIG=$grade top-equivalence EQUIVALENCE_BUDGET=1800
+
+# --------------------------------------------------------------------------
+# The released configurations, through placement
+# --------------------------------------------------------------------------
+
+# The released tile is routed, since both released tops read its views.
+# Release 1.0 (pst_top) and the derivative (pst_top_split) are placed and
+# judged early; make signoff builds and judges all five configurations.
 step tile_flow make tile
 step tile_floorplan make check-floorplan-tile
 step tile_early signoff run signoff/pst_tile.toml --early build/pst_tile/placed.def --out build/ci/signoff_tile_early
-step tile_route python3 scripts/check_route.py pst_tile build/pst_tile
-step tile_targets make tile-check-targets
-step_open pst_tile_fanout tile_fanout make tile-check-fanout
-step tile_equivalence make tile-equivalence
 
-# The derivative (pst_top_split) is built through detailed routing and its
-# routed netlists are checked; release 1.0 (pst_top) is built through
-# placement, judged early and its synthesized netlist proved against its RTL.
-# make signoff builds and judges both.
-routed=pst_top_split
-placed=pst_top
+for placed in pst_top_split pst_top; do
+  step ${placed}_place make TOP_CONFIG=$placed top-place
+  step ${placed}_floorplan make TOP_CONFIG=$placed check-floorplan-top
+  step ${placed}_early signoff run signoff/$placed.toml --early build/$placed/place.def --out build/ci/signoff_${placed}_early
+done
+step pst_top_equivalence make TOP_CONFIG=pst_top top-equivalence EQUIVALENCE_BUDGET=1800
 
-step ${routed}_place make TOP_CONFIG=$routed top-place
-step_open ${routed}_route ${routed}_flow make TOP_CONFIG=$routed top-route top
-step ${routed}_floorplan make TOP_CONFIG=$routed check-floorplan-top
-step ${routed}_early signoff run signoff/$routed.toml --early build/$routed/place.def --out build/ci/signoff_${routed}_early
-step_open ${routed}_route ${routed}_route python3 scripts/check_route.py $routed build/$routed
-
-step ${placed}_place make TOP_CONFIG=$placed top-place
-step ${placed}_floorplan make TOP_CONFIG=$placed check-floorplan-top
-step ${placed}_early signoff run signoff/$placed.toml --early build/$placed/place.def --out build/ci/signoff_${placed}_early
-step ${placed}_equivalence make TOP_CONFIG=$placed top-equivalence EQUIVALENCE_BUDGET=1800
-step ${routed}_function signoff run signoff/$routed.toml --only lock,design,bench -j 8 --out build/ci/signoff_${routed}_function
-step power_sources bash -c "make TOP_CONFIG=pst_top check-power-sources && make TOP_CONFIG=pst_top_split check-power-sources"
-
-# --------------------------------------------------------------------------
-# Own checks of the routed netlists
-# --------------------------------------------------------------------------
-
-step tile_scan_shift make scan-shift-tile
-step ${routed}_scan_shift make TOP_CONFIG=$routed scan-shift-top
-step tile_loop_depth make check-loop-depth-tile
-step ${routed}_loop_depth make TOP_CONFIG=$routed check-loop-depth-top
-step ${routed}_reset_xstate make TOP_CONFIG=$routed check-xstate
-step invariants make check-invariants
-step ${routed}_invariants make TOP_CONFIG=$routed check-invariants
-step ${routed}_fanout make TOP_CONFIG=$routed top-check-fanout
-step ${routed}_block_slvt make TOP_CONFIG=$routed check-slvt
-
-step ${routed}_equivalence make TOP_CONFIG=$routed top-equivalence EQUIVALENCE_BUDGET=1800
+step power_sources bash -c "for config in pst_top pst_top_split pst_top_split_1500; do \
+  make TOP_CONFIG=\$config check-power-sources || exit 1; done"
+step invariants make TOP_CONFIG=pst_top check-invariants
+step pst_top_split_invariants make TOP_CONFIG=pst_top_split check-invariants
 
 # --------------------------------------------------------------------------
 # Summary
