@@ -13,6 +13,20 @@ pst_tile,setup_slack_ns,0.027748
 pst_tile,synth_cells,10695
 pst_tile,timed_endpoints,13054
 pst_tile,wire_length_um,44706.2
+pst_tile_1500,bench_cycles_per_subread,1024
+pst_tile_1500,bench_latency_cycles,1176
+pst_tile_1500,cell_area_um2,1951.8
+pst_tile_1500,core_area_um2,2647.49
+pst_tile_1500,die_area_um2,2878.91
+pst_tile_1500,excepted_endpoints,0
+pst_tile_1500,exceptions,2
+pst_tile_1500,hold_slack_ns,0.010144
+pst_tile_1500,period_ns,0.66667
+pst_tile_1500,power_mw,10.4835
+pst_tile_1500,setup_slack_ns,0.023268
+pst_tile_1500,synth_cells,10749
+pst_tile_1500,timed_endpoints,13054
+pst_tile_1500,wire_length_um,44978.8
 pst_top,bench_cycles_per_subread,1024
 pst_top,bench_latency_cycles,1176
 pst_top,cell_area_um2,6545.82
@@ -41,3 +55,17 @@ pst_top_split,setup_slack_ns,0
 pst_top_split,synth_cells,26424
 pst_top_split,timed_endpoints,40552
 pst_top_split,wire_length_um,521499
+pst_top_split_1500,bench_cycles_per_subread,1024
+pst_top_split_1500,bench_latency_cycles,1176
+pst_top_split_1500,cell_area_um2,6455.09
+pst_top_split_1500,core_area_um2,28737.1
+pst_top_split_1500,die_area_um2,81630
+pst_top_split_1500,excepted_endpoints,32
+pst_top_split_1500,exceptions,3
+pst_top_split_1500,hold_slack_ns,0.003652
+pst_top_split_1500,period_ns,0.66667
+pst_top_split_1500,power_mw,338.723
+pst_top_split_1500,setup_slack_ns,0
+pst_top_split_1500,synth_cells,25945
+pst_top_split_1500,timed_endpoints,40552
+pst_top_split_1500,wire_length_um,511695
