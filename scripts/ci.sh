@@ -36,6 +36,44 @@ step_open() {
   fi
 }
 
+# background KEY NAME COMMAND: a step that runs beside the ones that follow;
+# collect takes its result. KEY is as for step_open, or - for none.
+background_steps=()
+
+background() {
+  local key=$1 name=$2
+  shift 2
+  rm -f "build/ci/$name.status"
+  echo "=== $name (in the background)"
+  (
+    start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then status=0; else status=1; fi
+    echo "$status $((SECONDS - start))" > "build/ci/$name.status"
+  ) &
+  background_steps+=("$key $name")
+}
+
+collect() {
+  local entry key name status seconds
+  wait
+  for entry in "${background_steps[@]}"; do
+    read -r key name <<< "$entry"
+    if ! read -r status seconds < "build/ci/$name.status"; then
+      status=1
+      seconds=0
+    fi
+    if [ "$status" -eq 0 ]; then
+      results+=("ok    $name ($seconds s)")
+    elif [ "$key" != - ] && grep -q "^$key[[:space:]]" signoff/pending 2> /dev/null; then
+      results+=("open  $name (listed in signoff/pending as $key)")
+    else
+      results+=("FAIL  $name ($seconds s), see build/ci/$name.log")
+      failures=$((failures + 1))
+      tail -n 25 "build/ci/$name.log"
+    fi
+  done
+}
+
 mkdir -p build/ci
 
 # --------------------------------------------------------------------------
@@ -49,14 +87,16 @@ step tools bash scripts/require_tools.sh
 # --------------------------------------------------------------------------
 
 # Function, coverage and the mutant runs of the tile and of the derivative,
-# whose RTL the grade shares. The derivative's mutants are an open item.
+# whose RTL the grade shares. The mutant runs take longest, so they run
+# beside the rest and are collected at the end. The derivative's mutants are
+# an open item.
 step lock signoff lock
-step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage -j 8 --out build/ci/signoff_tile_function
-step tile_mutants signoff run signoff/pst_tile.toml --only mutants -j 8 --out build/ci/signoff_tile_mutants
-step pst_top_split_function signoff run signoff/pst_top_split.toml --only lock,design,bench,coverage -j 8 \
-  --out build/ci/signoff_pst_top_split_function
-step_open pst_top_split:mutants pst_top_split_mutants signoff run signoff/pst_top_split.toml --only mutants -j 8 \
+background - tile_mutants signoff run signoff/pst_tile.toml --only mutants -j 4 --out build/ci/signoff_tile_mutants
+background pst_top_split:mutants pst_top_split_mutants signoff run signoff/pst_top_split.toml --only mutants -j 4 \
   --out build/ci/signoff_pst_top_split_mutants
+step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff_tile_function
+step pst_top_split_function signoff run signoff/pst_top_split.toml --only lock,design,bench,coverage -j 6 \
+  --out build/ci/signoff_pst_top_split_function
 step pst_top_function signoff run signoff/pst_top.toml --only lock,design,bench -j 8 --out build/ci/signoff_pst_top_function
 step grade_design bash -c "signoff run signoff/pst_tile_1500.toml --only lock,design --out build/ci/signoff_tile_1500_design && \
   signoff run signoff/pst_top_split_1500.toml --only lock,design --out build/ci/signoff_pst_top_split_1500_design"
@@ -117,6 +157,8 @@ step pst_top_split_invariants make TOP_CONFIG=pst_top_split check-invariants
 # --------------------------------------------------------------------------
 # Summary
 # --------------------------------------------------------------------------
+
+collect
 
 printf '%s\n' "${results[@]}"
 echo "$(( ${#results[@]} - failures )) passed, $failures failed"
