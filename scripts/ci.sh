@@ -62,7 +62,9 @@ collect() {
       status=1
       seconds=0
     fi
-    if [ "$status" -eq 0 ]; then
+    if [ "$status" -eq 0 ] && grep -q "^SIGNOFF [A-Z]* .*open: " "build/ci/$name.log"; then
+      results+=("open  $name ($seconds s; the sign-off command reads it as open, listed in signoff/pending)")
+    elif [ "$status" -eq 0 ]; then
       results+=("ok    $name ($seconds s)")
     elif [ "$key" != - ] && grep -q "^$key[[:space:]]" signoff/pending 2> /dev/null; then
       results+=("open  $name (listed in signoff/pending as $key)")
