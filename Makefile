@@ -79,13 +79,20 @@ HANDOFF_TOLERANCE ?= 5
 mode_of            = $(word 1,$(subst _, ,$(1)))
 corner_of          = $(word 2,$(subst _, ,$(1)))
 
-# handoff_check LEVEL, CASE, NETLIST, SPEF, MACRO_LIBS: the SDC read alone
-# in OpenSTA. The log takes the target's name only if the check passes.
+# handoff_check LEVEL, CASE, NETLIST, SPEF, MACRO_LIBS, WORKING_SDC: the SDC
+# read alone in OpenSTA, against the working SDC read in OpenSTA in a session
+# of its own. The log takes the target's name only if the check passes.
 define handoff_check
 	rm -f $@
 	CHECK_LEVEL=$(1) CHECK_CORNER=$(call corner_of,$(2)) CHECK_SDC=$< CHECK_FIGURES=$(<:.sdc=.figures) \
-	CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_MACRO_LIBS="$(5)" CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
-	THREADS=$(PNR_THREADS) $(STA) -no_init -no_splash -exit flow/handoff_check.tcl > $@.log 2>&1; \
+	CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_MACRO_LIBS="$(5)" CHECK_WORKING_SDC=$(6) \
+	CHECK_WRITE_REFERENCE=$(<:.sdc=.reference) THREADS=$(PNR_THREADS) \
+	$(STA) -no_init -no_splash -exit flow/handoff_check.tcl > $(<:.sdc=.reference).log 2>&1 || \
+	{ tail $(<:.sdc=.reference).log; exit 1; }
+	CHECK_LEVEL=$(1) CHECK_CORNER=$(call corner_of,$(2)) CHECK_SDC=$< CHECK_FIGURES=$(<:.sdc=.figures) \
+	CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_MACRO_LIBS="$(5)" CHECK_REFERENCE=$(<:.sdc=.reference) \
+	CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) THREADS=$(PNR_THREADS) \
+	$(STA) -no_init -no_splash -exit flow/handoff_check.tcl > $@.log 2>&1; \
 	status=$$?; grep -E "^(ok|FAIL|note) |^hand-off" $@.log; \
 	if [ $$status -eq 0 ]; then mv $@.log $@; fi; exit $$status
 endef
@@ -161,8 +168,8 @@ $(HANDOFF_CASES:%=$(BUILD)/$(1)/pst_tile_%.sdc): $(BUILD)/$(1)/pst_tile_%.sdc: $
 	grep -E "^(working|mean|tree)" $(BUILD)/$(1)/handoff_sdc_$$*.log
 
 $(HANDOFF_CASES:%=$(BUILD)/$(1)/pst_tile_%.check): $(BUILD)/$(1)/pst_tile_%.check: $(BUILD)/$(1)/pst_tile_%.sdc \
-    $(BUILD)/$(1)/final.odb $(call tile_views,$(BUILD)/$(1)) flow/handoff_check.tcl
-	$$(call handoff_check,pst_tile,$$*,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/pst_tile.spef,)
+    $(BUILD)/$(1)/final.odb $(call tile_views,$(BUILD)/$(1)) flow/handoff_check.tcl constraints/$(1).sdc
+	$$(call handoff_check,pst_tile,$$*,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/pst_tile.spef,,constraints/$(1).sdc)
 endef
 
 $(foreach config,$(TILE_CONFIGS),$(eval $(call tile_rules,$(config))))

@@ -5,7 +5,6 @@
 set level     $::env(CHECK_LEVEL)
 set corner    $::env(CHECK_CORNER)
 set sdc       $::env(CHECK_SDC)
-set tolerance $::env(CHECK_TOLERANCE)
 set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 sta::set_thread_count $::env(THREADS)
 
@@ -17,16 +16,29 @@ proc verdict {ok text} {
   }
 }
 
-# Router figures of the same mode and corner
-set file [open $::env(CHECK_FIGURES)]
-foreach line [split [read $file] "\n"] {
-  if {[llength $line] == 2} {
-    set router([lindex $line 0]) [lindex $line 1]
+# Figures of the same mode and corner: the generator's, from the router on
+# the working SDC, and the reference, from this timer on the working SDC
+proc read_figures {path} {
+  set figures [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set figures [lindex $line 0] [lindex $line 1]
+    }
   }
+  close $file
+  return $figures
 }
-close $file
+array set router [read_figures $::env(CHECK_FIGURES)]
 set mode $router(mode)
-puts "hand-off check: $level, mode $mode, corner $corner, [file tail $sdc]"
+set writing_reference [info exists ::env(CHECK_WRITE_REFERENCE)]
+if {$writing_reference} {
+  puts "hand-off reference: $level, mode $mode, corner $corner, [file tail $::env(CHECK_WORKING_SDC)]"
+} else {
+  array set reference [read_figures $::env(CHECK_REFERENCE)]
+  set tolerance $::env(CHECK_TOLERANCE)
+  puts "hand-off check: $level, mode $mode, corner $corner, [file tail $sdc]"
+}
 
 # Nothing sourced and no variable read
 set file [open $sdc]
@@ -71,6 +83,63 @@ if {$mode eq "shift"} {
   puts "clock gates with SE at don't-care: [llength $gates]"
 }
 
+# Worst slack of the port paths of one side
+proc port_slack {side direction} {
+  set ports [expr {$direction eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set paths [find_timing_paths -path_delay $side -$direction $ports -group_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.2f [get_property [lindex $paths 0] slack]]
+}
+
+# Worst slack of the paths that end inside the level, at a register or a
+# macro pin, not at an output port. The port paths may differ between the
+# two constraint sets (the check below), and must not hide this figure.
+proc inner_slack {side} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set end [get_full_name [get_property $path endpoint]]
+    set port [get_ports -quiet $end]
+    if {$port eq "" || [get_property $port direction] ne "output"} {
+      return [format %.2f [get_property $path slack]]
+    }
+  }
+  if {![llength $paths]} {
+    return none
+  }
+  error "inner_slack: the [llength $paths] worst $side paths all end at output ports"
+}
+
+
+proc level_slacks {} {
+  set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]] \
+    inner_setup [inner_slack max] inner_hold [inner_slack min]]
+  foreach {label side direction} {input_setup max from input_hold min from output_setup max to output_hold min to} {
+    dict set slacks $label [port_slack $side $direction]
+  }
+  return $slacks
+}
+
+# The reference run reads the working SDC in the mode of the figures, with
+# the clock propagated as the flow and the sign-off have it, and writes its
+# worst slacks. Comparing the hand-off SDC with it in the same timer leaves
+# the constraints as the only difference: the router's timer read the
+# grade tile's inner setup 5 ps below OpenSTA on the same constraints.
+if {$writing_reference} {
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_WORKING_SDC)
+  set_propagated_clock [all_clocks]
+  set file [open $::env(CHECK_WRITE_REFERENCE) w]
+  dict for {label value} [level_slacks] {
+    puts $file "${label}_slack_ps $value"
+    puts [format "reference %-12s slack %8s ps, router %8s ps" $label $value $router(${label}_slack_ps)]
+  }
+  close $file
+  exit 0
+}
+
 read_sdc $sdc
 
 # ==========================================================================
@@ -102,39 +171,8 @@ foreach {direction ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
   verdict [expr {![llength $open]}] "$kind with unconstrained paths: [llength $open] [lrange $open 0 9]"
 }
 
-# Worst slack against the router's on the working SDC
-proc port_slack {side direction} {
-  set ports [expr {$direction eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
-  set paths [find_timing_paths -path_delay $side -$direction $ports -group_path_count 1]
-  if {![llength $paths]} {
-    return none
-  }
-  return [format %.2f [get_property [lindex $paths 0] slack]]
-}
+set slacks [level_slacks]
 
-# Worst slack of the paths that end inside the level, at a register or a
-# macro pin, not at an output port. The port paths may differ between the
-# two constraint sets (the check below), and must not hide this figure.
-proc inner_slack {side} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
-  foreach path $paths {
-    set end [get_full_name [get_property $path endpoint]]
-    set port [get_ports -quiet $end]
-    if {$port eq "" || [get_property $port direction] ne "output"} {
-      return [format %.2f [get_property $path slack]]
-    }
-  }
-  if {![llength $paths]} {
-    return none
-  }
-  error "inner_slack: the [llength $paths] worst $side paths all end at output ports"
-}
-
-set slacks [dict create setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]] \
-  inner_setup [inner_slack max] inner_hold [inner_slack min]]
-foreach {label side direction} {input_setup max from input_hold min from output_setup max to output_hold min to} {
-  dict set slacks $label [port_slack $side $direction]
-}
 # The worst setup and hold slack of the paths inside the level must agree
 # within the tolerance. On the port paths the hand-off SDC may be more
 # pessimistic, because the reference register of the working SDC earns
@@ -144,13 +182,14 @@ foreach {label side direction} {input_setup max from input_hold min from output_
 # the hand-off SDC's worst path of that side ends at an output port, since
 # that pessimism then sets it; else it must agree like the inner figure.
 dict for {label here} $slacks {
-  set there $router(${label}_slack_ps)
+  set there $reference(${label}_slack_ps)
   if {$here eq "none" || $there eq "none"} {
-    verdict [expr {$here eq $there}] "worst $label slack: $here here, $there in the router"
+    verdict [expr {$here eq $there}] "worst $label slack: $here here, $there on the working SDC"
     continue
   }
   set gap [expr {$here - $there}]
-  set text [format "worst %-12s slack %8.2f ps, router on the working SDC %8.2f ps, gap %+6.2f ps" $label $here $there $gap]
+  set text [format "worst %-12s slack %8.2f ps, working SDC %8.2f ps, gap %+6.2f ps (router %s)" \
+    $label $here $there $gap $router(${label}_slack_ps)]
   set output_worst [expr {$label in {setup hold} && $here eq [dict get $slacks output_$label]}]
   if {$label in {inner_setup inner_hold} || ($label in {setup hold} && !$output_worst)} {
     verdict [expr {abs($gap) <= $tolerance}] $text

@@ -112,8 +112,9 @@ $(TOP_SDCS): $(TOP_VIEWS)/pst_top_%.sdc: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/h
 	$(PNR) flow/handoff_sdc.tcl > $(TOP_VIEWS)/handoff_sdc_$*.log 2>&1 || { tail $(TOP_VIEWS)/handoff_sdc_$*.log; exit 1; }
 	grep -E "^(working|mean|tree)" $(TOP_VIEWS)/handoff_sdc_$*.log
 
-$(TOP_CHECKS): $(TOP_VIEWS)/pst_top_%.check: $(TOP_VIEWS)/pst_top_%.sdc $(TOP_VIEW_FILES) $(TOP_TILE) flow/handoff_check.tcl
-	$(call handoff_check,pst_top,$*,$(TOP_VIEWS)/pst_top.v,$(TOP_VIEWS)/pst_top.spef,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_$(call corner_of,$*).lib)
+$(TOP_CHECKS): $(TOP_VIEWS)/pst_top_%.check: $(TOP_VIEWS)/pst_top_%.sdc $(TOP_VIEW_FILES) $(TOP_TILE) flow/handoff_check.tcl \
+    $(TOP_SDC)
+	$(call handoff_check,pst_top,$*,$(TOP_VIEWS)/pst_top.v,$(TOP_VIEWS)/pst_top.spef,$(TOP_SRAMS) $(TILE_BUILD)/pst_tile_$(call corner_of,$*).lib,$(TOP_SDC))
 
 # Clock skew between neighbouring tiles, one session a corner
 top-check-tile-skew: $(TOP_BUILD)/final.$(PNR_DB_EXT)
