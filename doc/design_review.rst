@@ -197,3 +197,36 @@ In release 1.2, D3's covering run is the derivative's own sign-off run: its
 locked limits give the power for fakeram_256x64 alone, so power and ir run
 there and the stand-in configuration was removed (LEYTE-PST Release 1.2
 Notes). D7's CI time is renewed in the README.
+
+6 Review of the Speed Grade
+===========================
+
+The speed grade of the Design Plan, section 11, was reviewed against the
+requirements and the whole plan, for faults in ordinary operation, at
+limits and mode changes, and against the budgets. The findings are listed
+below with the runs that cover them (record "Speed Grade 1.5 GHz" and
+record "Release 1.3 Sign-Off").
+
+====  ==============================================  ========  =============================================  ==========================================
+No.   Failing case                                    Severity  Fix                                            Covered by
+====  ==============================================  ========  =============================================  ==========================================
+G1    A skid stage that frees m_axis_tready puts a    high      Both budgets must be met together on the       the grade's placed top: m_axis_tready to
+      2:1 mux with a 131-load select on the output              first placed top. Repair builds the enable     the egress register +31.6 ps, outputs
+      path, about 40 ps against the outputs' +24 ps,            tree from SLVT logic cells and drivers, and    +79.9 ps; flat timing of the routed top
+      so fixing the -65 ps input path breaks the                no skid stage or RTL change is used (Design    at SS: inputs +13.31 ps, outputs
+      outputs                                                   Plan 11.4)                                     +66.79 ps
+G2    The stage budget forgot that derate scales      medium    Each loop stage loses at least 44 ps of path   the grade tile's stage balance: 36.6,
+      with the path, so a stage brought to 480 ps               delay, derived from the measured release       18.9, 38.6 and 13.9 ps routed (release
+      still ends near -11 ps at SS                              slack (Design Plan 11.2)                       tile 29.4, 29.7, 26.8 and 20.6 ps),
+                                                                                                               spread 24.7 ps against 60
+G3    Threshold swaps on loop registers after hold    medium    SLVT on logic cells and drivers only,          SLVT check: 0.4% a tile, 13.4% of the
+      repair spend the FF hold margin and the SLVT              registers barred from it, counted per tile,    strip, 2.7% of the block, no SLVT
+      plan                                                      and the top's last hold repair after its       register; sign-off hold at FF +10.1 ps
+                                                                last swap (Design Plan 11.5)                   (tile) and +3.7 ps (top), func and shift
+G4    Repair cells in the fixed tile outline push     medium    Added cells offset by swaps and downsizing,    the grade tile's floorplan check: 71.0%;
+      utilization past 72%                                      or the tile grows in height only (Design       die 2,878.9 um2 (goal 2,960) and the
+                                                                Plan 11.8)                                     top's 81,630 um2 (goal 83,000)
+G5    An RTL change for the grade would change the    medium    Every change is selected by the grade's        no RTL change; the released synthesized
+      released builds                                           design description alone (Design Plan 11.1     netlists byte for byte as released in the
+                                                                and 11.4)                                      release 1.3 build
+====  ==============================================  ========  =============================================  ==========================================

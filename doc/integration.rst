@@ -161,6 +161,13 @@ the stand-alone output figures are more pessimistic than the sign-off by
 about the early-late spread of the mean (75.8 ps at SS). That conversion
 was left as released.
 
+From release 1.3 the check reads the working constraints in OpenSTA too,
+in a session of its own, and compares the stand-alone SDC with that, so
+that the two timers no longer differ in the comparison. The router had read
+the grade tile's inner setup at 13.85 ps where OpenSTA reads 18.91 ps on the
+same working SDC, which failed the former check by 0.06 ps. The router's
+figure is still printed beside each line.
+
 3 Outline and Orientation
 =========================
 
@@ -723,3 +730,66 @@ mW, so neither the copies nor the clock tree to the halves is a defect: the
 by their enables would lower both configurations' figures under this view;
 it changes release 1.0's RTL and was not made. Tiles' power, 152.9 mW, is
 the same in both.
+
+14 Speed Grade pst_top_split_1500
+=================================
+
+The speed grade pst_top_split_1500 is the derivative of section 13 closed at
+1.5 GHz (666.7 ps) on its own tile, pst_tile_1500 (LEYTE-PST Design Plan,
+section 11). Its module is pst_top and its tile's module pst_tile, as
+before, and ``make handoff`` writes their views to
+build/handoff/pst_top_split_1500 and build/handoff/pst_tile_1500 under the
+same file names. A chip must take every view of an instance, and of the
+tiles inside it, from the grade's folders.
+
+14.1 Differences
+----------------
+
+The outline, pins and their edges, SRAMs, bump positions and counts, port
+budgets in absolute terms, reset and scan chains are the derivative's. The
+items that differ for chip integration are listed below.
+
+=========================  ===============================  ===============================
+Item                       pst_top_split                    pst_top_split_1500
+=========================  ===============================  ===============================
+functional clock           1.35 GHz, 740.7 ps               1.5 GHz, 666.7 ps
+clock trees                LVT trunk, RVT register tree     LVT on both sides, tile too
+                           and tile tree
+M8 and M9 strap pitch      6.25 um                          5.556 um (50/9), 1.6 um wide
+VSS feed points a bump     two straps                       three straps
+SLVT                       none at the top                  logic cells and drivers only
+hand-off folders           pst_top_split, pst_tile          pst_top_split_1500,
+                                                            pst_tile_1500
+=========================  ===============================  ===============================
+
+14.2 Figures of the views
+-------------------------
+
+The figures of the grade's sign-off runs and checks are listed below.
+
+====================================  ===============================  ========================
+Figure                                Value                            Source
+====================================  ===============================  ========================
+mean clock arrival, SS / TT / FF      449.9 / 339.9 / 277.4 ps         sign-off clocks check
+port skew, SS                         32.9 ps, window 33.3 ps          sign-off clocks check
+clock-pin slew, TT                    46.6 ps, limit 60 ps             sign-off clocks check
+neighbouring-tile skew, SS / TT / FF  4.3 / 6.5 / 7.6 ps, limit 15 ps  make top-check-tile-skew
+worst hold, SS / TT / FF              +13.8 / +6.4 / +3.7 ps           sign-off slack check
+flat timing, setup SS / hold FF       +13.31 ps (flops) / +9.61 ps     make flat-timing
+strip against tiles' registers        -6.3 / -5.8 / -6.5 ps (SS/TT/FF) make flat-timing
+static drop, top, VSS / VDD           1.77% / 1.39%, limit 2.6%        sign-off ir check
+power, workload, TT                   338.7 mW (estimate)              sign-off power check
+tile clock arrival, SS                158.4 ps                         tile sign-off
+tile hold, SS / FF                    +35.7 / +10.1 ps                 tile sign-off
+tile power, IR drop                   10.48 mW, 0.32%                  tile sign-off
+====================================  ===============================  ========================
+
+The figures come from the release 1.3 build (record "Release 1.3
+Sign-Off"). The grade's port skew lies 0.4 ps inside its window, set by the
+scan-input lockup latch scan_lockup_in_1, and its worst hold at FF is an
+input hold path from m_axis_tready, so a chip's hold margin at m_axis_tready
+is that of the port budgets' minimum delay of 0 ps and no more. The
+grade's stand-alone functional SS SDC reads the worst output setup at -4.45
+ps, 61.8 ps below the working SDC in OpenSTA (+57.35 ps on the views) and 71
+ps below flat timing (+66.79 ps), for the reason given in section 2.2; the
+outputs meet their budget in sign-off.

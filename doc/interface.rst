@@ -574,3 +574,36 @@ register of the block shifts along one of the top's four chains, from
 scan_in[k] to scan_out[k], at up to 200 MHz. ASAP7's scan flip-flop has an
 inverting output, so the data of a chain may leave inverted; the chain map is
 given with the netlist.
+
+13 Clock and Speed Grades
+=========================
+
+The block is delivered in the configurations below. The speed grade is the
+split-bank derivative timed at a shorter period. Its function, its cycle
+budgets (section 10), its reset (section 11), its scan (section 12) and its
+port delays are those of the derivative, and every cycle figure of this
+document holds for it unchanged.
+
+=====================  ==================================  ===========  ============
+Configuration          Build                               clk          Period
+=====================  ==================================  ===========  ============
+release 1.0            pst_top, ten SRAMs                  1.35 GHz     740.7 ps
+derivative             pst_top_split, split window store   1.35 GHz     740.7 ps
+speed grade            pst_top_split_1500, as derivative   1.5 GHz      666.7 ps
+=====================  ==================================  ===========  ============
+
+The port delays are given in absolute terms, because the neighbours'
+clock-to-output time and wires do not shrink with this block's period. They
+count from the mean clock arrival at the block's registers and are listed
+below. At 1.5 GHz an s_axis input therefore leaves about 315 ps to its
+capturing register, and an m_axis input or output about 275 ps.
+
+=====================================  ============  ============
+Ports                                  Input delay   Output delay
+=====================================  ============  ============
+s_axis_*                               330 ps        330 ps
+rst_n                                  330 ps
+m_axis_*                               370 ps        370 ps
+=====================================  ============  ============
+
+Scan shifts at up to 200 MHz in every configuration.

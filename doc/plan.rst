@@ -830,3 +830,211 @@ SRAM input setup     SS      met (every endpoint)
 SRAM input hold      SS      met (worst of the design +28.7 ps)
 SRAM input hold      FF      +9.5 ps (chain state, wd_in)
 ===================  ======  ========================
+
+11 Speed Grade at 1.5 GHz
+=========================
+
+11.1 Reason
+-----------
+
+The released tile closes at 1.35 GHz with +27.7 ps of setup slack at SS,
+and 93.0% of its cells are RVT, 6.6% LVT and 0.5% SLVT against the SLVT
+limit of 32%. The faster flavours are almost unused, so a faster grade of the
+same block fits in the same outlines. The grade pst_top_split_1500 runs the
+derivative of section 10 at 1.5 GHz (666.7 ps), 11% faster, and gives 11%
+more subreads a second from the same area. Its tile is pst_tile_1500.
+
+The grade keeps the RTL, the testbench and the model, the tile and top
+outlines and floorplan, the pins, the four-cycle loop with CELLS_PER_TILE =
+9, the cycle budgets, the clock uncertainty, the 5% derate, the port delays
+in absolute terms, scan shift at 200 MHz, the IR shares, the routing layers
+and every limit except the functional period. The released configurations
+build from the same RTL and scripts, with their netlists and figures
+unchanged. The build setting TILE_CONFIG=pst_tile_1500 selects the grade's
+tile and TOP_CONFIG=pst_top_split_1500 its top. Each has its own constraints,
+layout settings, design description and sign-off configuration.
+
+11.2 Stage budget
+-----------------
+
+The derate acts on the path's delay, not on the period. The released worst
+stage, +27.7 ps at 740.7 ps, would therefore read 27.7 - 74.1 = -46.4 ps at
+666.7 ps with the same logic. Each of the four loop stages must lose at least
+46.4 / 1.05 = 44 ps of underated path delay, about 468 ps of logic and wire
+a stage where the worst uses about 510 ps at 1.35 GHz, and their worst
+slacks must still lie within 60 ps.
+
+Synthesis runs at 666.7 ps on RVT and LVT, as before, and meets that budget
+by mapping: its estimate misses the period by 2 ps, where the released
+synthesis met 740.7 ps with 4 ps to spare. The grade's tile synthesizes to
+10,749 cells (10,695 released) and 1,605.3 um2 (1,600.4 um2), with 14.0% of
+its routed cells LVT against 6.6%. Repair may use SLVT on the paths that
+still fail. The stage slacks of both tiles, from the flow's own timing at SS
+with scan flops, clock gates, derate and uncertainty in, are listed below.
+
+=====  =================  =================  =================
+Stage  Released, routed   Grade, placed      Grade, routed
+=====  =================  =================  =================
+1      29.4 ps            61.2 ps            36.6 ps
+2      29.7 ps            38.4 ps            18.9 ps
+3      26.8 ps            64.8 ps            38.6 ps
+4      20.6 ps            36.4 ps            13.9 ps
+=====  =================  =================  =================
+
+At global route the grade's stages read 29.2, 19.3, 38.7 and 16.7 ps, so
+every stage met its budget before detailed routing, and the routed stages lie
+within 24.7 ps of one another.
+
+11.3 Tile chain ports
+---------------------
+
+The crossing of section 7.1 is derived again at 666.7 ps, which leaves
+644.7 ps for a path between two registers. The outside terms stay, because
+the east turn's wire, the unshared clock derate and the skew limit between
+neighbouring tiles do not change with the period. The released tile showed
+29.2 ps of true crossing slack when routed, and the grade keeps about as
+much, so launch and capture each give up part of the 74 ps. The terms are
+listed below.
+
+====================  ===========  ===========
+Term                  1.35 GHz     1.5 GHz
+====================  ===========  ===========
+launch                280 ps       255 ps
+turn wire             20 ps        20 ps
+unshared derate       25 ps        25 ps
+tile skew             15 ps        15 ps
+capture               330 ps       300 ps
+left in the crossing  48.7 ps      29.7 ps
+input delay           340 ps       315 ps
+output delay          390 ps       360 ps
+====================  ===========  ===========
+
+The input delay is the launch plus the outside terms, and the output delay
+the capture plus the same terms. The broadcast, reset and result budgets of
+section 7.2 count the top's own registers and wires in the channel, which do
+not change, so they stay at 300 ps and 265 ps.
+
+11.4 Top port budgets
+---------------------
+
+The top's port delays stay in absolute terms (330 ps on the subread stream
+and rst_n, 370 ps on the record stream), because the neighbours'
+clock-to-output time and wires do not shrink with this block's period.
+Counted from the mean clock arrival at the registers, with 22 ps of
+uncertainty, an s_axis input leaves 314.7 ps to its capturing register and an
+m_axis input or output 274.7 ps from or to its register.
+
+The derivative's worst input path, m_axis_tready to the enable of the egress
+output register (131 registers), has +9.6 ps at 740.7 ps. Read again on the
+derivative's routed database with the grade's period, it is -53.7 ps at SS:
+the input buffer, an OA21 for the enable, three BUFx12f levels of its
+fan-out tree and the register's data mux, all RVT or LVT, and a 30 ps hold
+buffer on the register's D pin. The input path from s_axis_tvalid to the
+input buffer's ready register reads -58.6 ps in the same session, with two
+hold buffers (64 ps) behind the pin. The outputs read +24.5 ps.
+
+A skid stage that freed m_axis_tready would put a 2:1 mux with a 131-load
+select on the output path, about 40 ps against +24.5 ps, so it is not used.
+The grade's fix is in the layout: repair at placement, after the tree and at
+global route may use SLVT on logic cells and drivers, which builds the enable
+tree from SLVT buffers and gates, and the ECO removes hold buffers on input
+paths where hold allows (section 10). No RTL change was
+needed, so the grade's RTL is the derivative's and section 9 lists no change
+for it.
+
+The first placement of the grade on the derivative's settings read -76.5 ps
+at rst_n to the reset's first register, which the placer had pulled 452 um
+east towards its loads. That register is fenced with the input buffer at
+the west pins in the grade. After both changes the placed top reads +31.6
+ps from m_axis_tready to the egress register and +79.9 ps on the outputs
+(record "Speed Grade 1.5 GHz").
+
+11.5 Hold and SLVT
+------------------
+
+LVT and SLVT shorten the fast corner's minimum delays, and the released
+tile has only +10.6 ps of hold at FF. The shortest paths are the scan
+connections in shift and the 5 um hop between neighbouring tiles. The
+grade's rules are listed below.
+
+=================================  ==================================================
+Rule                               Means
+=================================  ==================================================
+synthesis                          RVT and LVT only
+SLVT in repair                     on failing paths, logic cells and drivers only;
+                                   registers never take SLVT (SDF* and DFF* of the
+                                   SLVT library are barred wherever SLVT is freed)
+SLVT plan                          20% of each tile's cells and of the block's cells
+                                   or less, against the 32% limit, counted per tile
+last hold repair                   after the last swap: the top's ECO repairs hold
+                                   after its setup repair
+hold read                          at SS and FF in func and shift, on the routed
+                                   database, by sign-off and flat timing
+=================================  ==================================================
+
+11.6 Clock
+----------
+
+The clock-pin slew limit stays at 60 ps at TT, the port registers must lie
+within 5% of the period of their mean (33.3 ps), and neighbouring tiles
+within 15 ps. In release 1.2 the tiles' trunk was LVT and the strip's
+register tree and the tiles' own trees RVT, so the strip's registers came
+8.9 ps and 16.2 ps before the tiles' at TT and FF after a balance made at
+SS. The grade builds every tree on both sides of the strip-to-tile balance
+from LVT buffers: the register tree and its delay, trim and balance stages
+at the top, the tiles' trunk as before, and the grade tile's own tree. The
+balance is read at SS, TT and FF in flat timing.
+
+11.7 Power and grid
+-------------------
+
+Power rises with frequency and with SLVT leakage, while the SRAMs' 4 mW
+allowance does not. The grid was planned from the grade's first placed power
+figure. The flow's power at placement (TT, 0.1 input activity, no tree)
+read 168 mW for the grade against 152 mW for the derivative. Scaling the
+derivative's 314.7 mW by that ratio, with the 72 mW of allowance held
+fixed, gives about 340 mW, and the derivative's 2.30% on VSS becomes about
+2.49% against the top's 2.6%.
+
+VSS takes the larger drop because a VSS bump, at (50i, 50j) um, falls
+between two VSS straps at the 6.25 um pitch of M8 and M9 and feeds only two
+of them, where a VDD bump is centred on a VDD strap and feeds three. The
+grade's straps keep their 1.6 um width and take a pitch of 50/9 um
+(5.556 um). Half a bump pitch (25 um) is then nine half strap pitches, an
+odd number, so every VSS bump is centred on a VSS strap and feeds three. The
+bumps keep their positions, pitch and counts (33 VDD and 22 VSS), so the
+chip's bump map does not change. The result of the grade's own sign-off run
+is listed below.
+
+===========================  ===============  ===============
+Figure                       Derivative       Grade
+===========================  ===============  ===============
+power, workload, TT          314.7 mW         338.7 mW
+VSS feed points              132              198
+IR drop, VDD                 1.27%            1.39%
+IR drop, VSS                 2.30%            1.77%
+===========================  ===============  ===============
+
+11.8 Area
+---------
+
+The released tile's die (2,879 um2) already holds its cells at the 72%
+utilization that the floorplan check holds. Added repair cells are therefore
+offset by threshold swaps and downsizing off the critical paths, and if that
+fails the tile grows in height only, to its routed cell area over 0.72 and
+within the die goal of 2,960 um2, and the top is derived again against
+83,000 um2 (one more um of tile height adds 2 um to the die's 143.64 um).
+The grade's tile needed no growth. It keeps the released core of 62.856 x
+42.120 um, with 1,951.8 um2 of routed cells (1,961.3 um2 released) and 71.0%
+in the floorplan check, so the grade's top keeps the derivative's die of
+568.296 x 143.640 um (81,630 um2).
+
+11.9 Checks and CI
+------------------
+
+Every project check runs on the grade as on the released configurations.
+CI runs the mutant check of the tile and of the derivative on every
+landing, since the grade has the derivative's RTL, routes the grade's two
+levels with their routed-netlist checks and equivalence, and takes the
+released configurations through placement and the early sign-off. make
+signoff builds and judges all five configurations.
