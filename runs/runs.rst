@@ -14,7 +14,8 @@ are at SS in functional mode from the flow's own report, unless the stage says
 sign-off. The last column names the run record that describes the run. Overflow is that of global routing, and DRC is the router's count
 after detailed routing. A sign-off row gives the worst hold of every corner.
 Run 15 passed every check but drc, which found one V0.M1.AUX.3 marker. A dash
-marks a figure that the run did not reach.
+marks a figure that the run did not reach or did not keep. The level
+1500 is the grade at 1.5 GHz (pst_tile_1500, pst_top_split_1500).
 
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
 No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   Hold      Overflow  DRC     Area (um2)   Record
@@ -88,4 +89,26 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
                 clean checkout
 42    top       release 1.2 build from a   sign-off      0.0         0          +8.1      0         0       6,650        Release 1.2 Sign-Off
       split     clean checkout
+43    tile      1.5 GHz grade, released    sign-off      +23.4       0          +8.1      0         0       1,962        Speed Grade 1.5 GHz
+      1500      outline, RVT clock tree
+44    tile      LVT clock tree             sign-off      +23.3       0          +10.1     0         0       1,952        Speed Grade 1.5 GHz
+      1500
+45    top       derivative's settings at   ECO           -49.95      -809.9     +2.5      --        --      --           Speed Grade 1.5 GHz
+      1500      666.7 ps
+46    top       SLVT in repair, reset      ECO           -0.64       -1.1       +10.5     --        --      --           Speed Grade 1.5 GHz
+      1500      register at the west pins
+47    top       M8 and M9 straps at 50/9   ECO           -0.75       -0.8       +8.7      --        --      --           Speed Grade 1.5 GHz
+      1500      um
+48    top       LVT register tree and      sign-off      0.0         0          +3.7      0         0       6,455        Speed Grade 1.5 GHz
+      1500      stages
+49    tile      release 1.3 build from a   sign-off      +27.7       0          +10.6     0         0       1,961        Release 1.3 Sign-Off
+                clean checkout
+50    tile      release 1.3 build from a   sign-off      +23.3       0          +10.1     0         0       1,952        Release 1.3 Sign-Off
+      1500      clean checkout
+51    top       release 1.3 build from a   sign-off      0.0         0          +11.1     0         0       6,546        Release 1.3 Sign-Off
+                clean checkout
+52    top       release 1.3 build from a   sign-off      0.0         0          +8.1      0         0       6,650        Release 1.3 Sign-Off
+      split     clean checkout
+53    top       release 1.3 build from a   sign-off      0.0         0          +3.7      0         0       6,455        Release 1.3 Sign-Off
+      1500      clean checkout
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
