@@ -103,70 +103,117 @@ The working constraints (constraints/pst_top.sdc, constraints/pst_tile.sdc)
 depend on the sign-off installation and cannot be read alone. Each hand-off
 SDC holds the constraints of one level, mode and corner, resolved, and
 sources no file and reads no variable. Its port delays count from the edge
-at the clock port clk. The budgets of section 6 count from a register inside
-the block, so each hand-off delay holds the block's insertion delay at the
-mean clock arrival of the level.
+at the clock port clk. The budgets of section 6 count from the clock pin of
+one register inside the block, the one nearest the mean clock arrival (the
+reference register of section 5), so each hand-off delay holds the
+insertion delay of that register.
 
-The figure is derived on the routed database of that corner, after
-extraction, with the corner's Liberty, the parasitics, the derates and the
-propagated clock. The clock arrival is taken at the clock pin of every
-rising-edge register of the level, early and late, and averaged over the
-registers (clock gates and macros left out). Input delays add the late mean
-to -max and the early mean to -min. Output delays subtract the early mean
-from -max and the late mean from -min, each moved by the early-late spread
-of the tree's root, because a timer credits a capture at an inside register
-with that common path and a delay against the clock port earns no such
-credit. The figures are the same in both modes and are listed below (ps).
+OpenSTA, which the sign-off uses, times a delay against a reference pin at
+the pin's late arrival in a setup check and at its early arrival in a hold
+check, for inputs and outputs alike, and gives the path no common-path
+credit. The register at the other end of a port path is timed on its
+propagated clock under both sets of constraints, so only the reference is
+replaced. Input delays add the reference register's late arrival to -max
+and its early arrival to -min, and output delays subtract the late arrival
+from -max and the early arrival from -min. The arrivals are taken on the
+routed database of the corner after extraction, with the corner's Liberty,
+the parasitics, the derates and the propagated clock, at the register that
+the working constraints name in the generator's session. That session runs
+in the router, which can name a neighbouring register of nearly the same
+arrival, so the hand-off figures differ from OpenSTA on the working
+constraints by up to 1.23 ps. Each SDC also gives the mean clock arrival of
+the level's rising-edge registers (clock gates and macros left out), which
+is the insertion delay that a chip's tree must match. The arrivals are the
+same in both modes and are listed below (ps).
 
-========  ======  =========  ==========  ==========  ==========  ===========
-Level     Corner  Registers  Mean        Early       Late        Root spread
-========  ======  =========  ==========  ==========  ==========  ===========
-pst_top   SS      8406       512.20      476.45      547.95      0.00
-pst_top   TT      8406       367.68      342.58      392.79      0.00
-pst_top   FF      8406       285.56      266.46      304.65      0.00
-pst_tile  SS      3194       206.97      187.47      226.47      7.09
-pst_tile  TT      3194       143.31      130.58      156.05      4.49
-pst_tile  FF      3194       108.11      98.94       117.28      3.09
-========  ======  =========  ==========  ==========  ==========  ===========
+==================  ======  =========  ======  ================  ================
+Configuration       Corner  Registers  Mean    Reference, early  Reference, late
+==================  ======  =========  ======  ================  ================
+pst_tile            SS      3194       206.97  187.47            226.47
+pst_tile            TT      3194       143.31  130.58            156.04
+pst_tile            FF      3194       108.11  98.79             117.42
+pst_tile_1500       SS      3194       159.32  143.24            175.40
+pst_tile_1500       TT      3194       113.45  102.76            124.13
+pst_tile_1500       FF      3194       87.96   79.86             96.05
+pst_top             SS      8406       512.20  476.33            548.07
+pst_top             TT      8406       367.68  342.59            392.76
+pst_top             FF      8406       285.56  266.54            304.57
+pst_top_split       SS      8507       530.86  493.45            568.26
+pst_top_split       TT      8507       385.82  359.21            412.43
+pst_top_split       FF      8507       302.46  281.49            323.43
+pst_top_split_1500  SS      8507       450.60  419.62            481.58
+pst_top_split_1500  TT      8507       339.43  316.21            362.65
+pst_top_split_1500  FF      8507       276.22  257.93            294.50
+==================  ======  =========  ======  ================  ================
 
-The root spread of the top is 0.00 ps because clk drives the two trees of
-section 5 directly. At SS, for example, the 330 ps input budget of s_axis
-becomes -max 877.95 ps and -min 476.45 ps, and the 370 ps output budget of
-m_axis becomes -max -106.45 ps and -min -547.95 ps.
+At SS on pst_top_split, for example, the 330 ps input budget of s_axis
+becomes -max 898.26 ps and -min 493.45 ps, and the 370 ps output budget of
+m_axis becomes -max -198.26 ps and -min -493.45 ps.
 
-Every hand-off SDC was read alone in OpenSTA with the kit's Liberty of its
+Up to release 1.3 the output delays subtracted the early mean from -max
+and the late mean from -min, each moved by the early-late spread of the
+tree's root, on the assumption that a timer credits a capture at the
+reference register with that shared root. OpenSTA reads the reference on
+the other side of the spread and gives no such credit, so those output
+figures were pessimistic by about the spread of the mean arrival (75.8 ps
+at SS on pst_top_split). Input delays used the early and late means, which
+lie within 0.5 ps of the reference register's arrivals.
+
+Each hand-off SDC is read alone in OpenSTA with the kit's Liberty of its
 corner (and the SRAM and tile views at the top), the level's netlist and
-SPEF. All twelve checks passed, with no unconstrained endpoint or port, and
-their worst setup and hold are within 0.2 ps of the router on the working
-constraints, but for the tile's shift setup at FF (3.45 ps more
-pessimistic). Against the router on the working constraints, the top's
-output paths read 17.3 to 31.9 ps lower in functional mode (up to 39.2 ps
-in shift), because the working reference register shares the strip's tree
-with the launching registers and the clock port shares none. The top's
-input hold at SS reads 4.84 ps higher (49.17 against 44.33 ps), which is
-within the check's 5 ps.
+SPEF, and compared with the working constraints read in OpenSTA in a
+session of its own, so that the two timers do not differ in the comparison
+(the router had read the grade tile's inner setup at 13.85 ps where OpenSTA
+reads 18.91 ps). The router's figure is still printed beside each line.
+The check fails on an unconstrained endpoint or port, and where a worst
+setup or hold slack (overall, inside the level, from the inputs or to the
+outputs) differs from the working figure by more than 5 ps either way, or
+is negative where the working figure is not. SDCs made by release 1.3's
+generator fail it on the outputs of every configuration, mode and corner,
+and the grade's functional SS SDC among them reads an output setup of
+-4.45 ps where the working constraints read +57.35 ps.
 
-From release 1.2 the check also compares the worst setup and hold of the
-paths that end inside the level (not at an output port), which must agree
-within 5 ps, and holds the overall worst to the port paths' rule where the
-stand-alone worst path ends at an output. The derivative's stand-alone
-output hold read 17.57 ps at SS against 74.76 ps for the router on the
-working constraints, so that it set the overall worst hold and failed the
-former check, while the paths inside agree within 0.5 ps; the SDCs
-themselves are unchanged. Timed in OpenSTA, which the sign-off uses, the
-working constraints take the reference register on the side of the path
-(late for a setup check, early for a hold check), and read the derivative's
-outputs at +94.9 ps of setup and +92.9 ps of hold at SS on the views, so
-the stand-alone output figures are more pessimistic than the sign-off by
-about the early-late spread of the mean (75.8 ps at SS). That conversion
-was left as released.
+The SDCs were issued again for all five configurations, each by make
+TILE_CONFIG=CONFIG handoff-tile or make TOP_CONFIG=CONFIG handoff-top on a
+routed build (the grade's routed DEFs match those of release 1.3). All 30
+checks passed, and their worst slacks are listed below as working /
+stand-alone (ps). The top's functional inner setup of 0.00 ps is that of
+the scan lockup latches, whose D pins borrow time.
 
-From release 1.3 the check reads the working constraints in OpenSTA too,
-in a session of its own, and compares the stand-alone SDC with that, so
-that the two timers no longer differ in the comparison. The router had read
-the grade tile's inner setup at 13.85 ps where OpenSTA reads 18.91 ps on the
-same working SDC, which failed the former check by 0.06 ps. The router's
-figure is still printed beside each line.
+==================  =====  ======  =================  =================  =================  =================
+Configuration       Mode   Corner  Inner setup        Inner hold         Output setup       Output hold
+==================  =====  ======  =================  =================  =================  =================
+pst_tile            func   SS      20.75 / 20.75      30.98 / 31.90      47.26 / 46.27      140.31 / 139.38
+pst_tile            func   TT      143.65 / 143.67    18.46 / 18.46      146.20 / 146.18    89.25 / 89.25
+pst_tile            func   FF      202.18 / 202.16    10.63 / 10.63      203.18 / 203.20    60.82 / 60.81
+pst_tile            shift  SS      2791.66 / 2792.64  30.98 / 31.90      2700.44 / 2699.45  140.31 / 139.38
+pst_tile            shift  TT      2855.19 / 2855.21  18.46 / 18.46      2794.50 / 2794.48  89.25 / 89.25
+pst_tile            shift  FF      2888.07 / 2888.05  10.63 / 10.63      2847.43 / 2847.45  60.82 / 60.81
+pst_tile_1500       func   SS      18.91 / 18.91      36.07 / 36.07      43.19 / 42.92      128.33 / 128.17
+pst_tile_1500       func   TT      132.18 / 132.36    22.16 / 22.36      127.63 / 127.45    89.55 / 89.35
+pst_tile_1500       func   FF      179.09 / 179.08    10.76 / 10.76      173.81 / 173.82    64.86 / 64.84
+pst_tile_1500       shift  SS      2795.22 / 2795.49  36.07 / 36.07      2702.92 / 2702.65  128.33 / 128.17
+pst_tile_1500       shift  TT      2855.31 / 2855.49  22.16 / 22.36      2796.90 / 2796.73  89.55 / 89.35
+pst_tile_1500       shift  FF      2889.95 / 2889.94  10.76 / 10.76      2850.15 / 2850.16  64.86 / 64.84
+pst_top             func   SS      0.00 / 0.00        33.31 / 33.31      118.98 / 120.21    125.10 / 125.66
+pst_top             func   TT      0.00 / 0.00        19.29 / 19.29      196.27 / 196.53    85.54 / 85.26
+pst_top             func   FF      0.00 / 0.00        11.20 / 11.20      239.56 / 239.57    62.19 / 61.74
+pst_top             shift  SS      237.25 / 236.02    33.31 / 33.31      2749.06 / 2750.29  125.10 / 125.66
+pst_top             shift  TT      315.43 / 315.16    19.29 / 19.29      2820.24 / 2820.51  85.54 / 85.26
+pst_top             shift  FF      359.26 / 359.24    11.20 / 11.20      2859.20 / 2859.21  62.19 / 61.74
+pst_top_split       func   SS      0.00 / 0.00        31.16 / 31.16      94.86 / 95.82      92.90 / 92.88
+pst_top_split       func   TT      0.00 / 0.00        19.36 / 19.36      170.29 / 170.72    60.87 / 60.59
+pst_top_split       func   FF      0.00 / 0.00        8.62 / 8.94        214.00 / 214.03    43.43 / 43.10
+pst_top_split       shift  SS      241.11 / 240.15    31.16 / 31.16      2709.37 / 2710.33  92.90 / 92.88
+pst_top_split       shift  TT      324.41 / 323.98    19.36 / 19.36      2789.83 / 2790.27  60.87 / 60.59
+pst_top_split       shift  FF      368.16 / 368.12    8.62 / 8.94        2836.09 / 2836.13  43.43 / 43.10
+pst_top_split_1500  func   SS      0.00 / 0.00        15.30 / 15.67      57.35 / 57.59      116.13 / 115.76
+pst_top_split_1500  func   TT      0.00 / 0.00        7.58 / 8.03        128.98 / 129.11    83.85 / 83.40
+pst_top_split_1500  func   FF      0.00 / 0.00        4.47 / 4.27        164.00 / 164.61    62.44 / 62.64
+pst_top_split_1500  shift  SS      277.95 / 277.71    15.30 / 15.67      2748.96 / 2749.20  116.13 / 115.76
+pst_top_split_1500  shift  TT      344.14 / 344.01    7.58 / 8.03        2811.86 / 2811.99  83.85 / 83.40
+pst_top_split_1500  shift  FF      381.45 / 380.84    4.47 / 4.27        2845.18 / 2845.79  62.44 / 62.64
+==================  =====  ======  =================  =================  =================  =================
 
 3 Outline and Orientation
 =========================
@@ -278,9 +325,10 @@ is BUFx4_ASAP7_75t_R, and the pin accepts at most 320 ps of slew.
 A chip register that launches into the block or captures from it is timed
 as if it were clocked at the mean arrival of the strip's registers, which
 is the insertion delay that the chip's tree must match. The hand-off SDCs
-already hold it (section 2.2). The working constraints count the same
-budgets from one strip register, the one nearest the mean arrival of the
-strip's registers (the reference register). The figures are listed below.
+hold it to within 0.5 ps (section 2.2). The working constraints count the
+same budgets from one strip register, the one nearest the mean arrival of
+the strip's registers (the reference register). The figures are listed
+below.
 
 =========================================  ===============  ===============  ===============  ============================
 Figure                                     SS               TT               FF               Source
@@ -789,7 +837,7 @@ Sign-Off"). The grade's port skew lies 0.4 ps inside its window, set by the
 scan-input lockup latch scan_lockup_in_1, and its worst hold at FF is an
 input hold path from m_axis_tready, so a chip's hold margin at m_axis_tready
 is that of the port budgets' minimum delay of 0 ps and no more. The
-grade's stand-alone functional SS SDC reads the worst output setup at -4.45
-ps, 61.8 ps below the working SDC in OpenSTA (+57.35 ps on the views) and 71
-ps below flat timing (+66.79 ps), for the reason given in section 2.2; the
-outputs meet their budget in sign-off.
+grade's stand-alone functional SS SDC of release 1.3 read the worst output
+setup at -4.45 ps, where the working SDC in OpenSTA reads +57.35 ps and
+flat timing +66.79 ps, for the reason given in section 2.2. The reissued
+SDC reads +57.59 ps, and the outputs meet their budget in sign-off.

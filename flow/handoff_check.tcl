@@ -173,14 +173,9 @@ foreach {direction ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
 
 set slacks [level_slacks]
 
-# The worst setup and hold slack of the paths inside the level must agree
-# within the tolerance. On the port paths the hand-off SDC may be more
-# pessimistic, because the reference register of the working SDC earns
-# common-path credit on the branches that it shares with a launching
-# register. It must never be more optimistic by more than the tolerance.
-# The overall worst slack is held to the same rule as the port paths where
-# the hand-off SDC's worst path of that side ends at an output port, since
-# that pessimism then sets it; else it must agree like the inner figure.
+# Every worst setup and hold slack must agree within the tolerance, inside
+# the level and at the ports, and none may turn negative where the working
+# SDC passes.
 dict for {label here} $slacks {
   set there $reference(${label}_slack_ps)
   if {$here eq "none" || $there eq "none"} {
@@ -190,14 +185,10 @@ dict for {label here} $slacks {
   set gap [expr {$here - $there}]
   set text [format "worst %-12s slack %8.2f ps, working SDC %8.2f ps, gap %+6.2f ps (router %s)" \
     $label $here $there $gap $router(${label}_slack_ps)]
-  set output_worst [expr {$label in {setup hold} && $here eq [dict get $slacks output_$label]}]
-  if {$label in {inner_setup inner_hold} || ($label in {setup hold} && !$output_worst)} {
-    verdict [expr {abs($gap) <= $tolerance}] $text
-  } elseif {$gap < -$tolerance} {
-    puts "note $text"
-  } else {
-    verdict [expr {$gap <= $tolerance}] $text
+  if {$there >= 0 && $here < 0} {
+    append text ", negative where the working SDC passes"
   }
+  verdict [expr {abs($gap) <= $tolerance && ($there < 0 || $here >= 0)}] $text
 }
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3

@@ -71,6 +71,8 @@ puts "working constraints, worst slack in ps: $slacks"
 # Rising-edge registers only. Clock gates and macros carry no register of
 # this level's tree and are left out, as in the working constraints. The
 # clock rises at 0, which the resolved create_clock is checked for below.
+# The mean is the insertion delay that a chip's tree must match. The port
+# delays take the reference register's own arrival instead (below).
 set clock [get_clocks clk]
 set early_sum 0.0
 set late_sum  0.0
@@ -101,33 +103,6 @@ set late  [expr {$late_sum / $count}]
 set mean  [expr {($early + $late) / 2}]
 puts [format "mean clock arrival %.2f ps (early %.2f, late %.2f) over %d registers, %s %s" \
   $mean $early $late $count $mode $corner]
-
-# Shared root of the tree
-# The clock port reaches the first net that fans out through single
-# buffers. Every register shares that root with the reference register of
-# the working constraints. On an output the reference is a capture clock
-# path, and the timer removes the root's early-late spread from it (common
-# path pessimism), which a delay without a reference pin cannot earn, so
-# the output figures are taken with the spread removed. An input's launch
-# at the reference gets no such credit. Inverters in the root would change
-# the edge, so none is accepted.
-set root [get_ports clk]
-while 1 {
-  set loads [get_pins -of_objects [get_nets -of_objects $root] -filter "direction == input"]
-  if {[llength $loads] != 1} {
-    break
-  }
-  set cell [get_cells -of_objects [lindex $loads 0]]
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  if {[llength $outputs] != 1 || ![string match BUF* [get_property $cell ref_name]]} {
-    break
-  }
-  set root [lindex $outputs 0]
-}
-set spread [expr {[get_property $root arrival_max_rise] - [get_property $root arrival_min_rise]}]
-set early_output [expr {$early + $spread}]
-set late_output  [expr {$late - $spread}]
-puts [format "tree root %s, early-late spread %.2f ps" [get_full_name $root] $spread]
 
 # ==========================================================================
 # Resolved constraints
@@ -172,6 +147,7 @@ foreach line [split [read $file] "\n"] {
 close $file
 file delete $resolved
 
+set references [dict create]
 foreach line $lines {
   if {$line eq "" || [string match "#*" $line] || [string match "current_design *" $line]} {
     continue
@@ -190,16 +166,28 @@ foreach line $lines {
     error "handoff_sdc: no section for $command"
   }
 
-  # Reference pin replaced by the mean arrival. An input launches at the
-  # reference's late arrival for setup and its early one for hold. An output
-  # is captured at the early arrival for setup and the late one for hold.
-  if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-      $line -> command value options objects]} {
-    set side [expr {"-max" in [split $options] ? "max" : "min"}]
-    set shift [dict get {set_input_delay,max late set_input_delay,min early
-      set_output_delay,max early_output set_output_delay,min late_output} $command,$side]
+  # Reference pin replaced by its own clock arrival
+  # OpenSTA times a port delay against a reference pin at the pin's late
+  # arrival in a setup check and at its early arrival in a hold check, on
+  # inputs and outputs alike, and credits no common clock path to it. The
+  # launching or capturing register inside is timed on its propagated
+  # clock in both constraint sets, so only the reference moves: -max takes
+  # the late arrival and -min the early one, added to an input delay and
+  # subtracted from an output delay.
+  if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+      $line -> command value options reference objects]} {
+    if {![dict exists $references $reference]} {
+      set pin [get_pins $reference]
+      if {[llength $pin] != 1} {
+        error "handoff_sdc: reference pin $reference names [llength $pin] pins"
+      }
+      dict set references $reference [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+      puts [format "tree reference %s, early %.2f ps, late %.2f ps" $reference {*}[dict get $references $reference]]
+    }
+    lassign [dict get $references $reference] reference_early reference_late
+    set arrival [expr {"-max" in [split $options] ? $reference_late : $reference_early}]
     set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-    set value [format %.2f [expr {$value + $sign * [set $shift]}]]
+    set value [format %.2f [expr {$value + $sign * $arrival}]]
     set line "$command $value $options $objects"
   }
 
@@ -231,29 +219,30 @@ puts $file "# $name : $level constraints, $mode mode, $corner corner"
 rule $file
 puts $file ""
 puts $file "# Port delays count from the edge at the clock port clk. The budgets of"
-puts $file "# the working constraints count from the mean clock arrival at the"
-puts $file "# registers, so every delay below holds the insertion delay at that mean,"
-puts $file "# as measured on the routed database at this corner:"
+puts $file "# the working constraints count from the clock pin of one register, the"
+puts $file "# one nearest the mean clock arrival (the reference register), so every"
+puts $file "# delay below holds that register's insertion delay, as measured on the"
+puts $file "# routed database at this corner:"
 puts $file "#"
 puts $file [format "#   registers                  %d" $count]
 puts $file [format "#   mean clock arrival         %.2f ps" $mean]
 puts $file [format "#   early and late means       %.2f ps, %.2f ps" $early $late]
-puts $file [format "#   spread of the tree root    %.2f ps at %s" $spread [get_full_name $root]]
-puts $file [format "#   outputs, early and late    %.2f ps, %.2f ps" $early_output $late_output]
+dict for {reference arrivals} $references {
+  puts $file [format "#   reference, early and late  %.2f ps, %.2f ps" {*}$arrivals]
+}
 puts $file "#"
-puts $file "# The arrival was taken at the clock pin of every rising-edge register of"
-puts $file "# the level (clock gates and macros left out), early and late, with this"
-puts $file "# corner's Liberty, the extracted parasitics, the derates below and the"
-puts $file "# propagated clock, and averaged over the registers. The mean is midway"
-puts $file "# between the early and late means."
+puts $file "# The arrivals were taken at the clock pins with this corner's Liberty,"
+puts $file "# the extracted parasitics, the derates below and the propagated clock."
+puts $file "# The mean is midway between the early and late means over every"
+puts $file "# rising-edge register of the level (clock gates and macros left out),"
+puts $file "# and is the insertion delay that a chip's tree must match."
 puts $file "#"
-puts $file "# Input delays add the late mean to -max and the early mean to -min."
-puts $file "# Output delays subtract the early figure from -max and the late one from"
-puts $file "# -min. The register that captures an output shares the tree's root with"
-puts $file "# the launching register, and a timer credits that path with the root's"
-puts $file "# early-late spread. A delay against the clock port earns no such credit,"
-puts $file "# so the output figures are the means with the spread removed. A port's"
-puts $file "# budget is its delay less the figure for an input, and plus the figure"
+puts $file "# Input delays add the reference register's late arrival to -max and its"
+puts $file "# early arrival to -min. Output delays subtract the late arrival from -max"
+puts $file "# and the early arrival from -min. This is how a timer reads a delay"
+puts $file "# against a reference pin: at the pin's late arrival in a setup check and"
+puts $file "# its early arrival in a hold check, without common-path credit. A port's"
+puts $file "# budget is its delay less the arrival for an input, and plus the arrival"
 puts $file "# for an output."
 puts $file ""
 puts $file "current_design $level"
@@ -303,7 +292,11 @@ puts $figures "registers $count"
 puts $figures [format "mean_arrival_ps %.2f" $mean]
 puts $figures [format "early_arrival_ps %.2f" $early]
 puts $figures [format "late_arrival_ps %.2f" $late]
-puts $figures [format "root_spread_ps %.2f" $spread]
+dict for {reference arrivals} $references {
+  puts $figures "reference_pin $reference"
+  puts $figures [format "reference_early_ps %.2f" [lindex $arrivals 0]]
+  puts $figures [format "reference_late_ps %.2f" [lindex $arrivals 1]]
+}
 dict for {label slack} $slacks {
   puts $figures "${label}_slack_ps $slack"
 }
