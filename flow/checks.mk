@@ -18,6 +18,17 @@ CHECK_TIMEOUT  ?= 1800
 # write below a folder of that name, so that both configurations' results
 # stand side by side.
 
+# The ECO configuration runs the bench on its patched copy of the RTL, from
+# a file list that names that copy in place of rtl/.
+ifneq ($(TOP_ECO),)
+BENCH_LIST := $(TOP_BUILD)/pst_tb.f
+
+$(BENCH_LIST): tb/pst_tb.f $(ECO_RTL)
+	sed 's|^rtl/|$(TOP_BUILD)/rtl/|' $< > $@.new && mv $@.new $@
+else
+BENCH_LIST := tb/pst_tb.f
+endif
+
 # ==========================================================================
 # Link depth
 # ==========================================================================
@@ -82,10 +93,15 @@ define xcheck
 endef
 
 check-xstate check-xstate-short-reset: SIM_THREADS = $(CHECK_THREADS)
+check-xstate check-xstate-short-reset: $(if $(TOP_ECO),$(ECO_RTL))
+
+# The ECO's gates also drive the SRAM clocks, which the bench cannot see, so
+# its runs watch each macro's clock pin as well.
+XCHECK_WATCH := $(if $(TOP_ECO), --watch-clocks)
 
 check-xstate:
-	$(call xcheck,rtl,rtl,$(XCHECK_RTL))
-	$(call xcheck,netlist,netlist,--top-netlist $(TOP_BUILD)/final.v --tile-netlist $(TILE_BUILD)/final.v)
+	$(call xcheck,rtl,rtl,$(XCHECK_RTL)$(XCHECK_WATCH))
+	$(call xcheck,netlist,netlist,--top-netlist $(TOP_BUILD)/final.v --tile-netlist $(TILE_BUILD)/final.v$(XCHECK_WATCH))
 
 # Expected to fail: rst_n low for one cycle less than the minimum.
 check-xstate-short-reset:
@@ -107,8 +123,12 @@ check-floorplan-tile:
 floorplan_top = $(PYTHON_EXE) scripts/check_floorplan.py top $(1) flow/top/settings.tcl \
   --config flow/top/$(2).config.tcl --tile-lef $(TILE_BUILD)/pst_tile.lef
 
+# The ECO keeps the derivative's placement and has no placed DEF of its
+# own, so its routed DEF is judged.
+FLOORPLAN_DEF := $(TOP_BUILD)/$(if $(TOP_ECO),final,place).def
+
 check-floorplan-top:
-	$(call floorplan_top,$(TOP_BUILD)/place.def,$(TOP_CONFIG))
+	$(call floorplan_top,$(FLOORPLAN_DEF),$(TOP_CONFIG))
 
 TOP_CROSSED := $(if $(filter pst_top,$(TOP_CONFIG)),pst_top_split,pst_top)
 
@@ -192,11 +212,11 @@ INVARIANT_FILES ?= tb/pst_invariants.sv
 INVARIANT_RUNS  ?= workload:1 latency:1 corner:1 hazard:1 reset:1 config:1 malformed:1 backpressure:1 \
                    scoring:1 random:1 random:2 sweep:1
 
-check-invariants:
+check-invariants: $(BENCH_LIST)
 	@mkdir -p $(INVARIANT_BUILD)
 	status=0; for run in $(INVARIANT_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(INVARIANT_BUILD)/$${test}_$${seed}.log; \
-	  $(SIMULATE) $(addprefix -D ,$(TOP_DEFINES)) -f tb/pst_tb.f $(INVARIANT_FILES) --top pst_tb \
+	  $(SIMULATE) $(addprefix -D ,$(TOP_DEFINES)) -f $(BENCH_LIST) $(INVARIANT_FILES) --top pst_tb \
 	    +test=$$test +seed=$$seed > $$log 2>&1 \
 	    && grep -q "^SUMMARY design checks saw" $$log \
 	    && echo "ok   $$test seed $$seed: $$(grep '^SUMMARY design checks saw' $$log | cut -c16-)" \
@@ -204,3 +224,41 @@ check-invariants:
 	done; exit $$status
 
 .PHONY: check-invariants
+
+# ==========================================================================
+# SRAM duty
+# ==========================================================================
+
+# The sustained workload run, whose activity the sign-off's power check
+# reads, with a counter bound into every SRAM wrapper. The counters print
+# their figures at the end of the run, so a run without them was not bound.
+DUTY_BUILD := build/duty/$(TOP_CONFIG)
+DUTY_SRAMS := $(if $(filter pst_top_split%,$(TOP_CONFIG)),18,10)
+DUTY_LOG   := $(DUTY_BUILD)/workload_1.log
+
+sram-duty: $(BENCH_LIST) scripts/sram_duty.sv
+	@mkdir -p $(DUTY_BUILD)
+	rm -f $(DUTY_BUILD)/duty.txt
+	$(SIMULATE) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(addprefix -D ,$(TOP_DEFINES)) \
+	  -f $(BENCH_LIST) scripts/sram_duty.sv --top pst_tb +test=workload +seed=1 > $(DUTY_LOG) 2>&1 \
+	  || { tail -n 5 $(DUTY_LOG); echo "FAIL simulation, see $(DUTY_LOG)"; exit 1; }
+	grep -q "^BENCH PASS" $(DUTY_LOG) || { echo "FAIL no bench verdict in $(DUTY_LOG)"; exit 1; }
+	awk -v srams=$(DUTY_SRAMS) -v config=$(TOP_CONFIG) ' \
+	  $$1 == "SRAM_DUTY" { \
+	    rows[++count] = sprintf("%-52s %8d %8d %8d %7.2f%%", $$2, $$4, $$6, $$8, 100 * $$4 / $$8); \
+	    if ($$4 > $$8 / 2) over = over " " $$2; } \
+	  $$1 == "SRAM_DUTY_TOTAL" { total = sprintf("%-52s %8d %8d %8d %7.2f%%", "total, " $$3 " SRAMs", $$5, $$7, $$9, \
+	    100 * $$5 / $$9); } \
+	  END { \
+	    if (count != srams || total == "") { \
+	      printf "FAIL %d SRAM counters reported, %s has %d\n", count, config, srams; exit 1; } \
+	    printf "%s, workload seed 1, cycles from the release of rst_n to the end of the run\n", config; \
+	    printf "%-52s %8s %8s %8s %8s\n", "instance", "enable", "write", "cycles", "duty"; \
+	    for (row = 1; row <= count; row++) print rows[row]; \
+	    print total; \
+	    print "enabled in more than half the cycles:" (over == "" ? " none" : over); \
+	  }' $(DUTY_LOG) > $(DUTY_BUILD)/duty.txt.new || { cat $(DUTY_BUILD)/duty.txt.new; exit 1; }
+	mv $(DUTY_BUILD)/duty.txt.new $(DUTY_BUILD)/duty.txt
+	cat $(DUTY_BUILD)/duty.txt
+
+.PHONY: sram-duty

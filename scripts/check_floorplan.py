@@ -68,9 +68,14 @@ def read_sizes():
     return sizes
 
 
+# A configuration may source another's settings first, as the ECO sources
+# the derivative's.
 def read_settings(path):
     settings = {}
     for line in open(path):
+        base = re.match(r"\s*source \[file dirname \[info script\]\]/([\w.]+)\s*$", line)
+        if base:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), base.group(1))))
         match = re.match(r"\s*set settings\((\w+)\)\s+(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")

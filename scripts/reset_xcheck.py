@@ -27,6 +27,7 @@ parser.add_argument("--cell-models", required=True)
 parser.add_argument("--timeout", type=int, default=1800)
 parser.add_argument("--plusargs", nargs="*", default=[])
 parser.add_argument("--define", action="append", default=[], help="macro of the RTL, as the design defines it")
+parser.add_argument("--watch-clocks", action="store_true", help="also watch every SRAM macro's clock pin after reset")
 arguments = parser.parse_args()
 
 BENCH_TOP = "pst_reset_xcheck"
@@ -115,12 +116,119 @@ else:
     open(twins, "w").write("\n".join(lines) + "\n")
     library = kit + [twins]
 
+# ==========================================================================
+# Clock watch
+# ==========================================================================
+
+# The SRAM macros by their RTL path below the design, and each one's clock
+# pin as the bench reaches it. In the netlist a macro keeps that path as one
+# escaped name.
+def rtl_macros():
+    chain = ["u_decide.g_chain[%d].u_sram.u_macro" % bank for bank in range(2)]
+    if "PST_SPLIT_BANKS" in arguments.define:
+        store = ["u_ingress.u_window_store.g_bank[%d].g_half[%d].u_sram.u_macro" % (bank, half)
+                 for bank in range(8) for half in range(2)]
+    else:
+        store = ["u_ingress.u_window_store.g_bank[%d].u_sram.u_macro" % bank for bank in range(8)]
+    return [(name, "%s.dut.%s.clk" % (BENCH_TOP, name)) for name in store + chain]
+
+
+def netlist_macros(path):
+    macros = []
+    for name in re.findall(r"^\s*fakeram_\w+\s+(\\\S+|\w+)\s*\(", open(path).read(), re.M):
+        ending = " " if name.startswith("\\") else ""
+        macros.append((name.lstrip("\\"), "%s.dut.%s%s.clk" % (BENCH_TOP, name, ending)))
+    return macros
+
+
+def watch_module(macros):
+    lines = [
+        "`timescale 1ns/1ps",
+        "",
+        "package pst_clock_watch_pkg;",
+        "  int macros = 0;",
+        "endpackage",
+        "",
+        "module pst_macro_tally;",
+        "  initial pst_clock_watch_pkg::macros++;",
+        "endmodule",
+        "",
+    ]
+    for path in arguments.sram_models:
+        lines.append("bind %s pst_macro_tally u_tally ();" % os.path.basename(path)[:-len(".v")])
+    lines += [
+        "",
+        "module pst_clock_watch (",
+        "  input logic clk,",
+        "  input logic rst_n",
+        ");",
+        "",
+        "  localparam int CLOCKS = %d;" % len(macros),
+        "",
+        "  string       names [CLOCKS] = '{",
+        ",\n".join('    "%s"' % name for name, _pin in macros),
+        "  };",
+        "  wire         clocks [CLOCKS];",
+        "  int          unknown [CLOCKS];",
+        "  int          samples = 0;",
+        "  int          edges = 0;",
+        "  int          check_cycles;",
+        "  real         period_ns;",
+        "",
+    ]
+    lines += ["  assign clocks[%d] = %s;" % (index, pin) for index, (_name, pin) in enumerate(macros)]
+    lines += [
+        "",
+        "  initial begin",
+        "    foreach (unknown[k]) unknown[k] = 0;",
+        '    if (!$value$plusargs("check_cycles=%d", check_cycles)) check_cycles = 64;',
+        '    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.74074;',
+        "  end",
+        "",
+        "  // rst_n rises at the falling edge in the first cycle after reset, and the",
+        "  // bench ends at the falling edge of its last checked cycle. Each phase is",
+        "  // sampled a quarter period after its edge, once the gates have settled.",
+        "  always @(clk) begin",
+        "    if (rst_n === 1'b1 && edges < 2 * check_cycles) begin",
+        "      edges++;",
+        "      #(period_ns / 4.0);",
+        "      samples++;",
+        "      foreach (clocks[k]) if ($isunknown(clocks[k])) unknown[k]++;",
+        "    end",
+        "  end",
+        "",
+        "  final begin",
+        '    $display("clock watch: %0d clocks, %0d SRAM macros, %0d samples each", CLOCKS,',
+        "             pst_clock_watch_pkg::macros, samples);",
+        "    foreach (unknown[k]) begin",
+        '      if (unknown[k] > 0) $display("clock watch: %s clk unknown in %0d of %0d samples", names[k],',
+        "                                   unknown[k], samples);",
+        "    end",
+        "  end",
+        "",
+        "endmodule",
+        "",
+        "bind %s pst_clock_watch u_clock_watch (.clk (clk), .rst_n (rst_n));" % BENCH_TOP,
+    ]
+    return "\n".join(lines) + "\n"
+
+
+watched = []
+if arguments.watch_clocks:
+    watched = rtl_macros() if arguments.source == "rtl" else netlist_macros(sources[0])
+    if not watched:
+        fail("no SRAM macro to watch")
+    watch = os.path.join(arguments.work, "clock_watch.sv")
+    open(watch, "w").write(watch_module(watched))
+
 file_list = os.path.join(arguments.work, "files.f")
 with open(file_list, "w") as file:
     for path in library:
         file.write("-v %s\n" % os.path.abspath(path))
     for path in sources + arguments.sram_models + [arguments.bench]:
         file.write("%s\n" % os.path.abspath(path))
+    if watched:
+        file.write("%s\n" % os.path.abspath(watch))
 
 # ==========================================================================
 # Simulation
@@ -150,7 +258,7 @@ seconds = time.time() - start
 
 text = open(log_path, errors="replace").read()
 for line in text.splitlines():
-    if re.match(r"(reset held|cycle 1:|error in cycle|s_axis_tready rose|\d+ readbacks|PASS|FAIL)", line):
+    if re.match(r"(reset held|cycle 1:|error in cycle|s_axis_tready rose|\d+ readbacks|PASS|FAIL|clock watch:)", line):
         print(line)
 print("simulation: %.1f s, exit %s, log %s" % (seconds, status, log_path))
 
@@ -161,4 +269,16 @@ if verdict is None:
     fail("the bench gave no verdict")
 if verdict.group(1) != "PASS":
     fail("%s errors" % verdict.group(2))
+if watched:
+    summary = re.search(r"^clock watch: (\d+) clocks, (\d+) SRAM macros, (\d+) samples each", text, re.M)
+    unknown = re.findall(r"^clock watch: (\S+) clk unknown in (\d+) of", text, re.M)
+    if summary is None:
+        fail("the clock watch gave no result")
+    clocks, macros, samples = (int(value) for value in summary.groups())
+    if clocks != len(watched) or macros != len(watched):
+        fail("%d clocks watched of %d SRAM macros" % (clocks, macros))
+    if samples == 0:
+        fail("no clock sampled after reset")
+    if unknown:
+        fail("unknown SRAM clock at %s" % ", ".join(name for name, _count in unknown))
 print("reset xcheck %s: PASS" % arguments.source)
