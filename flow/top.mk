@@ -8,7 +8,7 @@
 # has its own build folder, design description, sign-off configuration and
 # layout settings (flow/top/CONFIG.config.tcl). The tile is shared.
 TOP_CONFIG  ?= pst_top
-TOP_CONFIGS := pst_top pst_top_split pst_top_split_1500
+TOP_CONFIGS := pst_top pst_top_split pst_top_split_1500 pst_top_split_eco
 ifeq ($(filter $(TOP_CONFIG),$(TOP_CONFIGS)),)
 $(error TOP_CONFIG is $(TOP_CONFIG), not one of $(TOP_CONFIGS))
 endif
@@ -30,6 +30,14 @@ TOP_RTL     := rtl/pst_clock_gate.sv rtl/pst_sram_256x128.sv rtl/pst_sram_256x64
 TOP_SRAMS   := $(TOP_KIT)/lib/NLDM/fakeram_256x128.lib $(TOP_KIT)/lib/NLDM/fakeram_256x64.lib
 TOP_TILE    := $(TILE_BUILD)/pst_tile.lef $(TILE_BUILD)/pst_tile_SS.lib $(TILE_BUILD)/pst_tile_FF.lib \
                $(TILE_BUILD)/pst_tile_TT.lib
+# pst_top_split_eco is the derivative with its SRAM clocks gated, a
+# functional ECO on the derivative's routed database (flow/eco.mk). It builds
+# a patched copy of the RTL in its own folder.
+TOP_ECO     := $(filter %_eco,$(TOP_CONFIG))
+ifneq ($(TOP_ECO),)
+TOP_RTL     := $(patsubst rtl/%,$(TOP_BUILD)/rtl/%,$(TOP_RTL))
+endif
+
 TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/$(TOP_CONFIG).config.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl $(TOP_SDC) tools/tools.mk
 
 # ==========================================================================
@@ -63,6 +71,7 @@ $(TOP_BUILD)/$(1).$(PNR_DB_EXT): $(TOP_BUILD)/$(1).sum
 	$(PNR) flow/top/$(1).tcl 2>&1 | tee $(TOP_BUILD)/$(1).log
 endef
 
+ifeq ($(TOP_ECO),)
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v))
 $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.$(PNR_DB_EXT)))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.$(PNR_DB_EXT)))
@@ -70,6 +79,9 @@ $(eval $(call top_stage,route_global,$(TOP_BUILD)/cts.$(PNR_DB_EXT)))
 $(eval $(call top_stage,route_detail,$(TOP_BUILD)/route_global.$(PNR_DB_EXT)))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route_detail.$(PNR_DB_EXT)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.$(PNR_DB_EXT)))
+else
+include flow/eco.mk
+endif
 
 # Each stage writes a DEF beside its database for the other tools, so what
 # is made from a DEF depends on the database. A rule from DEF to database
