@@ -88,73 +88,78 @@ step tools bash scripts/require_tools.sh
 # Sign-off of the sources
 # --------------------------------------------------------------------------
 
-# Function, coverage and the mutant runs of the tile and of the derivative,
-# whose RTL the grade shares. The mutant runs take longest, so they run
-# beside the rest and are collected at the end. The derivative's mutants are
-# an open item.
+# Function, coverage and the mutant runs of the tile and of the ECO, whose
+# draw is made on the patched RTL. The mutant runs take longest, so they run
+# beside the rest and are collected at the end. The ECO's mutants are an
+# open item. The derivative and the grade share the released RTL, which the
+# lock holds.
 step lock signoff lock
+step eco_rtl make TOP_CONFIG=pst_top_split_eco eco-rtl
 background - tile_mutants signoff run signoff/pst_tile.toml --only mutants -j 4 --out build/ci/signoff_tile_mutants
-background pst_top_split:mutants pst_top_split_mutants signoff run signoff/pst_top_split.toml --only mutants -j 4 \
-  --out build/ci/signoff_pst_top_split_mutants
+background pst_top_split_eco:mutants pst_top_split_eco_mutants signoff run signoff/pst_top_split_eco.toml --only mutants -j 4 \
+  --out build/ci/signoff_pst_top_split_eco_mutants
 step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff_tile_function
-step pst_top_split_function signoff run signoff/pst_top_split.toml --only lock,design,bench,coverage -j 6 \
+step pst_top_split_eco_function signoff run signoff/pst_top_split_eco.toml --only lock,design,bench,coverage -j 6 \
+  --out build/ci/signoff_pst_top_split_eco_function
+step pst_top_split_function signoff run signoff/pst_top_split.toml --only lock,design,bench -j 6 \
   --out build/ci/signoff_pst_top_split_function
 step pst_top_function signoff run signoff/pst_top.toml --only lock,design,bench -j 8 --out build/ci/signoff_pst_top_function
 step grade_design bash -c "signoff run signoff/pst_tile_1500.toml --only lock,design --out build/ci/signoff_tile_1500_design && \
   signoff run signoff/pst_top_split_1500.toml --only lock,design --out build/ci/signoff_pst_top_split_1500_design"
 
 # --------------------------------------------------------------------------
-# The grade at 1.5 GHz, routed
+# The released tile and the derivative, routed, and the ECO on them
 # --------------------------------------------------------------------------
 
-grade_tile=pst_tile_1500
-grade=pst_top_split_1500
+# The ECO starts from the derivative's routed database with the released
+# tile, so both are routed here. Release 1.0 is taken through placement and
+# the early sign-off; the grade's levels, which add a tile and a top of the
+# same size, are left to make signoff.
+tile=pst_tile
+derivative=pst_top_split
+eco=pst_top_split_eco
 
-step ${grade_tile}_flow make TILE_CONFIG=$grade_tile tile
-step ${grade_tile}_floorplan make TILE_CONFIG=$grade_tile check-floorplan-tile
-step ${grade_tile}_early signoff run signoff/$grade_tile.toml --early build/$grade_tile/placed.def \
-  --out build/ci/signoff_${grade_tile}_early
-step ${grade_tile}_route python3 scripts/check_route.py $grade_tile build/$grade_tile
-step ${grade_tile}_targets make TILE_CONFIG=$grade_tile tile-check-targets
-step_open ${grade_tile}_fanout ${grade_tile}_fanout make TILE_CONFIG=$grade_tile tile-check-fanout
-step ${grade_tile}_equivalence make TILE_CONFIG=$grade_tile tile-equivalence
-step ${grade_tile}_scan_shift make TILE_CONFIG=$grade_tile scan-shift-tile
-step ${grade_tile}_loop_depth make TILE_CONFIG=$grade_tile check-loop-depth-tile
+step ${tile}_flow make TILE_CONFIG=$tile tile
+step ${tile}_floorplan make TILE_CONFIG=$tile check-floorplan-tile
+step ${tile}_early signoff run signoff/$tile.toml --early build/$tile/placed.def --out build/ci/signoff_${tile}_early
+step ${tile}_route python3 scripts/check_route.py $tile build/$tile
+step ${tile}_targets make TILE_CONFIG=$tile tile-check-targets
+step_open ${tile}_fanout ${tile}_fanout make TILE_CONFIG=$tile tile-check-fanout
+step ${tile}_equivalence make TILE_CONFIG=$tile tile-equivalence
+step ${tile}_scan_shift make TILE_CONFIG=$tile scan-shift-tile
+step ${tile}_loop_depth make TILE_CONFIG=$tile check-loop-depth-tile
 
-step ${grade}_place make TOP_CONFIG=$grade top-place
-step_open ${grade}_route ${grade}_flow make TOP_CONFIG=$grade top-route top
-step ${grade}_floorplan make TOP_CONFIG=$grade check-floorplan-top
-step ${grade}_early signoff run signoff/$grade.toml --early build/$grade/place.def --out build/ci/signoff_${grade}_early
-step_open ${grade}_route ${grade}_route python3 scripts/check_route.py $grade build/$grade
-step ${grade}_scan_shift make TOP_CONFIG=$grade scan-shift-top
-step ${grade}_loop_depth make TOP_CONFIG=$grade check-loop-depth-top
-step ${grade}_reset_xstate make TOP_CONFIG=$grade check-xstate
-step ${grade}_fanout make TOP_CONFIG=$grade top-check-fanout
-step ${grade}_block_slvt make TOP_CONFIG=$grade check-slvt
-step ${grade}_equivalence make TOP_CONFIG=$grade top-equivalence EQUIVALENCE_BUDGET=1800
+step ${derivative}_place make TOP_CONFIG=$derivative top-place
+step ${derivative}_floorplan make TOP_CONFIG=$derivative check-floorplan-top
+step ${derivative}_early signoff run signoff/$derivative.toml --early build/$derivative/place.def \
+  --out build/ci/signoff_${derivative}_early
+step ${derivative}_flow make TOP_CONFIG=$derivative top
+step ${derivative}_route python3 scripts/check_route.py $derivative build/$derivative
+
+step ${eco}_flow make TOP_CONFIG=$eco top
+step ${eco}_frozen signoff run signoff/$eco.toml --only frozen --out build/ci/signoff_${eco}_frozen
+step ${eco}_route python3 scripts/check_route.py $eco build/$eco
+step ${eco}_floorplan make TOP_CONFIG=$eco check-floorplan-top
+step ${eco}_scan_shift make TOP_CONFIG=$eco scan-shift-top
+step ${eco}_loop_depth make TOP_CONFIG=$eco check-loop-depth-top
+step ${eco}_reset_xstate make TOP_CONFIG=$eco check-xstate
+step ${eco}_fanout make TOP_CONFIG=$eco top-check-fanout
+step ${eco}_block_slvt make TOP_CONFIG=$eco check-slvt
+step ${eco}_equivalence make TOP_CONFIG=$eco top-equivalence EQUIVALENCE_BUDGET=1800
 
 # --------------------------------------------------------------------------
-# The released configurations, through placement
+# Release 1.0, through placement
 # --------------------------------------------------------------------------
 
-# The released tile is routed, since both released tops read its views.
-# Release 1.0 (pst_top) and the derivative (pst_top_split) are placed and
-# judged early; make signoff builds and judges all five configurations.
-step tile_flow make tile
-step tile_floorplan make check-floorplan-tile
-step tile_early signoff run signoff/pst_tile.toml --early build/pst_tile/placed.def --out build/ci/signoff_tile_early
-
-for placed in pst_top_split pst_top; do
-  step ${placed}_place make TOP_CONFIG=$placed top-place
-  step ${placed}_floorplan make TOP_CONFIG=$placed check-floorplan-top
-  step ${placed}_early signoff run signoff/$placed.toml --early build/$placed/place.def --out build/ci/signoff_${placed}_early
-done
+step pst_top_place make TOP_CONFIG=pst_top top-place
+step pst_top_floorplan make TOP_CONFIG=pst_top check-floorplan-top
+step pst_top_early signoff run signoff/pst_top.toml --early build/pst_top/place.def --out build/ci/signoff_pst_top_early
 step pst_top_equivalence make TOP_CONFIG=pst_top top-equivalence EQUIVALENCE_BUDGET=1800
 
-step power_sources bash -c "for config in pst_top pst_top_split pst_top_split_1500; do \
+step power_sources bash -c "for config in pst_top pst_top_split pst_top_split_1500 pst_top_split_eco; do \
   make TOP_CONFIG=\$config check-power-sources || exit 1; done"
 step invariants make TOP_CONFIG=pst_top check-invariants
-step pst_top_split_invariants make TOP_CONFIG=pst_top_split check-invariants
+step ${eco}_invariants make TOP_CONFIG=$eco check-invariants
 
 # --------------------------------------------------------------------------
 # Summary
