@@ -1,0 +1,148 @@
+.. ======================================================================
+.. eco_clock_gating.rst : SRAM clock-gating ECO runs of the derivative
+.. ======================================================================
+
+=============================================
+SRAM Clock Gating ECO
+=============================================
+
+1 Start and Measurements
+========================
+
+The ECO starts from the derivative's routed database as make rebuilds it.
+The rebuild on this machine gave final.def sha256 70d7f922 and synth.v
+65c75304, those of release 1.2, with the released tile.
+
+Enable duty. ``make TOP_CONFIG=pst_top_split sram-duty`` ran the bench's
+sustained workload (``+test=workload +seed=1``, the run whose activity the
+sign-off's power check reads) with a counter bound into each SRAM wrapper,
+from the release of rst_n to the end of the run. Every SRAM is enabled in
+23 or 24 of 15,775 cycles and writes in 16, so each has a duty of 0.15%
+and none is left ungated. The patched RTL gives the same counts.
+
+Enable slack. On the start database at SS with extracted wires, the
+worst ce_in slack at a macro is +200.8 ps (window-store bank 4, half 1)
+and the others lie between +324.5 and +455.0 ps, against the about 122 ps
+that the gate's earlier edge and its own setup take away. With the gates
+placed and routed the worst enable slack at a gate's own clock edge is
++148.1 ps, at the same SRAM (ICGx4, routed stage log).
+
+2 Attempts
+==========
+
+Each attempt ran the gate stage (flow/top/clock_gate.tcl) and, from the
+third on, the routed stage (flow/top/clock_gate_route.tcl) on the start
+database. Figures are at SS unless named.
+
+====  =============================================  ==================================================
+No.   Attempt                                        Result
+====  =============================================  ==================================================
+A1    ICGx8DC for every SRAM, as planned, within     No placement: at the chain-state SRAMs the widest
+      10 um of its clock pin (gate size and place)   free stretch within 10 um is about 36 sites against
+                                                     the gate's 48, with the fill taken out
+A2    ICGx5 (22 sites) for every SRAM                SRAM clock pins 20 to 30 ps later than the start on
+      (gate size and place)                          the placement estimate (628.7 against 600.0 ps at
+                                                     bank 5, half 0); slew 64 to 69 ps
+A3    The widest gate that fits (ICGx8DC, x6p67DC,   Routed: SRAM pins 5 to 12 ps later than the start,
+      ICGx5, ICGx4, RVT or LVT), gate and leaf       the sinks of one leaf 22.9 ps later (bank 2, half
+      sized on the placement estimate                1); hold repair added 117 buffers for one endpoint
+                                                     (store_well[32]/SI at FF, -9.42 ps)
+A4    As A3, then parents, leaves and gates sized    Routed and kept: 13 of 18 SRAM pins within 5 ps of
+      again on the extracted wires, gates against    the registers of their old leaf at SS, 16 at TT
+      the registers of their old leaf (repair by     and 17 at FF; 114 hold buffers for the same
+      resizing); larger cells only where the free    endpoint; parent drivers enlarged where they fit
+      sites beside them allow                        (two of twelve)
+====  =============================================  ==================================================
+
+A free-site survey (gate stage log) found 48 free sites within 10 um of
+sixteen window-store clock pins once the fill was out, and none at the two
+chain-state SRAMs, which take ICGx5 (22 sites) at 8.0 and 6.0 um. The
+gates stand 2.7 to 3.5 um from the window-store pins.
+
+The leaf that kept missing its 2 ps (bank 2, half 1, clkbuf_leaf_141)
+was traced to its parent net clknet_7_12__f_clk. The incremental global
+route gave that net, which gained three gate clock pins, guides on M1 to
+M3 around each pin, and the router then took 29.3 um of it on M2 where
+the start had none (113.6 um in the start, 129.2 um after, read from the
+DEFs). Every leaf of that parent came 15 to 33 ps later. Its driver could
+not be enlarged, since no cell moves and its neighbours leave no room. A
+fourth attempt of a different kind (a tap of the gate on the leaf's own
+net, or a route of the parent with its start layers) was not made.
+
+3 Result
+========
+
+The kept database (attempt A4) against the start, from ``make
+TOP_CONFIG=pst_top_split_eco eco-clock-report`` on extracted wires, one
+session a corner. Arrival is that of the SRAM clock pin in ps; leaf is the
+largest shift of the old leaf's other sinks; regs is the largest skew from
+the SRAM pin to the registers of its old leaf that launch its inputs or
+capture its outputs (the start's figure after the slash).
+
+========================  =================  =====  ==========  ==========  ==========
+SRAM                      arrival SS         slew   leaf SS     regs SS     regs FF
+                          (start)            TT
+========================  =================  =====  ==========  ==========  ==========
+chain 0 (ICGx5)           573.2 (567.8)      38.3   0.7         none        none
+chain 1 (ICGx5)           572.0 (568.4)      38.2   1.6         5.6 / 2.1   2.4 / 1.8
+bank 0, half 0            578.8 (582.0)      26.3   2.4         2.0 / 2.4   0.5 / 2.2
+bank 0, half 1            576.8 (578.7)      27.6   3.6         2.2 / 1.7   0.4 / 1.6
+bank 1, half 0            569.4 (569.0)      26.8   2.1         3.7 / 1.2   1.2 / 1.0
+bank 1, half 1            571.7 (581.7)      22.8   3.9         none        none
+bank 2, half 0            577.5 (584.1)      25.8   2.0         5.7 / 2.8   2.6 / 2.7
+bank 2, half 1            600.7 (588.8)      27.1   23.1        4.6 / 6.5   2.3 / 5.8
+bank 3, half 0            578.7 (584.8)      27.6   3.0         4.2 / 2.9   1.7 / 2.6
+bank 3, half 1            583.5 (584.6)      26.0   2.6         3.9 / 6.4   0.1 / 5.9
+bank 4, half 0            578.9 (584.0)      26.1   5.5         6.4 / 4.1   4.0 / 3.9
+bank 4, half 1 (ICGx4)    589.2 (581.2)      42.6   1.8         none        none
+bank 5, half 0            580.3 (579.6)      27.1   4.6         2.1 / 1.1   1.1 / 1.0
+bank 5, half 1            570.7 (580.2)      26.7   3.0         5.1 / 2.9   3.3 / 2.6
+bank 6, half 0 (ICGx5)    583.6 (575.2)      36.4   2.7         11.6 / 5.8  7.1 / 5.4
+bank 6, half 1            565.5 (567.2)      22.3   2.0         none        none
+bank 7, half 0            563.5 (567.9)      23.8   1.1         none        none
+bank 7, half 1            570.5 (571.1)      25.6   1.8         2.7 / 2.8   1.7 / 2.6
+========================  =================  =====  ==========  ==========  ==========
+
+"none" marks an SRAM whose old leaf holds no register at its pins. The
+clock-pin slew is at most 42.6 ps at TT against 60 ps. Two start figures
+were already above 5 ps (bank 3, half 1 and bank 6, half 0).
+
+Misses, listed in signoff/pending as pst_top_split_eco_sram_clock:
+five SRAM pins more than 5 ps from the registers of their old leaf at SS
+(worst 11.6 ps, bank 6, half 0, whose only fitting gate is ICGx5), two at
+TT (8.7 and 5.1 ps) and one at FF (7.1 ps, the same SRAM), and the sinks
+of 11 of 18 old leaves more than 2 ps from their start arrival at SS
+(worst 23.1 ps at bank 2, half 1, for the parent route above). Three
+attempts were made in two kinds (gate size and place, and repair by
+resizing); the third kind, the clock tap, was not tried.
+
+Hold buffers: 2,546 in the start database, 2,660 in the ECO's (114 added
+by the repair for one endpoint at FF). Setup and hold are met in the
+ECO's sign-off run at every mode and corner and in flat timing (worst hold
++2.42 ps at FF). Neighbouring-tile skew reads 4.7, 6.8 and 7.8 ps at SS,
+TT and FF against 15 ps (make top-check-tile-skew). The router's DRC
+count after the last detailed route is 0.
+
+4 Checks Run on the ECO
+=======================
+
+The project's checks ran on the ECO database of attempt A4 (final.v
+sha256 a7f2321e): floorplan 13 passed; fanout largest 21 sinks against 32;
+SLVT 0.4% of cells; loop depth 286 passed; scan shift through 4 chains of
+59,593 flops passed; four-state reset on the patched RTL and on the routed
+netlist passed with the 18 SRAM clock pins watched (125 samples each);
+invariants 12 of 12 on the patched RTL; flat timing 6 of 6; tile skew as
+above. The reset check's clock watch was seen to fail once, on a scratch
+copy of the patched RTL whose gate enable was held unknown: "clock watch:
+... clk unknown in 63 of 125 samples", "reset xcheck rtl: FAIL", while the
+bench itself still printed PASS.
+
+The [frozen] check, run alone on the kept database (``signoff run
+signoff/pst_top_split_eco.toml --only frozen``), passed its five items
+(ports, pins, pin order, outline and placement, no change) with
+cells_added=150 (18 gates, 18 ties, 114 hold buffers), cells_removed=0,
+cells_resized=15, cells_moved=0 and nets_rerouted=376. The fill is taken
+out and placed again with the same names and places outside the gates'
+sites, and the check counts no moved or removed cell, so the
+configuration names no exception. An earlier run with an exception for
+FILLER_* failed on it ("frozen.except names that match no change").
