@@ -49,14 +49,18 @@ def last_number(path, pattern):
 
 
 # The top's ECO stage routes again after detailed routing, so its log has
-# the last count where it exists.
-route_log = os.path.join(folder, "eco.log")
+# the last count where it exists. The clock-gating ECO routes and reports
+# in its own last stage.
+route_log = os.path.join(folder, "clock_gate_route.log")
+final_log = route_log
+if not os.path.exists(route_log):
+    route_log = os.path.join(folder, "eco.log")
+    final_log = os.path.join(folder, "final.log")
 if not os.path.exists(route_log):
     route_log = os.path.join(folder, "route_detail.log")
 violations = last_number(route_log, r"Number of violations = (\d+)")
 judge("%s_route_violations" % level, violations == 0, "%d violations after detailed routing" % violations)
 
-final_log = os.path.join(folder, "final.log")
 setup = last_number(final_log, r"worst slack max (-?[\d.]+)")
 hold = last_number(final_log, r"worst slack min (-?[\d.]+)")
 judge("%s_flow_setup_slack" % level, setup >= 0, "worst setup slack %.1f ps at SS in the flow's final report" % setup)
