@@ -317,12 +317,13 @@ handoff-top: $(TOP_BUILD)/final.$(PNR_DB_EXT) $(TOP_BUILD)/final.gds $(TOP_VIEW_
 # Small layout pictures for the documents, scaled from the routed views, and
 # the derivative's global-route crowding over its outline.
 doc-images: build/pst_tile/final.png build/pst_tile_1500/final.png build/pst_top/final.png build/pst_top_split/final.png \
-    build/pst_top_split_1500/final.png build/pst_top_split/route_global.odb
+    build/pst_top_split_1500/final.png build/pst_top_split_eco/final.png build/pst_top_split/route_global.odb
 	convert build/pst_tile/final.png -resize 600x doc/images/pst_tile.png
 	convert build/pst_tile_1500/final.png -resize 600x doc/images/pst_tile_1500.png
 	convert build/pst_top/final.png -resize 800x doc/images/pst_top.png
 	convert build/pst_top_split/final.png -resize 800x doc/images/pst_top_split.png
 	convert build/pst_top_split_1500/final.png -resize 800x doc/images/pst_top_split_1500.png
+	convert build/pst_top_split_eco/final.png -resize 800x doc/images/pst_top_split_eco.png
 	$(PYTHON_EXE) scripts/congestion_map.py build/pst_top_split/congestion.rpt build/pst_top_split/route_global.def \
 	  build/pst_top_split/congestion.ppm
 	convert build/pst_top_split/congestion.ppm doc/images/pst_top_split_congestion.png
