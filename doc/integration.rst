@@ -824,7 +824,7 @@ clock-pin slew, TT                    46.6 ps, limit 60 ps             sign-off 
 neighbouring-tile skew, SS / TT / FF  4.3 / 6.5 / 7.6 ps, limit 15 ps  make top-check-tile-skew
 worst hold, SS / TT / FF              +13.8 / +6.4 / +3.7 ps           sign-off slack check
 flat timing, setup SS / hold FF       +13.31 ps (flops) / +9.61 ps     make flat-timing
-strip against tiles' registers        -6.3 / -5.8 / -6.5 ps (SS/TT/FF) make flat-timing
+strip against tiles, SS / TT / FF     -6.3 / -5.8 / -6.5 ps            make flat-timing
 static drop, top, VSS / VDD           1.77% / 1.39%, limit 2.6%        sign-off ir check
 power, workload, TT                   338.7 mW (estimate)              sign-off power check
 tile clock arrival, SS                158.4 ps                         tile sign-off
@@ -841,3 +841,95 @@ grade's stand-alone functional SS SDC of release 1.3 read the worst output
 setup at -4.45 ps, where the working SDC in OpenSTA reads +57.35 ps and
 flat timing +66.79 ps, for the reason given in section 2.2. The reissued
 SDC reads +57.59 ps, and the outputs meet their budget in sign-off.
+
+15 SRAM Clock Gating ECO pst_top_split_eco
+==========================================
+
+The configuration pst_top_split_eco is the derivative of section 13 with
+the clock of each of its eighteen SRAMs gated by that SRAM's own enable,
+made as a functional ECO on the derivative's routed database (LEYTE-PST
+Design Plan, section 12). Its module is pst_top and its tile the released
+pst_tile. ``make handoff`` writes its views to
+build/handoff/pst_top_split_eco under the same file names, and the tile's
+views come from build/handoff/pst_tile. A chip must take every view of an
+instance from one of these folders.
+
+15.1 Differences
+----------------
+
+The items in which the ECO differs from the derivative for chip
+integration are listed below.
+
+=========================  ===============================  ===============================
+Item                       pst_top_split                    pst_top_split_eco
+=========================  ===============================  ===============================
+SRAM clock                 from a leaf of the strip's       through one clock gate a SRAM,
+                           register tree                    enabled by its ce_in, test
+                                                            enable low
+cells added                                                 18 clock gates, 18 TIELOx1, 114
+                                                            hold buffers
+cells resized                                               13 SRAM leaf buffers, 2 parent
+                                                            drivers (BUFx12f to BUFx16f)
+SRAM clock at SS           567.2 to 588.8 ps                563.5 to 600.7 ps
+SRAM clock-pin slew, TT    27.6 to 35.6 ps                  22.3 to 42.6 ps, limit 60 ps
+power, workload, TT        314.7 mW (estimate)              249.1 mW (estimate), goal
+                                                            250.0 mW
+hand-off folder            build/handoff/pst_top_split      build/handoff/pst_top_split_eco
+=========================  ===============================  ===============================
+
+The SRAM clock figures come from ``make eco-clock-report``, which times the
+start and the ECO on their extracted wires at SS, TT and FF. The hand-off
+views of the ECO (GDS, LEF, Liberty, netlist, SPEF, SDCs and chain map)
+are issued anew from its own routed database, so a chip that moves from
+the derivative to the ECO must take all of them again.
+
+15.2 Unchanged items
+--------------------
+
+No port, pin, pin position, outline or placement changes. The sign-off's
+frozen check compares the ECO's layout with the derivative's routed DEF
+and keeps ports, pins, pin order, outline and the place of every start
+cell, and the ECO moves and removes none. The outline of 568.296 x
+143.640 um, the bumps and feed points, the clock port, the port budgets,
+the reset and the four scan chains' ports are those of section 13. The
+released configurations keep their RTL, netlists, routed databases,
+sign-off verdicts and figures, and their views.
+
+15.3 Figures of the views
+-------------------------
+
+The figures of the ECO's sign-off run are listed below.
+
+====================================  =======================================  ========================
+Figure                                Value                                    Source
+====================================  =======================================  ========================
+mean clock arrival, SS / TT / FF      536.2 / 391.9 / 308.6 ps                 sign-off clocks check
+port skew, SS                         26.8 ps, window 37.0 ps                  sign-off clocks check
+clock-pin slew, TT                    29.2 ps, limit 60 ps                     sign-off clocks check
+SRAM clock-pin slew, TT               22.3 to 42.6 ps, limit 60 ps             make eco-clock-report
+worst hold, SS / TT / FF              +26.4 / +19.1 / +1.5 ps                  sign-off slack check
+power, workload, TT                   96.19 mW, tiles at nothing               sign-off power check
+power with the tiles' own runs        249.1 mW (estimate)                      sign-off power check and
+                                                                               tile sign-off
+static drop, top, VSS / VDD           [FIGURE: ir_drop_pct, VSS / VDD],        sign-off ir check
+                                      limit 2.6%
+neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps          make top-check-tile-skew
+flat timing, setup SS / hold FF       +7.23 ps (SRAM inputs +58.72) / +3.34    make flat-timing
+====================================  =======================================  ========================
+
+The figures come from the ECO's sign-off run (record "SRAM Clock Gating
+ECO"), which judged the routed database of the ECO stages on the released
+tile. Its verdict was FAIL on four checks, and every timing, power,
+placement and routing check passed. The mutants check caught 21 of 30
+mutants and 19 of 20 control mutants, as on the derivative, whose
+survivors it shares. The frozen check
+kept every item and failed on an exception that matched no change, since
+removed from the configuration. The levels check found no run of the tile
+that had judged its GDS in the same build, and the record check found no
+row for the configuration. Because of the levels check, that run counted
+the tiles with nothing in power and in the static drop. Its drop of 1.21%
+on VSS and 0.85% on VDD therefore understates the block's, and the power
+and the drop must be taken again from a run with the tile judged (record
+"Release 1.4 Sign-Off"). The power rests on the fakeram view, which
+charges nothing for a gated clock edge, so a real macro saves less than it
+shows.

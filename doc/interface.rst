@@ -607,3 +607,25 @@ m_axis_*                               370 ps        370 ps
 =====================================  ============  ============
 
 Scan shifts at up to 200 MHz in every configuration.
+
+14 SRAM Clock Gating (release 1.4)
+==================================
+
+The configuration pst_top_split_eco is the derivative with the clock of
+each SRAM gated by that SRAM's own chip enable. Nothing changes at the
+ports. Their names, widths, directions and delays, the reset, the scan
+chains' ports and every cycle figure of this document are those of the
+derivative, and the locked testbench passes on it unchanged.
+
+=====================  ==================================  ===========  ============
+Configuration          Build                               clk          Period
+=====================  ==================================  ===========  ============
+SRAM clock gating      pst_top_split_eco, as derivative    1.35 GHz     740.7 ps
+=====================  ==================================  ===========  ============
+
+An SRAM's clock runs only in the cycles in which its chip enable is
+asserted. The SRAM view holds rd_out while ce_in is low and writes
+nothing, so the edges that the gate removes change no read data and no
+stored word. The gate's test enable is held low, so in shift mode
+(scan_en = 1) an SRAM is clocked only when the logic enables it, as in the
+derivative.

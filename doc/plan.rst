@@ -616,6 +616,13 @@ window store and ingress  under PST_SPLIT_BANKS only,     the outline miss of re
                           and read select copied once a
                           pair, with release 1.0's
                           elaboration unchanged
+SRAM wrapper              in pst_sram_256x64, the         release 1.2's power by class (LEYTE-PST
+                          macro's clock gated by the      Integration Notes, section 13.4): the
+                          wrapper's enable with test      eighteen fakeram_256x64 take 67.75 mW of
+                          enable low, by the patch        314.68 mW at TT, charged on every clock
+                          eco/sram_clock_gate.patch on a  edge whatever ce_in does
+                          copy of rtl/, for the ECO of
+                          section 12 only
 ========================  ==============================  ==========================================
 
 10 Derivative with Split Window-Store Banks
@@ -1038,3 +1045,320 @@ landing, since the grade has the derivative's RTL, routes the grade's two
 levels with their routed-netlist checks and equivalence, and takes the
 released configurations through placement and the early sign-off. make
 signoff builds and judges all five configurations.
+
+12 SRAM Clock Gating ECO (release 1.4)
+======================================
+
+12.1 Reason
+-----------
+
+In release 1.2's power by class (LEYTE-PST Integration Notes, section
+13.4), the eighteen fakeram_256x64 of the derivative take 67.75 mW of
+Liberty power out of 314.68 mW at TT on the bench's workload, the largest
+class after the tiles. Each SRAM wrapper drives its macro's clk from a leaf
+of the strip's register tree, and the fakeram view charges the same energy
+to every edge of clk whatever ce_in does. A subread writes and reads a few
+rows of the window store and one chain-state word in 1,100 cycles, so an
+SRAM is enabled in few of its cycles. Gating each SRAM's clock by its own
+enable is therefore the one change that moves the block's power by about a
+fifth.
+
+The derivative is frozen and released. The change is made as a functional
+ECO on its routed database, in the configuration pst_top_split_eco, and the
+released configurations keep their RTL, netlists, routed databases,
+verdicts and figures.
+
+12.2 Change
+-----------
+
+Each pst_sram_256x64 wrapper gains one clock gate (pst_clock_gate, the
+wrapper that the tiles use) between clk and the macro's clk. Its enable is
+the wrapper's own enable, which also drives the macro's ce_in, and its test
+enable is tied low. The SRAM view holds rd_out while ce_in is low and
+writes nothing, so a gated edge and an edge with ce_in low are the same at
+the ports, and the locked testbench must pass unchanged. With the test
+enable low, an SRAM in shift mode is clocked only when the logic enables
+it, as before.
+
+The RTL change is the patch eco/sram_clock_gate.patch, which make applies
+to a copy of rtl/ in build/pst_top_split_eco/rtl. rtl/ and the derivative's
+scripts do not change, and make rebuilds the derivative's routed database
+as released (final.def, sha256 70d7f922), which is the ECO's start. The ECO
+runs as two scripted stages on that database, and neither moves or removes
+a start cell. Their steps are listed below.
+
+=================  ==================================================================
+Stage              Step
+=================  ==================================================================
+clock_gate         fill taken out and start arrivals recorded on extracted wires
+clock_gate         each gate placed in the free sites nearest its SRAM's clock pin,
+                   within 10 um, with a TIELOx1 beside it for its test enable
+clock_gate         CLK driven from the input net of the SRAM's old leaf buffer, and
+                   ENA from ce_in
+clock_gate         gates and leaf buffers sized on the placement estimate and
+                   judged at global route
+clock_gate_route   changed nets routed in detail and extracted
+clock_gate_route   parent drivers, leaf buffers and gates sized again on the
+                   extracted wires
+clock_gate_route   repair by adding or resizing cells, with every start cell fixed
+clock_gate_route   fill placed again and the final database written
+=================  ==================================================================
+
+12.3 Enable duty
+----------------
+
+The enable duty of every SRAM is measured on the derivative by make
+sram-duty, over the bench's workload run (seed 1, 15,775 cycles from the
+release of rst_n to the end of the run). An SRAM enabled in more than
+half of its cycles would stay ungated. None is, so all eighteen are gated.
+The counts are listed below.
+
+==========================================  ==============  ============  ======
+SRAMs                                       Enabled cycles  Write cycles  Duty
+==========================================  ==============  ============  ======
+window store, even banks, each half         23              16            0.15%
+window store, odd banks, each half          24              16            0.15%
+chain state, g_chain[0]                     23              16            0.15%
+chain state, g_chain[1]                     24              16            0.15%
+all eighteen                                423             288           0.15%
+==========================================  ==============  ============  ======
+
+12.4 Gate and its size
+----------------------
+
+The clock-gate wrapper holds an ICGx1. The fakeram_256x64 clock pin is
+25 fF, about 27 fF with 10 um of wire, and an ICGx1 would drive it in about
+196 ps with 385 ps of slew at SS, against 57 ps for the BUFx12f leaf that
+it replaces. The SRAM clock would come about 140 ps late, and its slew
+would fail the 60 ps limit at TT about four times over (LEYTE-PST Plan
+Review, finding E1). The ECO therefore sizes each SRAM's gate. The
+candidates are listed below, widest first.
+
+==============  =====  ==============
+Cell            Sites  Flavours tried
+==============  =====  ==============
+ICGx8DC         48     L, R
+ICGx6p67DC      48     L
+ICGx5           22     L, R
+ICGx4           21     L
+==============  =====  ==============
+
+The intended gate was ICGx8DC (about 50 ps with 53 ps of slew at SS, 33 ps of
+slew at TT), which needs 48 free sites. With fill taken out, the gate
+stage found 48 free sites between 2.7 and 3.5 um from the clock pin at each
+of the sixteen window-store halves. The two chain-state SRAMs stand side by
+side at the east end of the strip, and neither has 48 free sites within
+10 um of its clock pin, so their gates take 22 sites, at 8.00 um from the
+pin at g_chain[0] and 5.99 um at g_chain[1]. Each gate is then sized among
+the candidates that fit its place, for the least skew to the registers of
+its old leaf, with at most 80 ps of slew at SS. The routed ECO holds six
+ICGx8DC, eight ICGx6p67DC, three ICGx5 and one ICGx4, listed by SRAM in
+section 12.5. Their SRAM clock pins have 22.3 to 42.6 ps of slew at TT
+against the 60 ps limit, and 33.3 to 64.1 ps at SS (make eco-clock-report).
+
+A first trial of the gate stage, with an ICGx5 at every SRAM and the leaves
+sized on the placement estimate alone, read the SRAM clock pins 59 to
+130 ps later at SS at global route than the start on the same estimate,
+with 64 to 69 ps of slew, and moved the leaves' other sinks by up to 104 ps.
+The gates are therefore as wide as their free sites allow, and gates,
+leaves and parents are sized again on extracted wires.
+
+12.5 SRAM clock arrival
+-----------------------
+
+Each gate takes its SRAM's old leaf buffer's place in the SRAM's clock
+path. That leaf also carries 12 to 23 other sinks, among them the address
+copies of the same SRAM, and the SRAM pin was about half of its load.
+Taking the pin off clocks those sinks earlier, and a path from such a sink
+into the SRAM loses the common-path credit of the shared leaf (LEYTE-PST
+Plan Review, finding E2). The budgets are listed below.
+
+==================================  ==============================================
+Item                                Budget
+==================================  ==============================================
+old leaf's other sinks              within 2 ps of their start arrival, at SS, TT
+                                    and FF, by resizing the leaf buffer
+SRAM clock pin                      within 5 ps of the registers of its old leaf
+                                    that launch its inputs or capture its outputs,
+                                    at SS, TT and FF
+registers under the parent net      nearest their start arrival, by resizing the
+                                    parent's driver
+port registers                      within the 37.0 ps window, read again on the
+                                    ECO database
+strip against tiles                 read again on the ECO database
+neighbouring tiles                  within 15 ps, read again on the ECO database
+==================================  ==============================================
+
+The figures of the routed ECO are listed below by SRAM, from make
+eco-clock-report at SS, TT and FF. The clock arrival is that of the SRAM
+pin at SS, the shifts are the worst of the three corners, and the count is
+that of the registers of the old leaf on the SRAM's paths.
+
+===================  ============  ========  ===============  =========  ==================  =========
+SRAM                 Gate          Leaf      Clock at SS, ps  Leaf's     SRAM pin to leaf's  Registers
+                                             start / ECO      sinks, ps  registers, ps,
+                                                                         start / ECO
+===================  ============  ========  ===============  =========  ==================  =========
+g_bank[0].g_half[0]  ICGx6p67DC_L  BUFx6f    582.0 / 578.8    6.0        2.4 / 2.0           2
+g_bank[0].g_half[1]  ICGx6p67DC_L  BUFx6f    578.7 / 576.8    3.6        1.7 / 2.2           6
+g_bank[1].g_half[0]  ICGx8DC_R     BUFx10    569.0 / 569.4    2.2        1.2 / 3.7           6
+g_bank[1].g_half[1]  ICGx8DC_L     BUFx6f    581.7 / 571.7    3.9                            0
+g_bank[2].g_half[0]  ICGx6p67DC_L  BUFx6f    584.1 / 577.5    2.3        2.8 / 5.7           1
+g_bank[2].g_half[1]  ICGx6p67DC_L  BUFx12f   588.8 / 600.7    23.9       6.5 / 4.6           2
+g_bank[3].g_half[0]  ICGx6p67DC_L  BUFx6f    584.8 / 578.7    3.5        2.9 / 4.2           5
+g_bank[3].g_half[1]  ICGx8DC_R     BUFx10    584.6 / 583.5    3.7        6.4 / 3.9           9
+g_bank[4].g_half[0]  ICGx6p67DC_L  BUFx12f   584.0 / 578.9    6.3        4.1 / 6.4           1
+g_bank[4].g_half[1]  ICGx4_L       BUFx4f    581.2 / 589.2    1.8                            0
+g_bank[5].g_half[0]  ICGx6p67DC_L  BUFx12f   579.6 / 580.3    5.4        1.1 / 2.1           7
+g_bank[5].g_half[1]  ICGx6p67DC_L  BUFx6f    580.2 / 570.7    3.0        2.9 / 5.1           7
+g_bank[6].g_half[0]  ICGx5_L       BUFx10    575.2 / 583.6    3.6        5.8 / 11.6          3
+g_bank[6].g_half[1]  ICGx8DC_L     BUFx12f   567.2 / 565.5    3.1                            0
+g_bank[7].g_half[0]  ICGx8DC_L     BUFx12f   567.9 / 563.5    1.9                            0
+g_bank[7].g_half[1]  ICGx8DC_R     BUFx10    571.1 / 570.5    3.5        2.8 / 2.7           3
+g_chain[0]           ICGx5_L       BUFx8     567.8 / 573.2    1.7                            0
+g_chain[1]           ICGx5_L       BUFx8     568.4 / 572.0    2.3        2.1 / 5.6           1
+===================  ============  ========  ===============  =========  ==================  =========
+
+Every leaf was a BUFx12f at the start, and the leaves stay RVT. The budgets
+are not met. The 2 ps budget holds at every corner for three leaves only,
+and the 5 ps budget for thirteen SRAMs, five of which have no register of
+their old leaf on their paths. The gate stage's own judgement at SS and FF
+puts 14 of the 18 SRAMs outside their budgets. The leaf of
+g_bank[2].g_half[1] keeps its BUFx12f, and its other sinks moved by 23.1 to
+23.9 ps. Three SRAM pins already lay more than 5 ps from their leaf's
+registers at the start. Of the twelve parent drivers, those of
+clknet_7_1__f_clk and clknet_7_25__f_clk were resized from BUFx12f to
+BUFx16f.
+
+The budgets stand for the hold and setup of the SRAMs' own paths, which
+are judged directly. After sizing on the extracted wires, the ECO read hold
+at FF at -12.80 ps (scan input of u_ingress.store_well[32]). The repair
+added 114 hold buffers and resized three cells, after which the routed ECO
+reads setup met (0.00 ps, the lockup latches' borrowing) and hold +25.56 ps
+at SS and +3.27 ps at FF, the latter at wd_in[56] of g_bank[6].g_half[0].
+The extracted start had read hold +31.13 ps at SS and +9.12 ps at FF.
+
+The ECO's sign-off run (record "SRAM Clock Gating ECO") meets setup and
+hold in both modes at every corner. Its worst slacks are compared with the
+derivative's release 1.2 run below.
+
+======================  ==========================  ==========================
+Figure                  Derivative                  ECO
+======================  ==========================  ==========================
+setup, func, SS         0.00 ps                     0.00 ps
+hold, SS / TT / FF      +31.0 / +19.1 / +8.1 ps     +26.38 / +19.10 / +1.53 ps
+port skew, SS           21.6 ps                     26.79 ps
+======================  ==========================  ==========================
+
+Setup reads 0.00 ps because the scan lockup latches borrow time. The worst
+hold at FF is the ECO's own, from u_ingress.beat_buffer[440] to wd_in[56]
+of g_bank[6].g_half[0], the SRAM whose pin lies 11.6 ps from its leaf's
+registers, and it holds in both modes with 1.53 ps to spare. Flat timing
+(make flat-timing on the ECO) meets setup and hold at every mode and
+corner: the worst setup into SRAM inputs is +58.72 ps at SS (+66.61 ps
+on the derivative), the worst flop and input setup +7.23 ps (+9.59 ps),
+and the worst hold +3.34 ps at FF, again into wd_in[56] of
+g_bank[6].g_half[0]. The neighbouring-tile skew reads 4.7, 6.8 and 7.8 ps
+at SS, TT and FF (make top-check-tile-skew), as on the derivative, and the
+strip's registers come 1.1 ps after the tiles' at SS and 7.8 ps before
+them at TT.
+
+12.6 Enable
+-----------
+
+The gate latches its enable while clk is low, so ce_in must reach the
+gate's ENA before the gate's own rising edge, about 57 ps before the
+macro's own check, and by the gate's setup before that. The enable
+registers stand beside the SRAM pins in the channels (section 10.6). The
+stage reads the slack at each ENA pin at SS on the routed ECO. Every gate
+meets it, the worst by +148.1 ps at g_bank[4].g_half[1] (ICGx4), the next by
++226.9 ps at g_bank[2].g_half[1], and the other sixteen by +235.5 ps or
+more.
+
+12.7 Frozen items
+-----------------
+
+The ECO's sign-off configuration compares its final layout with the start
+(build/pst_top_split/final.def) and keeps the items listed below.
+
+==========  ==================================================================
+Item        Kept
+==========  ==================================================================
+ports       every port's name and direction
+pins        every pin's layer and shape
+pin_order   the order of the pins along each edge
+outline     die and core, 568.296 x 143.640 um
+placement   the place of every cell of the start's netlist
+==========  ==================================================================
+
+The gate stage takes out all 22,481 fill cells (FILLER_*) to free sites
+for the gates, and 22,402 are placed again after repair. The fill cells
+are physical cells outside the netlist, and the placement item compares
+the cells of the netlist. An exception for FILLER_* was first named for
+the refill, and the ECO's sign-off run found every kept item unchanged and
+failed only because that exception matched no change, so the configuration
+names none. The same check counts the changes listed below.
+
+==============  =====  ==================================================
+Figure          Count  Cells
+==============  =====  ==================================================
+cells added     150    18 gates, 18 ties (TIELOx1) and 114 hold buffers
+cells resized   15     13 leaf buffers and 2 parent drivers
+cells moved     0
+cells removed   0
+nets rerouted   376
+==============  =====  ==================================================
+
+12.8 Power goal
+---------------
+
+Each fakeram_256x64's 3.76 mW of Liberty power is about 3.63 mW of clock
+energy and 0.13 mW of leakage (LEYTE-PST Integration Notes, section 13.4).
+With enable duty d, a gated SRAM keeps its leakage and d times its clock
+energy, and each gate adds the power of its own clock pin every cycle.
+The ECO's goal counts the leakage, which a goal of d times 3.76 mW would
+leave out by about 2.3 mW (LEYTE-PST Plan Review, finding E4). The goal is
+derived below at TT on the same workload.
+
+============================  ==========================================  =========
+Term                          Basis                                       Power
+============================  ==========================================  =========
+start without SRAM Liberty    314.68 - 67.75 mW, with the 72 mW of        246.93 mW
+                              power.macro_mw kept
+SRAM leakage                  18 x 0.13 mW                                2.34 mW
+SRAM clock energy             18 x 0.0015 x 3.63 mW, at d = 0.15%         0.10 mW
+gates, ties, resized buffers  allowance of the configuration              0.6 mW
+sum                                                                       249.97 mW
+goal, power_mw                at most                                     250.0 mW
+============================  ==========================================  =========
+
+Every figure that includes the SRAMs is an estimate resting on the
+fakeram view, which charges nothing for a gated edge and as much for a
+deselected edge as for an access, so a real macro would save less than
+this view shows. The ECO's sign-off run read power_mw at 96.19 mW with the
+tiles counted at nothing, because no run of the tile had judged its GDS in
+that build (its levels check failed). With each tile at its own run's
+9.556 mW, as in release 1.2, the ECO takes 249.09 mW against the goal of
+250.0 mW. The classes are listed below at TT on the same workload, from
+the run's power figures with the tiles at their own run's power.
+
+======================================  ==========  ==========  ==========
+Class (mW)                              Derivative  ECO         Difference
+======================================  ==========  ==========  ==========
+SRAMs, Liberty power (estimate)         67.75       2.42        -65.33
+SRAMs, power.macro_mw added (estimate)  72.00       72.00       0.00
+tiles, from the tile's run              152.90      152.90      0.00
+clock network                           7.09        6.83        -0.26
+registers                               13.80       13.80       0.00
+combinational                           1.14        1.14        0.00
+total (estimate)                        314.68      249.09      -65.59
+======================================  ==========  ==========  ==========
+
+The clock network holds the eighteen gates, which take 0.02 mW in all by
+the run's instance list, and reads 0.26 mW less than the derivative's, so
+the 0.6 mW allowed for the gates, ties and resized buffers was not needed.
+The 4 mW allowance a SRAM stays.
+The same run read the static drop at 0.85% on VDD and 1.21% on VSS, but
+with the tiles counted at nothing, so those figures understate the drop
+and are [FIGURE: ir_drop_pct, VDD / VSS, of a run with the tile judged,
+record "Release 1.4 Sign-Off"].
