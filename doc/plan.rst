@@ -1156,12 +1156,11 @@ ICGx8DC, eight ICGx6p67DC, three ICGx5 and one ICGx4, listed by SRAM in
 section 12.5. Their SRAM clock pins have 22.3 to 42.6 ps of slew at TT
 against the 60 ps limit, and 33.3 to 64.1 ps at SS (make eco-clock-report).
 
-A first trial of the gate stage, with an ICGx5 at every SRAM and the leaves
-sized on the placement estimate alone, read the SRAM clock pins 59 to
-130 ps later at SS at global route than the start on the same estimate,
-with 64 to 69 ps of slew, and moved the leaves' other sinks by up to 104 ps.
-The gates are therefore as wide as their free sites allow, and gates,
-leaves and parents are sized again on extracted wires.
+A trial with an ICGx5 at every SRAM read the SRAM clock pins 20 to 30 ps
+later than the start on the placement estimate, with 64 to 69 ps of slew
+(record "SRAM Clock Gating ECO"). The gates are therefore as wide as their
+free sites allow, and gates, leaves and parents are sized again on
+extracted wires.
 
 12.5 SRAM clock arrival
 -----------------------

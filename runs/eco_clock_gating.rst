@@ -146,3 +146,34 @@ out and placed again with the same names and places outside the gates'
 sites, and the check counts no moved or removed cell, so the
 configuration names no exception. An earlier run with an exception for
 FILLER_* failed on it ("frozen.except names that match no change").
+
+5 Sign-Off Run
+==============
+
+A whole sign-off run of the ECO's configuration ran in the working tree on
+the kept database (final.def sha256 02b0df11, which the clean-clone CI run
+reproduced byte for byte), with ``signoff run
+signoff/pst_top_split_eco.toml -j 8``, before the [frozen] exception was
+taken out and before the tile had a run of its own in this build::
+
+    SIGNOFF FAIL pst_top_split_eco (not signed off): 27 passed; failed: mutants, frozen, levels, record; not applicable: antenna, rebuilt, faults
+
+Every layout, timing, function and equivalence check passed: slack 36 of
+36, clocks 10 of 10 (port skew 26.79 ps against 37.0, clock slew 29.2 ps),
+equiv 6 of 6 (the routed netlist against the patched RTL resynthesized),
+rtl 6 of 6, bench 15 of 15, gatesim 24 of 24, coverage 3 of 3 (99.3% of
+lines, 98.7% of branches), routing 5 of 5, drc 3 of 3, lvs 7 of 7. The
+failures were these:
+
+- mutants: 21 of 30 caught (70%, 85% needed) and 19 of 20 control, the
+  derivative's survivors; listed in signoff/pending.
+- frozen: the exception for FILLER_* matched no change; the configuration
+  names none now and the check passes alone (section 4).
+- levels: "pst_tile: no run of its own has judged this GDS". The tile's own
+  run had not been made in this build, so power and IR counted the tiles at
+  nothing (power_mw 96.19).
+- record: runs/signoff.csv had no row for the ECO. A whole run with
+  ``--record`` was not made.
+
+Hold was +26.38, +19.10 and +1.53 ps at SS, TT and FF in both modes (the
+derivative's release 1.2 run: +31.0, +19.1 and +8.1 ps).

@@ -15,7 +15,10 @@ sign-off. The last column names the run record that describes the run. Overflow 
 after detailed routing. A sign-off row gives the worst hold of every corner.
 Run 15 passed every check but drc, which found one V0.M1.AUX.3 marker. A dash
 marks a figure that the run did not reach or did not keep. The level
-1500 is the grade at 1.5 GHz (pst_tile_1500, pst_top_split_1500).
+1500 is the grade at 1.5 GHz (pst_tile_1500, pst_top_split_1500), and eco
+the derivative's SRAM clock-gating ECO (pst_top_split_eco), whose WNS and
+hold in the ECO's stages come from the routed stage's own report at SS and
+FF.
 
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
 No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   Hold      Overflow  DRC     Area (um2)   Record
@@ -111,4 +114,14 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       split     clean checkout
 53    top       release 1.3 build from a   sign-off      0.0         0          +3.7      0         0       6,455        Release 1.3 Sign-Off
       1500      clean checkout
+54    top       ICGx8DC at every SRAM,     gate stage    stopped     --         --        --        --      --           SRAM Clock Gating ECO
+      eco       10 um from its clock pin
+55    top       ICGx5 at every SRAM        global route  -20.3       --         -34.0     --        --      --           SRAM Clock Gating ECO
+      eco
+56    top       widest gate that fits,     ECO route     0.0         0          +2.4      --        0       --           SRAM Clock Gating ECO
+      eco       sized on estimates
+57    top       parents, leaves, gates     ECO route     0.0         0          +3.3      --        0       6,670        SRAM Clock Gating ECO
+      eco       sized on extracted wires
+58    top       sign-off run, working      sign-off      0.0         0          +1.5      0         0       6,670        SRAM Clock Gating ECO
+      eco       tree
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================

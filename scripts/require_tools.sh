@@ -5,7 +5,7 @@
 set -u
 missing=0
 
-for command in signoff make python3 openroad klayout verilator sha256sum; do
+for command in signoff make python3 openroad klayout verilator sha256sum patch; do
   if ! command -v "$command" > /dev/null; then
     echo "missing command: $command"
     missing=1
