@@ -271,9 +271,8 @@ E4    A power goal of d times 3.76 mW a SRAM leaves   low       The goal counts 
       goal set from it fails by about 2.3 mW                    power (Design Plan 12.8)                       nothing, 249.09 mW (estimate) with each
                                                                                                                tile at its own run's power, SRAMs'
                                                                                                                Liberty power 2.42 mW against 67.75.
-                                                                                                               The goal judged with the tile
-                                                                                                               [FIGURE: power_mw, record "Release 1.4
-                                                                                                               Sign-Off"]
+                                                                                                               Judged with the tile's own run:
+                                                                                                               249.09 mW, goal met; IR 2.20% (VSS)
 E5    Reissuing the hand-off SDCs changes figures     low       The hand-off SDCs of every configuration are   make handoff: all 30 stand-alone SDC
       of releases 1.0 to 1.3 that were to stand as              reissued with their new figures recorded.      checks of the five released
       released                                                  What stays as released is each                 configurations passed (Integration Notes

@@ -911,8 +911,8 @@ worst hold, SS / TT / FF              +26.4 / +19.1 / +1.5 ps                  s
 power, workload, TT                   96.19 mW, tiles at nothing               sign-off power check
 power with the tiles' own runs        249.1 mW (estimate)                      sign-off power check and
                                                                                tile sign-off
-static drop, top, VSS / VDD           [FIGURE: ir_drop_pct, VSS / VDD],        sign-off ir check
-                                      limit 2.6%
+static drop, top, VSS / VDD           2.20% / 1.25%, limit 2.6% (estimate)     sign-off ir check, tile
+                                                                               judged
 neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps          make top-check-tile-skew
 flat timing, setup SS / hold FF       +7.23 ps (SRAM inputs +58.72) / +3.34    make flat-timing
 ====================================  =======================================  ========================

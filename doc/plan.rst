@@ -1359,5 +1359,8 @@ the 0.6 mW allowed for the gates, ties and resized buffers was not needed.
 The 4 mW allowance a SRAM stays.
 The same run read the static drop at 0.85% on VDD and 1.21% on VSS, but
 with the tiles counted at nothing, so those figures understate the drop
-and are [FIGURE: ir_drop_pct, VDD / VSS, of a run with the tile judged,
-record "Release 1.4 Sign-Off"].
+and are not used. With the tile judged by its own run, the power, IR and
+levels checks run again (``signoff run signoff/pst_top_split_eco.toml
+--only power,ir,levels,goals``) read 249.09 mW against the 250.0 mW goal
+and the static drop at 1.25% on VDD and 2.20% on VSS against 2.6%, as
+estimates on the fakeram view (record "SRAM Clock Gating ECO").

@@ -177,3 +177,28 @@ failures were these:
 
 Hold was +26.38, +19.10 and +1.53 ps at SS, TT and FF in both modes (the
 derivative's release 1.2 run: +31.0, +19.1 and +8.1 ps).
+
+The released tile was then judged by its own whole run in the same build
+(``signoff run signoff/pst_tile.toml``: SIGNOFF PASS, 28 passed), and the
+ECO's power, IR, levels and goals ran again with ``--only
+power,ir,levels,goals``. Power, IR and levels passed; goals was not
+decided, since a partial run measures none of the other goals' figures,
+but its power_mw item passed::
+
+    PASS  power        3 of 3 items passed, 471 s
+            note: each pst_tile counts with the 9.556 mW of its own run
+    PASS  ir           2 of 2 items passed, 675 s
+    PASS  levels       1 of 1 items passed, 0 s
+    goals power_mw: 249.09 (at most 250)
+
+The power by class on the same workload, against the derivative's release
+1.2 figures (Integration Notes 13.4), is an estimate on the fakeram view:
+
+=============================  =================  =================
+Class                          pst_top_split      pst_top_split_eco
+=============================  =================  =================
+all                            314.68 mW          249.09 mW
+eighteen fakeram_256x64        67.75 mW           2.42 mW
+eighteen gates and ties        --                 0.02 mW
+static drop VDD / VSS          1.27 / 2.30%       1.25 / 2.20%
+=============================  =================  =================
