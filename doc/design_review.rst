@@ -262,8 +262,8 @@ E2    Taking the SRAM pin off its leaf clocks the     medium    The leaf buffer 
                                                                                                                inputs +58.72 ps setup at SS, hold
                                                                                                                +3.34 ps at FF; tile skew 4.7 / 6.8 /
                                                                                                                7.8 ps
-E3    CI takes the derivative only through            medium    CI routes the released tile and the            CI's time on a clean clone [FIGURE: CI
-      placement, but the ECO starts from its routed             derivative and runs the ECO stage with its     time with the ECO stage]
+E3    CI takes the derivative only through            medium    CI routes the released tile and the            CI on a clean clone of 337afeb: 39.3
+      placement, but the ECO starts from its routed             derivative and runs the ECO stage with its     min, 41 passed, above the 30-min aim
       database with the released tile, so CI cannot             routed-netlist checks and equivalence
       run the ECO stage
 E4    A power goal of d times 3.76 mW a SRAM leaves   low       The goal counts each SRAM's leakage and        the power goal of 250.0 mW. The ECO's
