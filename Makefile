@@ -221,7 +221,8 @@ ci:
 TILE_CHECKS_OWN := tile-check-targets tile-check-fanout check-floorplan-tile check-loop-depth-tile scan-shift-tile
 TOP_CHECKS_OWN  := check-floorplan-top top-check-fanout check-slvt check-loop-depth-top scan-shift-top check-xstate \
                    check-invariants flat-timing top-check-tile-skew check-power-sources
-SIGNOFF_THREADS ?= 5
+# The four tops run side by side, four threads each, on the 15 cores.
+SIGNOFF_THREADS ?= 4
 
 signoff:
 	for config in $(TILE_CONFIGS); do \

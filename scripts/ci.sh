@@ -91,8 +91,10 @@ step tools bash scripts/require_tools.sh
 # Function, coverage and the mutant runs of the tile and of the ECO, whose
 # draw is made on the patched RTL. The mutant runs take longest, so they run
 # beside the rest and are collected at the end. The ECO's mutants are an
-# open item. The derivative and the grade share the released RTL, which the
-# lock holds.
+# open item. The released tops' RTL and testbench are the lock's, which the
+# lock step holds byte for byte, so their benches are left to make signoff:
+# on a clean clone of the release 1.4 work they took 184 s (derivative) and
+# 222 s (release 1.0) of a 2,355 s run.
 step lock signoff lock
 step eco_rtl make TOP_CONFIG=pst_top_split_eco eco-rtl
 background - tile_mutants signoff run signoff/pst_tile.toml --only mutants -j 4 --out build/ci/signoff_tile_mutants
@@ -101,9 +103,8 @@ background pst_top_split_eco:mutants pst_top_split_eco_mutants signoff run signo
 step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff_tile_function
 step pst_top_split_eco_function signoff run signoff/pst_top_split_eco.toml --only lock,design,bench,coverage -j 6 \
   --out build/ci/signoff_pst_top_split_eco_function
-step pst_top_split_function signoff run signoff/pst_top_split.toml --only lock,design,bench -j 6 \
-  --out build/ci/signoff_pst_top_split_function
-step pst_top_function signoff run signoff/pst_top.toml --only lock,design,bench -j 8 --out build/ci/signoff_pst_top_function
+step pst_top_split_design signoff run signoff/pst_top_split.toml --only lock,design --out build/ci/signoff_pst_top_split_design
+step pst_top_design signoff run signoff/pst_top.toml --only lock,design --out build/ci/signoff_pst_top_design
 step grade_design bash -c "signoff run signoff/pst_tile_1500.toml --only lock,design --out build/ci/signoff_tile_1500_design && \
   signoff run signoff/pst_top_split_1500.toml --only lock,design --out build/ci/signoff_pst_top_split_1500_design"
 
@@ -112,9 +113,10 @@ step grade_design bash -c "signoff run signoff/pst_tile_1500.toml --only lock,de
 # --------------------------------------------------------------------------
 
 # The ECO starts from the derivative's routed database with the released
-# tile, so both are routed here. Release 1.0 is taken through placement and
-# the early sign-off; the grade's levels, which add a tile and a top of the
-# same size, are left to make signoff.
+# tile, so both are routed here. Release 1.0's placement and early sign-off
+# (196 s on the same clone) and the grade's levels, which add a tile and a
+# top of the same size, are left to make signoff; release 1.0 keeps its
+# equivalence here.
 tile=pst_tile
 derivative=pst_top_split
 eco=pst_top_split_eco
@@ -148,12 +150,9 @@ step ${eco}_block_slvt make TOP_CONFIG=$eco check-slvt
 step ${eco}_equivalence make TOP_CONFIG=$eco top-equivalence EQUIVALENCE_BUDGET=1800
 
 # --------------------------------------------------------------------------
-# Release 1.0, through placement
+# Release 1.0, its synthesized netlist against its RTL
 # --------------------------------------------------------------------------
 
-step pst_top_place make TOP_CONFIG=pst_top top-place
-step pst_top_floorplan make TOP_CONFIG=pst_top check-floorplan-top
-step pst_top_early signoff run signoff/pst_top.toml --early build/pst_top/place.def --out build/ci/signoff_pst_top_early
 step pst_top_equivalence make TOP_CONFIG=pst_top top-equivalence EQUIVALENCE_BUDGET=1800
 
 step power_sources bash -c "for config in pst_top pst_top_split pst_top_split_1500 pst_top_split_eco; do \

@@ -250,6 +250,18 @@ foreach macro $srams {
 # Gates
 # --------------------------------------------------------------------------
 
+# The gate's clock tap: "parent" (the leaf's input net) or "leaf" (the
+# leaf's own net). GATE_TAP in the environment overrides the setting for a
+# trial in a build folder of its own.
+set gate_tap $settings(gate_tap)
+if {[info exists ::env(GATE_TAP)] && $::env(GATE_TAP) ne ""} {
+  set gate_tap $::env(GATE_TAP)
+}
+if {$gate_tap ni {parent leaf}} {
+  error "gate tap is $gate_tap, not parent or leaf"
+}
+puts "gate tap: $gate_tap"
+
 global_route -start_incremental
 
 # Cells in the band of the SRAM clock pins, for the search of free sites
@@ -318,13 +330,19 @@ foreach macro $srams {
     [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]] $distance \
     $sram($name,gate_width) $tie_distance]
 
-  # Connect: clock from the leaf's input net, enable from ce_in, test
-  # enable low, gated clock to the macro
+  # Connect: clock from the tap (the leaf's input net, or with the leaf tap
+  # the leaf's own net), enable from ce_in, test enable low, gated clock to
+  # the macro
   set gated [odb::dbNet_create $block ${prefix}macro_clk]
   $gated setSigType CLOCK
   set test  [odb::dbNet_create $block ${prefix}u_clock_gate.test_enable]
+  set leaf_net [$clock getNet]
   $clock disconnect
-  [$gate findITerm CLK]  connect $sram($name,parent)
+  if {$gate_tap eq "leaf"} {
+    [$gate findITerm CLK]  connect $leaf_net
+  } else {
+    [$gate findITerm CLK]  connect $sram($name,parent)
+  }
   [$gate findITerm ENA]  connect $sram($name,enable)
   [$gate findITerm SE]   connect $test
   [$tie  findITerm L]    connect $test

@@ -212,27 +212,34 @@ foreach parent_name [lsort [array names parent]] {
     [$driver getName] $start_master $cell [llength $others] $shift $before_shift]
 }
 
-foreach macro $srams {
-  set name [$macro getName]
-  best_size $sram($name,leaf) $settings(leaf_cells) {sink_shift $name}
+# Two passes: a gate that grows loads its parent, so each leaf is sized
+# again against the gates of the first pass.
+foreach pass {1 2} {
+  foreach macro $srams {
+    set name [$macro getName]
+    best_size $sram($name,leaf) $settings(leaf_cells) {sink_shift $name}
 
-  set gate $sram($name,gate)
-  set width [[$gate getMaster] getWidth]
-  set best {}
-  foreach cell $settings(gate_cells) {
-    if {[[[ord::get_db] findMaster $cell] getWidth] > $width} {
-      continue
+    # A gate may take any size that fits the free sites beside it, so that a
+    # gate which the placement estimate made small can grow again.
+    set gate $sram($name,gate)
+    set start_cell [[$gate getMaster] getName]
+    set best {}
+    foreach cell $settings(gate_cells) {
+      replace_cell [$gate getName] $cell
+      if {![fits $gate]} {
+        replace_cell [$gate getName] $start_cell
+        continue
+      }
+      set skew [leaf_skew $name]
+      if {[slew_of $name/clk] > $settings(gate_slew_ss)} {
+        continue
+      }
+      if {![llength $best] || $skew < [lindex $best 1]} {
+        set best [list $cell $skew]
+      }
     }
-    replace_cell [$gate getName] $cell
-    set skew [leaf_skew $name]
-    if {[slew_of $name/clk] > $settings(gate_slew_ss)} {
-      continue
-    }
-    if {![llength $best] || $skew < [lindex $best 1]} {
-      set best [list $cell $skew]
-    }
+    replace_cell [$gate getName] [lindex $best 0]
   }
-  replace_cell [$gate getName] [lindex $best 0]
 }
 report_srams "sized, on the routed wires"
 global_route -end_incremental -congestion_report_file $build/congestion_clock_gate_route.rpt

@@ -12,6 +12,9 @@ set settings(gate_cells)      {ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_R ICGx6p67D
 set settings(gate_slew_ss)    80.0
 set settings(gate_tie)        TIELOx1_ASAP7_75t_R
 set settings(gate_distance)   10.0
+# Clock tap of each gate: the leaf's input net (parent), as kept, or the
+# leaf's own net (leaf), attempt A5 of the record "SRAM Clock Gating ECO"
+set settings(gate_tap)        parent
 set settings(leaf_tolerance)  2.0
 set settings(leaf_cells)      {BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set settings(skew_tolerance)  5.0
