@@ -1151,10 +1151,12 @@ side at the east end of the strip, and neither has 48 free sites within
 10 um of its clock pin, so their gates take 22 sites, at 8.00 um from the
 pin at g_chain[0] and 5.99 um at g_chain[1]. Each gate is then sized among
 the candidates that fit its place, for the least skew to the registers of
-its old leaf, with at most 80 ps of slew at SS. The routed ECO holds six
-ICGx8DC, eight ICGx6p67DC, three ICGx5 and one ICGx4, listed by SRAM in
-section 12.5. Their SRAM clock pins have 22.3 to 42.6 ps of slew at TT
-against the 60 ps limit, and 33.3 to 64.1 ps at SS (make eco-clock-report).
+its old leaf, with at most 80 ps of slew at SS, first on the placement
+estimate and again on the extracted wires among every size that fits the
+free sites beside it. The routed ECO holds seven ICGx8DC, nine ICGx6p67DC
+and two ICGx5 (at the chain-state SRAMs), listed by SRAM in section 12.5.
+Their SRAM clock pins have 22.3 to 38.3 ps of slew at TT against the 60 ps
+limit, and 33.3 to 56.0 ps at SS (make eco-clock-report).
 
 A trial with an ICGx5 at every SRAM read the SRAM clock pins 20 to 30 ps
 later than the start on the placement estimate, with 64 to 69 ps of slew
@@ -1207,10 +1209,10 @@ g_bank[2].g_half[1]  ICGx6p67DC_L  BUFx12f   588.8 / 600.7    23.9       6.5 / 4
 g_bank[3].g_half[0]  ICGx6p67DC_L  BUFx6f    584.8 / 578.7    3.5        2.9 / 4.2           5
 g_bank[3].g_half[1]  ICGx8DC_R     BUFx10    584.6 / 583.5    3.7        6.4 / 3.9           9
 g_bank[4].g_half[0]  ICGx6p67DC_L  BUFx12f   584.0 / 578.9    6.3        4.1 / 6.4           1
-g_bank[4].g_half[1]  ICGx4_L       BUFx4f    581.2 / 589.2    1.8                            0
+g_bank[4].g_half[1]  ICGx8DC_L     BUFx6f    581.2 / 569.4    3.0                            0
 g_bank[5].g_half[0]  ICGx6p67DC_L  BUFx12f   579.6 / 580.3    5.4        1.1 / 2.1           7
-g_bank[5].g_half[1]  ICGx6p67DC_L  BUFx6f    580.2 / 570.7    3.0        2.9 / 5.1           7
-g_bank[6].g_half[0]  ICGx5_L       BUFx10    575.2 / 583.6    3.6        5.8 / 11.6          3
+g_bank[5].g_half[1]  ICGx6p67DC_L  BUFx6f    580.2 / 573.3    4.0        2.9 / 5.9           7
+g_bank[6].g_half[0]  ICGx6p67DC_L  BUFx6f    575.2 / 568.7    3.8        5.8 / 4.5           3
 g_bank[6].g_half[1]  ICGx8DC_L     BUFx12f   567.2 / 565.5    3.1                            0
 g_bank[7].g_half[0]  ICGx8DC_L     BUFx12f   567.9 / 563.5    1.9                            0
 g_bank[7].g_half[1]  ICGx8DC_R     BUFx10    571.1 / 570.5    3.5        2.8 / 2.7           3
@@ -1219,15 +1221,20 @@ g_chain[1]           ICGx5_L       BUFx8     568.4 / 572.0    2.3        2.1 / 5
 ===================  ============  ========  ===============  =========  ==================  =========
 
 Every leaf was a BUFx12f at the start, and the leaves stay RVT. The budgets
-are not met. The 2 ps budget holds at every corner for three leaves only,
-and the 5 ps budget for thirteen SRAMs, five of which have no register of
-their old leaf on their paths. The gate stage's own judgement at SS and FF
-puts 14 of the 18 SRAMs outside their budgets. The leaf of
+are not met. The 2 ps budget holds at every corner for two leaves only, and
+the 5 ps budget for fourteen SRAMs, five of which have no register of their
+old leaf on their paths; the worst SRAM pin lies 6.4 ps from its leaf's
+registers at SS (g_bank[4].g_half[0]). The routed stage's own judgement at
+SS and FF puts 14 of the 18 SRAMs outside their budgets. The leaf of
 g_bank[2].g_half[1] keeps its BUFx12f, and its other sinks moved by 23.1 to
 23.9 ps. Three SRAM pins already lay more than 5 ps from their leaf's
 registers at the start. Of the twelve parent drivers, those of
 clknet_7_1__f_clk and clknet_7_25__f_clk were resized from BUFx12f to
-BUFx16f.
+BUFx16f. The gates are sized on the extracted wires among every size that
+fits the free sites beside them, and leaves and gates in two passes; an
+earlier form that allowed no gate wider than the placed one left
+g_bank[6].g_half[0] on an ICGx5 at 11.6 ps (record "SRAM Clock Gating
+ECO", attempts A4 and A6, and the clock-tap attempt A5).
 
 The budgets stand for the hold and setup of the SRAMs' own paths, which
 are judged directly. After sizing on the extracted wires, the ECO read hold

@@ -47,11 +47,27 @@ A3    The widest gate that fits (ICGx8DC, x6p67DC,   Routed: SRAM pins 5 to 12 p
       ICGx5, ICGx4, RVT or LVT), gate and leaf       the sinks of one leaf 22.9 ps later (bank 2, half
       sized on the placement estimate                1); hold repair added 117 buffers for one endpoint
                                                      (store_well[32]/SI at FF, -9.42 ps)
-A4    As A3, then parents, leaves and gates sized    Routed and kept: 13 of 18 SRAM pins within 5 ps of
-      again on the extracted wires, gates against    the registers of their old leaf at SS, 16 at TT
-      the registers of their old leaf (repair by     and 17 at FF; 114 hold buffers for the same
-      resizing); larger cells only where the free    endpoint; parent drivers enlarged where they fit
-      sites beside them allow                        (two of twelve)
+A4    As A3, then parents, leaves and gates sized    Routed: 13 of 18 SRAM pins within 5 ps of the
+      again on the extracted wires, gates against    registers of their old leaf at SS (worst 11.6 ps,
+      the registers of their old leaf (repair by     bank 6, half 0, ICGx5), 16 at TT and 17 at FF;
+      resizing); a gate no wider than placed,        old leaves' other sinks within 2 ps at 7 of 18
+      parents and leaves only where the free sites   (worst 23.1 ps); 114 hold buffers for the same
+      beside them allow                              endpoint; parent drivers enlarged where they fit
+                                                     (two of twelve)
+A5    Clock tap: each gate's clock from its leaf's   Judged at global route, not routed: every SRAM pin
+      own net (the leaf's output) in place of the    33 to 60 ps later than its start, its skew to the
+      leaf's input net, so that no parent net gains  registers of its old leaf changed by 36 to 62 ps
+      a pin; gates and leaves sized as in A3         at all 18; old leaves' other sinks still moved
+      (``GATE_TAP=leaf``, build folder of its own)   more than 2 ps at 13 of 18 (worst 6.4 ps, the
+                                                     leaf resized for its lost SRAM load); SRAM input
+                                                     hold -17.1 ps at FF (chain 1, addr_in[1])
+A6    As A4, with each gate sized on the extracted   Routed and kept: 14 of 18 SRAM pins within 5 ps
+      wires among every size that fits the free      of the registers of their old leaf at SS (worst
+      sites beside it (A4 allowed none wider than    6.4 ps, bank 4, half 0), 17 at TT (5.1 ps) and
+      the size that the placement estimate chose),   18 at FF (4.0 ps); old leaves' other sinks within
+      and leaves and gates sized in two passes, so   2 ps at 6 of 18 (worst 23.1 ps, bank 2, half 1);
+      that each leaf is sized again against the      115 hold buffers for the same endpoint
+      gates of the first pass (gate size and place)
 ====  =============================================  ==================================================
 
 A free-site survey (gate stage log) found 48 free sites within 10 um of
@@ -65,56 +81,81 @@ route gave that net, which gained three gate clock pins, guides on M1 to
 M3 around each pin, and the router then took 29.3 um of it on M2 where
 the start had none (113.6 um in the start, 129.2 um after, read from the
 DEFs). Every leaf of that parent came 15 to 33 ps later. Its driver could
-not be enlarged, since no cell moves and its neighbours leave no room. A
-fourth attempt of a different kind (a tap of the gate on the leaf's own
-net, or a route of the parent with its start layers) was not made.
+not be enlarged, since no cell moves and its neighbours leave no room.
+
+The clock-tap attempt (A5) keeps every parent net as it was, and shows
+the cost: the gate then follows the leaf buffer, so each SRAM pin comes a
+gate's delay (33 to 60 ps at SS) after the registers it served with, where
+A4 kept 13 of 18 within 5 ps; and the old leaves still move by 1 to 6 ps,
+since each leaf loses its 25 fF SRAM load. A tap further up the tree (the
+parent's input) puts the gate a buffer's delay early and moves the same
+kind of parent net one level higher, so it was not run. A route of the
+parent with its start layers (the held-net splice of a scratch session)
+was not made.
+
+In A4, window-store bank 6, half 0 kept the ICGx5 that the gate stage had
+chosen on the placement estimate, because the routed stage allowed no gate
+wider than the one placed, although the gate stands in a stretch of 48
+free sites. A6 lets the gate take any size that fits its free sites on the
+extracted wires; bank 6, half 0 then takes ICGx6p67DC (4.5 ps against
+11.6), and bank 4, half 1 grows from ICGx4 to ICGx8DC. A first form of A6,
+with one pass, left the leaves of those two SRAMs at 6.9 and 6.4 ps, since
+a wider gate loads the parent net; the second pass sizes each leaf again
+against the gates of the first and brings them to 3.6 and 3.0 ps.
 
 3 Result
 ========
 
-The kept database (attempt A4) against the start, from ``make
-TOP_CONFIG=pst_top_split_eco eco-clock-report`` on extracted wires, one
-session a corner. Arrival is that of the SRAM clock pin in ps; leaf is the
-largest shift of the old leaf's other sinks; regs is the largest skew from
-the SRAM pin to the registers of its old leaf that launch its inputs or
-capture its outputs (the start's figure after the slash).
+The kept database (attempt A6, final.def sha256 8875e15c) against the
+start, from ``make TOP_CONFIG=pst_top_split_eco eco-clock-report`` on
+extracted wires, one session a corner. Arrival is that of the SRAM clock
+pin in ps; slew is its slew at TT; leaf is the largest shift of the old
+leaf's other sinks at SS; regs is the largest skew from the SRAM pin to the
+registers of its old leaf that launch its inputs or capture its outputs
+(the start's figure after the slash). The gate's flavour follows its name
+(L for LVT, R for RVT).
 
-========================  =================  =====  ==========  ==========  ==========
-SRAM                      arrival SS         slew   leaf SS     regs SS     regs FF
-                          (start)            TT
-========================  =================  =====  ==========  ==========  ==========
-chain 0 (ICGx5)           573.2 (567.8)      38.3   0.7         none        none
-chain 1 (ICGx5)           572.0 (568.4)      38.2   1.6         5.6 / 2.1   2.4 / 1.8
-bank 0, half 0            578.8 (582.0)      26.3   2.4         2.0 / 2.4   0.5 / 2.2
-bank 0, half 1            576.8 (578.7)      27.6   3.6         2.2 / 1.7   0.4 / 1.6
-bank 1, half 0            569.4 (569.0)      26.8   2.1         3.7 / 1.2   1.2 / 1.0
-bank 1, half 1            571.7 (581.7)      22.8   3.9         none        none
-bank 2, half 0            577.5 (584.1)      25.8   2.0         5.7 / 2.8   2.6 / 2.7
-bank 2, half 1            600.7 (588.8)      27.1   23.1        4.6 / 6.5   2.3 / 5.8
-bank 3, half 0            578.7 (584.8)      27.6   3.0         4.2 / 2.9   1.7 / 2.6
-bank 3, half 1            583.5 (584.6)      26.0   2.6         3.9 / 6.4   0.1 / 5.9
-bank 4, half 0            578.9 (584.0)      26.1   5.5         6.4 / 4.1   4.0 / 3.9
-bank 4, half 1 (ICGx4)    589.2 (581.2)      42.6   1.8         none        none
-bank 5, half 0            580.3 (579.6)      27.1   4.6         2.1 / 1.1   1.1 / 1.0
-bank 5, half 1            570.7 (580.2)      26.7   3.0         5.1 / 2.9   3.3 / 2.6
-bank 6, half 0 (ICGx5)    583.6 (575.2)      36.4   2.7         11.6 / 5.8  7.1 / 5.4
-bank 6, half 1            565.5 (567.2)      22.3   2.0         none        none
-bank 7, half 0            563.5 (567.9)      23.8   1.1         none        none
-bank 7, half 1            570.5 (571.1)      25.6   1.8         2.7 / 2.8   1.7 / 2.6
-========================  =================  =====  ==========  ==========  ==========
+==============================  =================  =====  =======  ===========  ===========  ===========
+SRAM (gate)                     arrival SS         slew   leaf     regs SS      regs TT      regs FF
+                                (start)            TT     SS
+==============================  =================  =====  =======  ===========  ===========  ===========
+chain 0 (ICGx5_L)               573.2 (567.8)      38.3   0.7      none         none         none
+bank 0, half 0 (ICGx6p67DC_L)   578.8 (582.0)      26.3   2.4      2.0 / 2.4    1.5 / 2.3    0.5 / 2.2
+bank 0, half 1 (ICGx6p67DC_L)   576.8 (578.7)      27.6   3.6      2.2 / 1.7    0.8 / 1.7    0.4 / 1.6
+chain 1 (ICGx5_L)               572.0 (568.4)      38.2   1.6      5.6 / 2.1    3.4 / 1.9    2.4 / 1.8
+bank 1, half 0 (ICGx8DC_R)      569.4 (569.0)      26.8   2.1      3.7 / 1.2    0.7 / 1.1    1.2 / 1.0
+bank 1, half 1 (ICGx8DC_L)      571.7 (581.7)      22.8   3.9      none         none         none
+bank 2, half 0 (ICGx6p67DC_L)   577.5 (584.1)      25.8   2.0      5.7 / 2.8    3.9 / 2.8    2.6 / 2.7
+bank 2, half 1 (ICGx6p67DC_L)   600.7 (588.8)      27.1   23.1     4.6 / 6.5    4.0 / 6.2    2.3 / 5.8
+bank 3, half 0 (ICGx6p67DC_L)   578.7 (584.8)      27.6   3.0      4.2 / 2.9    2.8 / 2.7    1.7 / 2.6
+bank 3, half 1 (ICGx8DC_R)      583.5 (584.6)      26.0   2.6      3.9 / 6.4    1.5 / 6.0    0.1 / 5.9
+bank 4, half 0 (ICGx6p67DC_L)   578.9 (584.0)      26.1   5.5      6.4 / 4.1    5.1 / 4.0    4.0 / 3.9
+bank 4, half 1 (ICGx8DC_L)      569.4 (581.2)      23.3   3.0      none         none         none
+bank 5, half 0 (ICGx6p67DC_L)   580.3 (579.6)      27.1   4.6      2.1 / 1.1    1.7 / 1.1    1.1 / 1.0
+bank 5, half 1 (ICGx6p67DC_L)   573.3 (580.2)      26.7   3.4      5.9 / 2.9    4.6 / 2.8    3.5 / 2.6
+bank 6, half 0 (ICGx6p67DC_L)   568.7 (575.2)      27.3   3.6      4.5 / 5.8    2.4 / 5.6    0.7 / 5.4
+bank 6, half 1 (ICGx8DC_L)      565.5 (567.2)      22.3   2.0      none         none         none
+bank 7, half 0 (ICGx8DC_L)      563.5 (567.9)      23.8   1.1      none         none         none
+bank 7, half 1 (ICGx8DC_R)      570.5 (571.1)      25.6   1.8      2.7 / 2.8    0.3 / 2.7    1.7 / 2.6
+==============================  =================  =====  =======  ===========  ===========  ===========
 
 "none" marks an SRAM whose old leaf holds no register at its pins. The
-clock-pin slew is at most 42.6 ps at TT against 60 ps. Two start figures
-were already above 5 ps (bank 3, half 1 and bank 6, half 0).
+clock-pin slew is at most 38.3 ps at TT against 60 ps (56.0 ps at SS, at
+the chain-state SRAMs). Three start figures were already above 5 ps at SS
+(bank 2, half 1; bank 3, half 1; bank 6, half 0).
 
 Misses, listed in signoff/pending as pst_top_split_eco_sram_clock:
-five SRAM pins more than 5 ps from the registers of their old leaf at SS
-(worst 11.6 ps, bank 6, half 0, whose only fitting gate is ICGx5), two at
-TT (8.7 and 5.1 ps) and one at FF (7.1 ps, the same SRAM), and the sinks
-of 11 of 18 old leaves more than 2 ps from their start arrival at SS
-(worst 23.1 ps at bank 2, half 1, for the parent route above). Three
-attempts were made in two kinds (gate size and place, and repair by
-resizing); the third kind, the clock tap, was not tried.
+four SRAM pins more than 5 ps from the registers of their old leaf at SS
+(chain 1 5.6 ps, bank 2, half 0 5.7 ps, bank 4, half 0 6.4 ps, bank 5,
+half 1 5.9 ps), one at TT (bank 4, half 0, 5.1 ps) and none at FF (worst
+4.0 ps); and the other sinks of 12 of 18 old leaves more than 2 ps from
+their start arrival at SS (worst 23.1 ps at bank 2, half 1, for the parent
+route above; the others 2.1 to 5.5 ps). Attempts of the three kinds were
+made: gate size and place (A1 to A3, A6), clock tap (A5) and repair by
+resizing (A4, A6). Against A4, A6 halves the worst SRAM-to-register skew
+(11.6 to 6.4 ps at SS, 8.7 to 5.1 ps at TT, 7.1 to 4.0 ps at FF) and moves
+one more leaf beyond 2 ps (bank 4, half 1, 1.8 to 3.0 ps, whose gate grew
+from ICGx4 to ICGx8DC).
 
 Hold buffers: 2,546 in the start database, 2,660 in the ECO's (114 added
 by the repair for one endpoint at FF). Setup and hold are met in the

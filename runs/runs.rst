@@ -124,4 +124,10 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       eco       sized on extracted wires
 58    top       sign-off run, working      sign-off      0.0         0          +1.5      0         0       6,670        SRAM Clock Gating ECO
       eco       tree
+59    top       gate on the leaf's own     global route  0.0         0          -17.1     --        --      --           SRAM Clock Gating ECO
+      eco       net (clock tap)
+60    top       gates sized within their   ECO route     0.0         0          +6.8      --        0       --           SRAM Clock Gating ECO
+      eco       free sites, one pass
+61    top       leaves and gates in two    ECO route     0.0         0          +6.8      --        0       --           SRAM Clock Gating ECO
+      eco       passes (kept)
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================

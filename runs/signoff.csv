@@ -69,3 +69,17 @@ pst_top_split_1500,setup_slack_ns,0
 pst_top_split_1500,synth_cells,25945
 pst_top_split_1500,timed_endpoints,40552
 pst_top_split_1500,wire_length_um,511695
+pst_top_split_eco,bench_cycles_per_subread,1024
+pst_top_split_eco,bench_latency_cycles,1176
+pst_top_split_eco,cell_area_um2,6670.36
+pst_top_split_eco,core_area_um2,28737.1
+pst_top_split_eco,die_area_um2,81630
+pst_top_split_eco,excepted_endpoints,32
+pst_top_split_eco,exceptions,3
+pst_top_split_eco,hold_slack_ns,0.006093
+pst_top_split_eco,period_ns,0.7407
+pst_top_split_eco,power_mw,249.094
+pst_top_split_eco,setup_slack_ns,0
+pst_top_split_eco,synth_cells,26575
+pst_top_split_eco,timed_endpoints,40588
+pst_top_split_eco,wire_length_um,522025
