@@ -246,36 +246,39 @@ with the runs that cover them (record "SRAM Clock Gating ECO" and record
 ====  ==============================================  ========  =============================================  ==========================================
 No.   Failing case                                    Severity  Fix                                            Covered by
 ====  ==============================================  ========  =============================================  ==========================================
-E1    The clock-gate wrapper's ICGx1 cannot drive a   high      Each SRAM's gate is sized in the ECO, widest   make eco-clock-report: SRAM clock-pin
-      27 fF SRAM clock pin. It gives about 196 ps               first among ICGx8DC, ICGx6p67DC, ICGx5 and     slew 22.3 to 42.6 ps at TT, arrival at
-      and 385 ps of slew at SS, about 140 ps later              ICGx4 that fit free sites within 10 um of      SS 563.5 to 600.7 ps (start 567.2 to
-      than the BUFx12f leaf, which takes the SRAM               the pin (Design Plan 12.4)                     588.8 ps). The ECO's sign-off run: hold
-      inputs' hold at FF from +13.23 ps to about                                                               at FF +1.53 ps, at wd_in[56] of
-      -40 ps and fails the 60 ps slew limit at TT                                                              g_bank[6].g_half[0]
+E1    The clock-gate wrapper's ICGx1 cannot drive a   high      Each SRAM's gate is sized in the ECO, widest   make eco-clock-report on the kept ECO
+      27 fF SRAM clock pin. It gives about 196 ps               first among ICGx8DC, ICGx6p67DC, ICGx5 and     (attempt A6): SRAM clock-pin slew 22.3 to
+      and 385 ps of slew at SS, about 140 ps later              ICGx4 that fit free sites within 10 um of      38.3 ps at TT, arrival at SS 563.5 to
+      than the BUFx12f leaf, which takes the SRAM               the pin (Design Plan 12.4)                     600.7 ps (start 567.2 to 588.8 ps). The
+      inputs' hold at FF from +13.23 ps to about                                                               release 1.4 sign-off run: hold at FF +6.09
+      -40 ps and fails the 60 ps slew limit at TT                                                              ps, at addr_in[4] of g_bank[5].g_half[0]
 E2    Taking the SRAM pin off its leaf clocks the     medium    The leaf buffer is resized to keep its other   make eco-clock-report: the leaf budget
-      leaf's 12 to 23 flops, among them the SRAM's              sinks within 2 ps, each SRAM pin is held       held by 3 leaves and the SRAM pin budget
-      own address copies, about 14 ps earlier at SS             within 5 ps of the registers of its old leaf   by 13 of 18 SRAMs (worst 11.6 ps at
-      and 6.5 ps at FF, and their paths into the                on its paths, and the parent's driver is       g_bank[6].g_half[0]), so both stay open.
-      SRAM lose the shared leaf's common-path                   resized for the registers under it (Design     The ECO's sign-off run: setup and hold
-      credit                                                    Plan 12.5)                                     met in both modes, port skew 26.79 ps
-                                                                                                               against 37.0. Flat timing met, SRAM
-                                                                                                               inputs +58.72 ps setup at SS, hold
-                                                                                                               +3.34 ps at FF; tile skew 4.7 / 6.8 /
-                                                                                                               7.8 ps
-E3    CI takes the derivative only through            medium    CI routes the released tile and the            CI on a clean clone of 337afeb: 39.3
-      placement, but the ECO starts from its routed             derivative and runs the ECO stage with its     min, 41 passed, above the 30-min aim
-      database with the released tile, so CI cannot             routed-netlist checks and equivalence
-      run the ECO stage
-E4    A power goal of d times 3.76 mW a SRAM leaves   low       The goal counts each SRAM's leakage and        the power goal of 250.0 mW. The ECO's
-      out the SRAMs' 0.13 mW of leakage each, so a              clock energy apart, plus the gates' own        sign-off run: 96.19 mW with the tiles at
-      goal set from it fails by about 2.3 mW                    power (Design Plan 12.8)                       nothing, 249.09 mW (estimate) with each
-                                                                                                               tile at its own run's power, SRAMs'
-                                                                                                               Liberty power 2.42 mW against 67.75.
-                                                                                                               Judged with the tile's own run:
-                                                                                                               249.09 mW, goal met; IR 2.20% (VSS)
-E5    Reissuing the hand-off SDCs changes figures     low       The hand-off SDCs of every configuration are   make handoff: all 30 stand-alone SDC
-      of releases 1.0 to 1.3 that were to stand as              reissued with their new figures recorded.      checks of the five released
-      released                                                  What stays as released is each                 configurations passed (Integration Notes
-                                                                configuration's RTL, netlists, routed          2.2), and the ECO's six passed (make
-                                                                databases and sign-off verdicts and figures    handoff-top, worst gap 1.51 ps)
+      leaf's 12 to 23 flops, among them the SRAM's              sinks within 2 ps, each SRAM pin is held       held at every corner by 2 leaves and the
+      own address copies, about 14 ps earlier at SS             within 5 ps of the registers of its old leaf   SRAM pin budget by 14 of 18 SRAMs (worst
+      and 6.5 ps at FF, and their paths into the                on its paths, and the parent's driver is       6.4 ps at g_bank[4].g_half[0] at SS), so
+      SRAM lose the shared leaf's common-path                   resized for the registers under it (Design     both stay open after attempts of three
+      credit                                                    Plan 12.5)                                     kinds (A1 to A6). The release 1.4 sign-off
+                                                                                                               run: setup and hold met in both modes,
+                                                                                                               port skew 26.63 ps against 37.0. Flat
+                                                                                                               timing met, SRAM inputs +58.72 ps setup at
+                                                                                                               SS, hold +6.81 ps at FF; tile skew 4.7 /
+                                                                                                               6.8 / 7.8 ps (release 1.4 build)
+E3    CI takes the derivative only through            medium    CI routes the released tile and the            CI on a clean clone of bdc693a: 29.4 min,
+      placement, but the ECO starts from its routed             derivative and runs the ECO stage with its     38 passed, 0 failed (ECO mutants open),
+      database with the released tile, so CI cannot             routed-netlist checks and equivalence          with the release build's release bars and
+      run the ECO stage                                                                                        checks running beside it; on 337afeb,
+                                                                                                               alone, 39.3 min before the released tops'
+                                                                                                               benches and release 1.0's placement were
+                                                                                                               left to make signoff
+E4    A power goal of d times 3.76 mW a SRAM leaves   low       The goal counts each SRAM's leakage and        the power goal of 250.0 mW. The release
+      out the SRAMs' 0.13 mW of leakage each, so a              clock energy apart, plus the gates' own        1.4 sign-off run, with each tile at its
+      goal set from it fails by about 2.3 mW                    power (Design Plan 12.8)                       own run's power: 249.09 mW (estimate),
+                                                                                                               goal met; SRAMs' Liberty power 2.42 mW
+                                                                                                               against 67.75; IR 2.20% (VSS) and 1.25%
+                                                                                                               (VDD)
+E5    Reissuing the hand-off SDCs changes figures     low       The hand-off SDCs of every configuration are   make handoff in the release 1.4 build: all
+      of releases 1.0 to 1.3 that were to stand as              reissued with their new figures recorded.      36 stand-alone SDC checks of the six
+      released                                                  What stays as released is each                 configurations passed (worst gap 1.37 ps,
+                                                                configuration's RTL, netlists, routed          on the ECO), manifest at the release
+                                                                databases and sign-off verdicts and figures    commit (Integration Notes 2.2)
 ====  ==============================================  ========  =============================================  ==========================================

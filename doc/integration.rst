@@ -144,6 +144,9 @@ pst_top_split       FF      8507       302.46  281.49            323.43
 pst_top_split_1500  SS      8507       450.60  419.62            481.58
 pst_top_split_1500  TT      8507       339.43  316.21            362.65
 pst_top_split_1500  FF      8507       276.22  257.93            294.50
+pst_top_split_eco   SS      8507       532.44  495.02            569.85
+pst_top_split_eco   TT      8507       386.96  360.06            413.86
+pst_top_split_eco   FF      8507       303.38  282.99            323.77
 ==================  ======  =========  ======  ================  ================
 
 At SS on pst_top_split, for example, the 330 ps input budget of s_axis
@@ -173,11 +176,14 @@ generator fail it on the outputs of every configuration, mode and corner,
 and the grade's functional SS SDC among them reads an output setup of
 -4.45 ps where the working constraints read +57.35 ps.
 
-The SDCs were issued again for all five configurations, each by make
-TILE_CONFIG=CONFIG handoff-tile or make TOP_CONFIG=CONFIG handoff-top on a
-routed build (the grade's routed DEFs match those of release 1.3). All 30
-checks passed, and their worst slacks are listed below as working /
-stand-alone (ps). The top's functional inner setup of 0.00 ps is that of
+The SDCs were issued again for all five released configurations, each by
+make TILE_CONFIG=CONFIG handoff-tile or make TOP_CONFIG=CONFIG handoff-top
+on a routed build (the grade's routed DEFs match those of release 1.3), and
+for the ECO. ``make handoff`` in the release 1.4 build issued all six
+configurations' views again with the manifest, and all 36 checks passed
+(worst gap 1.37 ps, on the ECO). Their worst slacks are listed below as
+working / stand-alone (ps); the ECO's come from the release 1.4 build, the
+others from the first issue. The top's functional inner setup of 0.00 ps is that of
 the scan lockup latches, whose D pins borrow time.
 
 ==================  =====  ======  =================  =================  =================  =================
@@ -213,6 +219,12 @@ pst_top_split_1500  func   FF      0.00 / 0.00        4.47 / 4.27        164.00 
 pst_top_split_1500  shift  SS      277.95 / 277.71    15.30 / 15.67      2748.96 / 2749.20  116.13 / 115.76
 pst_top_split_1500  shift  TT      344.14 / 344.01    7.58 / 8.03        2811.86 / 2811.99  83.85 / 83.40
 pst_top_split_1500  shift  FF      381.45 / 380.84    4.47 / 4.27        2845.18 / 2845.79  62.44 / 62.64
+pst_top_split_eco   func   SS      0.00 / 0.00        25.75 / 25.75      96.04 / 97.40      90.93 / 91.30
+pst_top_split_eco   func   TT      0.00 / 0.00        19.36 / 19.36      171.28 / 172.14    59.54 / 59.67
+pst_top_split_eco   func   FF      0.00 / 0.00        6.81 / 6.81        213.96 / 214.36    41.48 / 41.50
+pst_top_split_eco   shift  SS      239.93 / 238.57    25.75 / 25.75      2714.40 / 2715.77  90.93 / 91.30
+pst_top_split_eco   shift  TT      323.42 / 322.56    19.36 / 19.36      2793.85 / 2794.71  59.54 / 59.67
+pst_top_split_eco   shift  FF      368.20 / 367.79    6.81 / 6.81        2838.23 / 2838.64  41.48 / 41.50
 ==================  =====  ======  =================  =================  =================  =================
 
 3 Outline and Orientation
@@ -866,12 +878,12 @@ Item                       pst_top_split                    pst_top_split_eco
 SRAM clock                 from a leaf of the strip's       through one clock gate a SRAM,
                            register tree                    enabled by its ce_in, test
                                                             enable low
-cells added                                                 18 clock gates, 18 TIELOx1, 114
+cells added                                                 18 clock gates, 18 TIELOx1, 115
                                                             hold buffers
 cells resized                                               13 SRAM leaf buffers, 2 parent
                                                             drivers (BUFx12f to BUFx16f)
 SRAM clock at SS           567.2 to 588.8 ps                563.5 to 600.7 ps
-SRAM clock-pin slew, TT    27.6 to 35.6 ps                  22.3 to 42.6 ps, limit 60 ps
+SRAM clock-pin slew, TT    27.6 to 35.6 ps                  22.3 to 38.3 ps, limit 60 ps
 power, workload, TT        314.7 mW (estimate)              249.1 mW (estimate), goal
                                                             250.0 mW
 hand-off folder            build/handoff/pst_top_split      build/handoff/pst_top_split_eco
@@ -898,38 +910,32 @@ sign-off verdicts and figures, and their views.
 15.3 Figures of the views
 -------------------------
 
-The figures of the ECO's sign-off run are listed below.
+The figures of the ECO's whole sign-off run on its kept database, with the
+released tile judged by its own run in the same build, are listed below
+(record "SRAM Clock Gating ECO", section 5.2; the clean build of record
+"Release 1.4 Sign-Off" reproduced them).
 
 ====================================  =======================================  ========================
 Figure                                Value                                    Source
 ====================================  =======================================  ========================
-mean clock arrival, SS / TT / FF      536.2 / 391.9 / 308.6 ps                 sign-off clocks check
-port skew, SS                         26.8 ps, window 37.0 ps                  sign-off clocks check
-clock-pin slew, TT                    29.2 ps, limit 60 ps                     sign-off clocks check
-SRAM clock-pin slew, TT               22.3 to 42.6 ps, limit 60 ps             make eco-clock-report
-worst hold, SS / TT / FF              +26.4 / +19.1 / +1.5 ps                  sign-off slack check
-power, workload, TT                   96.19 mW, tiles at nothing               sign-off power check
-power with the tiles' own runs        249.1 mW (estimate)                      sign-off power check and
-                                                                               tile sign-off
+mean clock arrival, SS / TT / FF      536.4 / 392.0 / 308.6 ps                 sign-off clocks check
+port skew, SS                         26.6 ps, window 37.0 ps                  sign-off clocks check
+clock-pin slew, TT                    27.4 ps, limit 60 ps                     sign-off clocks check
+SRAM clock-pin slew, TT               22.3 to 38.3 ps, limit 60 ps             make eco-clock-report
+worst hold, SS / TT / FF              +26.4 / +19.1 / +6.1 ps                  sign-off slack check
+power, workload, TT                   249.1 mW (estimate), goal 250.0 mW       sign-off power check,
+                                                                               tile judged
 static drop, top, VSS / VDD           2.20% / 1.25%, limit 2.6% (estimate)     sign-off ir check, tile
                                                                                judged
-neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps          make top-check-tile-skew
-flat timing, setup SS / hold FF       +7.23 ps (SRAM inputs +58.72) / +3.34    make flat-timing
+neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps    make top-check-tile-skew
+flat timing, setup SS / hold FF       +7.13 ps (SRAM inputs +58.72) / +6.81    make flat-timing
 ====================================  =======================================  ========================
 
-The figures come from the ECO's sign-off run (record "SRAM Clock Gating
-ECO"), which judged the routed database of the ECO stages on the released
-tile. Its verdict was FAIL on four checks, and every timing, power,
-placement and routing check passed. The mutants check caught 21 of 30
-mutants and 19 of 20 control mutants, as on the derivative, whose
-survivors it shares. The frozen check
-kept every item and failed on an exception that matched no change, since
-removed from the configuration. The levels check found no run of the tile
-that had judged its GDS in the same build, and the record check found no
-row for the configuration. Because of the levels check, that run counted
-the tiles with nothing in power and in the static drop. Its drop of 1.21%
-on VSS and 0.85% on VDD therefore understates the block's, and the power
-and the drop must be taken again from a run with the tile judged (record
-"Release 1.4 Sign-Off"). The power rests on the fakeram view, which
-charges nothing for a gated clock edge, so a real macro saves less than it
-shows.
+The run's verdict was SIGNOFF OPEN with one open item, the mutants: 21 of
+30 caught and 19 of 20 control mutants, as on the derivative, whose
+survivors it shares. The frozen check kept every item with no exception.
+A first run on attempt A4 had counted the tiles with nothing in power and
+in the static drop, since no run of the tile had judged its GDS in that
+build; its figures are not used. The power rests on the fakeram view,
+which charges nothing for a gated clock edge, so a real macro saves less
+than it shows.

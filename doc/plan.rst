@@ -1237,37 +1237,36 @@ g_bank[6].g_half[0] on an ICGx5 at 11.6 ps (record "SRAM Clock Gating
 ECO", attempts A4 and A6, and the clock-tap attempt A5).
 
 The budgets stand for the hold and setup of the SRAMs' own paths, which
-are judged directly. After sizing on the extracted wires, the ECO read hold
-at FF at -12.80 ps (scan input of u_ingress.store_well[32]). The repair
-added 114 hold buffers and resized three cells, after which the routed ECO
-reads setup met (0.00 ps, the lockup latches' borrowing) and hold +25.56 ps
-at SS and +3.27 ps at FF, the latter at wd_in[56] of g_bank[6].g_half[0].
+are judged directly. After sizing on the extracted wires, the ECO read a
+hold miss at FF at the scan input of u_ingress.store_well[32] (-12.80 ps in
+attempt A4). The repair added 115 hold buffers, after which the routed ECO
+reads setup met (0.00 ps, the lockup latches' borrowing) and hold +25.58 ps
+at SS and +6.83 ps at FF, the latter at addr_in[4] of g_bank[5].g_half[0].
 The extracted start had read hold +31.13 ps at SS and +9.12 ps at FF.
 
-The ECO's sign-off run (record "SRAM Clock Gating ECO") meets setup and
-hold in both modes at every corner. Its worst slacks are compared with the
-derivative's release 1.2 run below.
+The ECO's sign-off run (record "SRAM Clock Gating ECO", section 5.2) meets
+setup and hold in both modes at every corner. Its worst slacks are
+compared with the derivative's release 1.2 run below.
 
 ======================  ==========================  ==========================
 Figure                  Derivative                  ECO
 ======================  ==========================  ==========================
 setup, func, SS         0.00 ps                     0.00 ps
-hold, SS / TT / FF      +31.0 / +19.1 / +8.1 ps     +26.38 / +19.10 / +1.53 ps
-port skew, SS           21.6 ps                     26.79 ps
+hold, SS / TT / FF      +31.0 / +19.1 / +8.1 ps     +26.40 / +19.10 / +6.09 ps
+port skew, SS           21.6 ps                     26.63 ps
 ======================  ==========================  ==========================
 
 Setup reads 0.00 ps because the scan lockup latches borrow time. The worst
-hold at FF is the ECO's own, from u_ingress.beat_buffer[440] to wd_in[56]
-of g_bank[6].g_half[0], the SRAM whose pin lies 11.6 ps from its leaf's
-registers, and it holds in both modes with 1.53 ps to spare. Flat timing
-(make flat-timing on the ECO) meets setup and hold at every mode and
-corner: the worst setup into SRAM inputs is +58.72 ps at SS (+66.61 ps
-on the derivative), the worst flop and input setup +7.23 ps (+9.59 ps),
-and the worst hold +3.34 ps at FF, again into wd_in[56] of
-g_bank[6].g_half[0]. The neighbouring-tile skew reads 4.7, 6.8 and 7.8 ps
-at SS, TT and FF (make top-check-tile-skew), as on the derivative, and the
-strip's registers come 1.1 ps after the tiles' at SS and 7.8 ps before
-them at TT.
+hold at FF is the ECO's own, from u_ingress.store_well[41] to addr_in[4] of
+g_bank[5].g_half[0], and it holds in both modes with 6.09 ps to spare.
+Flat timing (make flat-timing on the ECO in the release 1.4 build) meets
+setup and hold at every mode and corner: the worst setup into SRAM inputs
+is +58.72 ps at SS (+66.61 ps on the derivative), the worst flop and input
+setup +7.13 ps (+9.59 ps), and the worst hold +6.81 ps at FF, again into
+addr_in[4] of g_bank[5].g_half[0]. The neighbouring-tile skew reads 4.7,
+6.8 and 7.8 ps at SS, TT and FF (make top-check-tile-skew), as on the
+derivative, and the strip's registers come 1.2 ps after the tiles' at SS
+and 7.7 ps before them at TT.
 
 12.6 Enable
 -----------
@@ -1277,9 +1276,11 @@ gate's ENA before the gate's own rising edge, about 57 ps before the
 macro's own check, and by the gate's setup before that. The enable
 registers stand beside the SRAM pins in the channels (section 10.6). The
 stage reads the slack at each ENA pin at SS on the routed ECO. Every gate
-meets it, the worst by +148.1 ps at g_bank[4].g_half[1] (ICGx4), the next by
-+226.9 ps at g_bank[2].g_half[1], and the other sixteen by +235.5 ps or
-more.
+meets it, the worst by +122.1 ps at g_bank[4].g_half[1] (ICGx8DC; +148.1
+ps with the ICGx4 of attempt A4; the cause of the difference was not
+traced),
+the next by +226.9 ps at g_bank[2].g_half[1], and the other sixteen by
++235.5 ps or more.
 
 12.7 Frozen items
 -----------------
@@ -1303,16 +1304,17 @@ are physical cells outside the netlist, and the placement item compares
 the cells of the netlist. An exception for FILLER_* was first named for
 the refill, and the ECO's sign-off run found every kept item unchanged and
 failed only because that exception matched no change, so the configuration
-names none. The same check counts the changes listed below.
+names none. The same check counts the changes listed below (the kept
+attempt A6, whole run with --record).
 
 ==============  =====  ==================================================
 Figure          Count  Cells
 ==============  =====  ==================================================
-cells added     150    18 gates, 18 ties (TIELOx1) and 114 hold buffers
+cells added     151    18 gates, 18 ties (TIELOx1) and 115 hold buffers
 cells resized   15     13 leaf buffers and 2 parent drivers
 cells moved     0
 cells removed   0
-nets rerouted   376
+nets rerouted   382
 ==============  =====  ==================================================
 
 12.8 Power goal
@@ -1341,12 +1343,13 @@ goal, power_mw                at most                                     250.0 
 Every figure that includes the SRAMs is an estimate resting on the
 fakeram view, which charges nothing for a gated edge and as much for a
 deselected edge as for an access, so a real macro would save less than
-this view shows. The ECO's sign-off run read power_mw at 96.19 mW with the
-tiles counted at nothing, because no run of the tile had judged its GDS in
-that build (its levels check failed). With each tile at its own run's
-9.556 mW, as in release 1.2, the ECO takes 249.09 mW against the goal of
-250.0 mW. The classes are listed below at TT on the same workload, from
-the run's power figures with the tiles at their own run's power.
+this view shows. A first sign-off run (attempt A4) read power_mw at 96.19
+mW with the tiles counted at nothing, because no run of the tile had judged
+its GDS in that build (its levels check failed). With each tile at its own
+run's 9.556 mW, as in release 1.2, the kept ECO's whole run (attempt A6,
+with --record) takes 249.09 mW against the goal of 250.0 mW. The classes
+are listed below at TT on the same workload, from that run's power figures
+(scripts/power_classes.py on its run folder).
 
 ======================================  ==========  ==========  ==========
 Class (mW)                              Derivative  ECO         Difference
@@ -1364,10 +1367,8 @@ The clock network holds the eighteen gates, which take 0.02 mW in all by
 the run's instance list, and reads 0.26 mW less than the derivative's, so
 the 0.6 mW allowed for the gates, ties and resized buffers was not needed.
 The 4 mW allowance a SRAM stays.
-The same run read the static drop at 0.85% on VDD and 1.21% on VSS, but
+The A4 run read the static drop at 0.85% on VDD and 1.21% on VSS, but
 with the tiles counted at nothing, so those figures understate the drop
-and are not used. With the tile judged by its own run, the power, IR and
-levels checks run again (``signoff run signoff/pst_top_split_eco.toml
---only power,ir,levels,goals``) read 249.09 mW against the 250.0 mW goal
-and the static drop at 1.25% on VDD and 2.20% on VSS against 2.6%, as
+and are not used. With the tile judged by its own run, the kept ECO's run
+reads the static drop at 1.25% on VDD and 2.20% on VSS against 2.6%, as
 estimates on the fakeram view (record "SRAM Clock Gating ECO").

@@ -157,15 +157,14 @@ resizing (A4, A6). Against A4, A6 halves the worst SRAM-to-register skew
 one more leaf beyond 2 ps (bank 4, half 1, 1.8 to 3.0 ps, whose gate grew
 from ICGx4 to ICGx8DC).
 
-Hold buffers: 2,546 in the start database, 2,660 in the ECO's (114 added
-by the repair for one endpoint at FF). Setup and hold are met in the
-ECO's sign-off run at every mode and corner and in flat timing (worst hold
-+2.42 ps at FF). Neighbouring-tile skew reads 4.7, 6.8 and 7.8 ps at SS,
-TT and FF against 15 ps (make top-check-tile-skew). The router's DRC
-count after the last detailed route is 0.
+Hold buffers: 2,546 in the start database, 2,661 in the kept ECO's (115
+added by the repair for one endpoint at FF; 114 in A4). The routed stage's
+own report after repair reads setup met (0.00 ps, the lockup latches'
+borrowing) and hold +25.58 ps at SS and +6.83 ps at FF (A4: +25.56 and
++3.27 ps). The router's DRC count after the last detailed route is 0.
 
-4 Checks Run on the ECO
-=======================
+4 Checks Run on Attempt A4
+==========================
 
 The project's checks ran on the ECO database of attempt A4 (final.v
 sha256 a7f2321e): floorplan 13 passed; fanout largest 21 sinks against 32;
@@ -188,8 +187,14 @@ sites, and the check counts no moved or removed cell, so the
 configuration names no exception. An earlier run with an exception for
 FILLER_* failed on it ("frozen.except names that match no change").
 
-5 Sign-Off Run
-==============
+On the kept database of attempt A6 the project's checks ran in the clean
+``make signoff`` of release 1.4 (record "Release 1.4 Sign-Off").
+
+5 Sign-Off Runs
+===============
+
+5.1 Attempt A4
+--------------
 
 A whole sign-off run of the ECO's configuration ran in the working tree on
 the kept database (final.def sha256 02b0df11, which the clean-clone CI run
@@ -243,3 +248,40 @@ eighteen fakeram_256x64        67.75 mW           2.42 mW
 eighteen gates and ties        --                 0.02 mW
 static drop VDD / VSS          1.27 / 2.30%       1.25 / 2.20%
 =============================  =================  =================
+
+5.2 Attempt A6, with --record
+-----------------------------
+
+The kept database of attempt A6 (final.def sha256 8875e15c, the same with
+the router at 8 and at 14 threads) was judged by a whole run in the
+working tree, with the released tile's own run in the same build, and its
+figures written to runs/signoff.csv (``signoff run
+signoff/pst_top_split_eco.toml -j 12 --record``, 2,263 s)::
+
+    SIGNOFF OPEN pst_top_split_eco (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+=============================  ===========================================
+Item                           Figure
+=============================  ===========================================
+frozen                         5 of 5 kept; cells_added 151 (18 gates, 18
+                               ties, 115 hold buffers), cells_removed 0,
+                               cells_resized 15, cells_moved 0,
+                               nets_rerouted 382
+hold, SS / TT / FF             +26.40 / +19.10 / +6.09 ps in both modes
+                               (at FF into addr_in[4] of bank 5, half 0)
+setup, func                    0 ps at every corner (lockup latches);
+                               output setup +100.3 ps at SS
+port skew, SS / TT / FF        26.63 / 17.96 / 12.47 ps against 37.0 ps
+clock-pin slew, TT             27.4 ps against 60 ps
+power, workload, TT            249.09 mW against the 250.0 mW goal
+                               (estimate; each tile at the 9.556 mW of its
+                               own run)
+static drop, VDD / VSS         1.25 / 2.20% against 2.6% (estimate)
+goals                          4 of 4 (power_mw 249.09, die 81,630 um2,
+                               1,024 cycles a subread, latency 1,176)
+mutants                        21 of 30 caught (26 needed), 19 of 20
+                               control: open, listed in signoff/pending
+=============================  ===========================================
+
+The record check was not compared in this run, since it wrote the row.
+

@@ -128,6 +128,20 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       eco       net (clock tap)
 60    top       gates sized within their   ECO route     0.0         0          +6.8      --        0       --           SRAM Clock Gating ECO
       eco       free sites, one pass
-61    top       leaves and gates in two    ECO route     0.0         0          +6.8      --        0       --           SRAM Clock Gating ECO
+61    top       leaves and gates in two    ECO route     0.0         0          +6.8      --        0       6,670        SRAM Clock Gating ECO
       eco       passes (kept)
+62    top       sign-off run of run 61,    sign-off      0.0         0          +6.1      0         0       6,670        SRAM Clock Gating ECO
+      eco       with --record
+63    tile      release 1.4 build from a   sign-off      +27.7       0          +10.6     0         0       1,961        Release 1.4 Sign-Off
+                clean checkout
+64    tile      release 1.4 build from a   sign-off      +23.3       0          +10.1     0         0       1,952        Release 1.4 Sign-Off
+      1500      clean checkout
+65    top       release 1.4 build from a   sign-off      0.0         0          +11.1     0         0       6,546        Release 1.4 Sign-Off
+                clean checkout
+66    top       release 1.4 build from a   sign-off      0.0         0          +8.1      0         0       6,650        Release 1.4 Sign-Off
+      split     clean checkout
+67    top       release 1.4 build from a   sign-off      0.0         0          +3.7      0         0       6,455        Release 1.4 Sign-Off
+      1500      clean checkout
+68    top       release 1.4 build from a   sign-off      0.0         0          +6.1      0         0       6,670        Release 1.4 Sign-Off
+      eco       clean checkout
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
