@@ -3,6 +3,7 @@
 # ==========================================================================
 
 include tools/tools.mk
+include tools/simulate.mk
 
 .DEFAULT_GOAL := all
 SHELL         := /bin/bash

@@ -212,11 +212,12 @@ INVARIANT_FILES ?= tb/pst_invariants.sv
 INVARIANT_RUNS  ?= workload:1 latency:1 corner:1 hazard:1 reset:1 config:1 malformed:1 backpressure:1 \
                    scoring:1 random:1 random:2 sweep:1
 
+check-invariants: SIM_THREADS = $(CHECK_THREADS)
 check-invariants: $(BENCH_LIST)
 	@mkdir -p $(INVARIANT_BUILD)
 	status=0; for run in $(INVARIANT_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(INVARIANT_BUILD)/$${test}_$${seed}.log; \
-	  $(SIMULATE) $(addprefix -D ,$(TOP_DEFINES)) -f $(BENCH_LIST) $(INVARIANT_FILES) --top pst_tb \
+	  $(SIMULATE_PINNED) $(addprefix -D ,$(TOP_DEFINES)) -f $(BENCH_LIST) $(INVARIANT_FILES) --top pst_tb \
 	    +test=$$test +seed=$$seed > $$log 2>&1 \
 	    && grep -q "^SUMMARY design checks saw" $$log \
 	    && echo "ok   $$test seed $$seed: $$(grep '^SUMMARY design checks saw' $$log | cut -c16-)" \
@@ -236,10 +237,11 @@ DUTY_BUILD := build/duty/$(TOP_CONFIG)
 DUTY_SRAMS := $(if $(filter pst_top_split%,$(TOP_CONFIG)),18,10)
 DUTY_LOG   := $(DUTY_BUILD)/workload_1.log
 
+sram-duty: SIM_THREADS = $(CHECK_THREADS)
 sram-duty: $(BENCH_LIST) scripts/sram_duty.sv
 	@mkdir -p $(DUTY_BUILD)
 	rm -f $(DUTY_BUILD)/duty.txt
-	$(SIMULATE) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(addprefix -D ,$(TOP_DEFINES)) \
+	$(SIMULATE_PINNED) $(addprefix -D ,$(TOP_DEFINES)) \
 	  -f $(BENCH_LIST) scripts/sram_duty.sv --top pst_tb +test=workload +seed=1 > $(DUTY_LOG) 2>&1 \
 	  || { tail -n 5 $(DUTY_LOG); echo "FAIL simulation, see $(DUTY_LOG)"; exit 1; }
 	grep -q "^BENCH PASS" $(DUTY_LOG) || { echo "FAIL no bench verdict in $(DUTY_LOG)"; exit 1; }
