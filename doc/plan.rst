@@ -1277,8 +1277,9 @@ macro's own check, and by the gate's setup before that. The enable
 registers stand beside the SRAM pins in the channels (section 10.6). The
 stage reads the slack at each ENA pin at SS on the routed ECO. Every gate
 meets it, the worst by +122.1 ps at g_bank[4].g_half[1] (ICGx8DC; +148.1
-ps with the ICGx4 of attempt A4; the cause of the difference was not
-traced),
+ps with the ICGx4 of attempt A4, the difference being the ICGx8DC's own
+enable setup, 66.6 against 42.9 ps at SS for a falling enable at 40 ps
+slews in the kit's Liberty; record "SRAM Clock Gating ECO", section 3),
 the next by +226.9 ps at g_bank[2].g_half[1], and the other sixteen by
 +235.5 ps or more.
 

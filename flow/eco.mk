@@ -59,3 +59,15 @@ eco-clock-report: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/top/clock_gate_report.tc
 	done
 
 .PHONY: eco-clock-report
+
+# The worst enable path of the ECO's gates at SS, in full, with every gate's
+# enable slack
+eco-enable-path: $(TOP_BUILD)/final.$(PNR_DB_EXT) flow/top/clock_gate_enable.tcl
+	mkdir -p $(ECO_REPORT)
+	TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) SDC_FILE=$(TOP_SDC) THREADS=$(PNR_THREADS) \
+	REPORT_CORNER=SS REPORT_DB=$(TOP_BUILD)/final.$(PNR_DB_EXT) \
+	$(PNR) flow/top/clock_gate_enable.tcl > $(ECO_REPORT)/enable_SS.log 2>&1 \
+	  || { tail -n 5 $(ECO_REPORT)/enable_SS.log; exit 1; }
+	grep "^ENABLE" $(ECO_REPORT)/enable_SS.log
+
+.PHONY: eco-enable-path

@@ -157,6 +157,26 @@ resizing (A4, A6). Against A4, A6 halves the worst SRAM-to-register skew
 one more leaf beyond 2 ps (bank 4, half 1, 1.8 to 3.0 ps, whose gate grew
 from ICGx4 to ICGx8DC).
 
+Enable slack. ``make TOP_CONFIG=pst_top_split_eco eco-enable-path`` reads
+the kept database at SS on extracted wires, one corner loaded, and lists
+each gate's enable slack with the worst path in full
+(build/pst_top_split_eco/clock_report/enable_SS.log). All eighteen meet
+it: the worst is +122.0 ps at bank 4, half 1 (ICGx8DC_L), the next +226.8
+ps at bank 2, half 1, and the other sixteen +235.2 ps or more. The worst
+path is launched by u_ingress.store_well[45] at 576.4 ps, reaches ENA
+falling at 1,019.4 ps through seven hold buffers (about 250 ps), and is
+captured at the gate's clock pin at 459.4 ps of latency in the next cycle,
+less 22.0 ps of uncertainty and plus 30.5 ps of reconvergence pessimism,
+against a library setup time of 67.1 ps. The drop from +148.2 ps with
+A4's ICGx4_L (routed stage log, first pass) to +122.1 ps comes from the
+gate's own setup: in the kit's LVT SS Liberty the falling-ENA setup of
+ICGx8DC is 66.6 ps at 40 ps on both slews against 42.9 ps for ICGx4 (the
+rising-ENA figures are 91.6 and 52.3 ps), 23.7 ps more, while the path and
+the gate's clock arrival moved by about 2 ps between the two. The enable
+budget of the Design Plan (about 122 ps for the gate's earlier edge and
+its setup) therefore holds with the ICGx8DC's setup too, with 122.0 ps to
+spare.
+
 Hold buffers: 2,546 in the start database, 2,661 in the kept ECO's (115
 added by the repair for one endpoint at FF; 114 in A4). The routed stage's
 own report after repair reads setup met (0.00 ps, the lockup latches'
