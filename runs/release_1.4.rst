@@ -38,6 +38,26 @@ PASS, ``signoff run CONFIG --only lock`` passed its 3 items on each of the
 six configurations, and the release-bar run of the ECO passed its lock
 check.
 
+1.1 Second build, beside the lock
+-----------------------------------
+
+To judge the lock in the same ``make signoff`` as everything else, commit
+bdc693a was cloned afresh a second time, into a folder beside the
+specification's lock, with an empty HOME and an empty build folder, and
+``make signoff`` ran there alone (nothing else ran on the machine but the
+project's own short reads). It took 243.5 minutes (exit status 0), from
+23:22 UTC to 03:26: the six levels from RTL to GDS (20.7 minutes), the two
+tiles' runs side by side (23.4 minutes), the four tops' runs side by side
+at four threads each (126.0 minutes, the last being release 1.0's) and the
+project's checks on every configuration (73.5 minutes). The lock check
+passed in each of the six runs (3 of 3 items), so each run's count is one
+higher than in the first build and no run lists the lock as not
+applicable. Everything else is the same as in the first build: the same
+synthesized netlists and routed DEFs byte for byte (below), the same
+lines in each sign-off log once sorted, bar the lock line, the bench's run
+time and the logs' folder, and the same 1,499 passed lines of the
+project's checks with no FAIL line.
+
 The released configurations' synthesized netlists and routed DEFs are byte
 for byte those of release 1.3 (sha256 of synth.v and final.def: tile
 4b726f77 and 3d534a38, grade tile bb46abc9 and ef3d69f4, release 1.0
@@ -56,8 +76,18 @@ build):
 2 Sign-Off Lines
 ================
 
-The verdict lines of ``make signoff``, one whole sign-off run for each
-level and configuration::
+The verdict lines of the second build's ``make signoff`` (section 1.1),
+one whole sign-off run for each level and configuration, with the lock
+compared::
+
+    SIGNOFF PASS pst_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pst_tile_1500: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN pst_top (not signed off): 28 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN pst_top_split (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN pst_top_split_1500 (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN pst_top_split_eco (not signed off): 30 passed; open: mutants; not applicable: antenna, rebuilt, faults
+
+Those of the first build, where the lock read N/A::
 
     SIGNOFF PASS pst_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS pst_tile_1500: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
@@ -66,8 +96,9 @@ level and configuration::
     SIGNOFF OPEN pst_top_split_1500 (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
     SIGNOFF OPEN pst_top_split_eco (not signed off): 29 passed; open: mutants; not applicable: lock, antenna, rebuilt, faults
 
-Each count is release 1.3's less the lock check, which read N/A here
-(section 1). The ECO's whole run, with the released tile judged by its own
+Each count of the first build is release 1.3's less the lock check, which
+read N/A there (section 1); those of the second are release 1.3's. The
+ECO's whole run, with the released tile judged by its own
 run in the same build, gave these figures::
 
     PASS  frozen       5 of 5 items passed
@@ -100,7 +131,8 @@ beside the project's checks and ``make handoff``.
 The released configurations kept their release verdicts and figures
 (release 1.0's power 252.6 mW and hold +11.1 ps at FF; the derivative's
 power 314.7 mW, hold +8.1 ps at FF and IR 2.30%; the grade's power 338.7
-mW and hold +3.7 ps at FF), with the lock check N/A as above.
+mW and hold +3.7 ps at FF), with the lock check N/A in the first build and
+passed in the second.
 
 3 Own Checks
 ============
@@ -182,8 +214,10 @@ sign-off runs. The SRAM clock figures of the derivative are the start's of
   registers at SS, worst 6.4 ps; twelve old leaves more than 2 ps from
   their start, worst 23.1 ps). The released configurations keep their open
   items.
-- The lock check read N/A in the six runs of ``make signoff``, for the
-  clone's folder (section 1); it was compared afterwards and passed.
+- The lock check read N/A in the six runs of the first build's ``make
+  signoff``, for the clone's folder (section 1); it was compared afterwards
+  and passed, and in the second build's ``make signoff`` (section 1.1) it
+  passed in all six runs.
 - Nothing else failed: every other check of the six sign-off runs, every
   project check and every hand-off check passed.
 - Not run: the release bars on the tiles and the released tops (their

@@ -144,4 +144,16 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       1500      clean checkout
 68    top       release 1.4 build from a   sign-off      0.0         0          +6.1      0         0       6,670        Release 1.4 Sign-Off
       eco       clean checkout
+69    tile      second release 1.4 build,  sign-off      +27.7       0          +10.6     0         0       1,961        Release 1.4 Sign-Off
+                lock compared
+70    tile      second release 1.4 build,  sign-off      +23.3       0          +10.1     0         0       1,952        Release 1.4 Sign-Off
+      1500      lock compared
+71    top       second release 1.4 build,  sign-off      0.0         0          +11.1     0         0       6,546        Release 1.4 Sign-Off
+                lock compared
+72    top       second release 1.4 build,  sign-off      0.0         0          +8.1      0         0       6,650        Release 1.4 Sign-Off
+      split     lock compared
+73    top       second release 1.4 build,  sign-off      0.0         0          +3.7      0         0       6,455        Release 1.4 Sign-Off
+      1500      lock compared
+74    top       second release 1.4 build,  sign-off      0.0         0          +6.1      0         0       6,670        Release 1.4 Sign-Off
+      eco       lock compared
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
