@@ -72,25 +72,27 @@ logs' lines and the figures.
 ======================  ==========================  ==========================  ==========
 Design                  make signoff                signoff run --release       Signed off
 ======================  ==========================  ==========================  ==========
-pst_tile                SIGNOFF PASS, 27 passed     not run again (PASS in      yes
+pst_tile                SIGNOFF PASS, 28 passed     not run again (PASS in      yes
                                                     release 1.0)
-pst_tile_1500           SIGNOFF PASS, 27 passed     not run again (PASS in      yes
+pst_tile_1500           SIGNOFF PASS, 28 passed     not run again (PASS in      yes
                                                     release 1.3)
-pst_top (release 1.0)   SIGNOFF OPEN, 27 passed;    not run again (FAIL in      no
+pst_top (release 1.0)   SIGNOFF OPEN, 28 passed;    not run again (FAIL in      no
                         open: mutants, goals        release 1.0)
-pst_top_split           SIGNOFF OPEN, 28 passed;    not run again (FAIL in      no
+pst_top_split           SIGNOFF OPEN, 29 passed;    not run again (FAIL in      no
 (derivative)            open: mutants               release 1.2)
-pst_top_split_1500      SIGNOFF OPEN, 28 passed;    not run again (FAIL in      no
+pst_top_split_1500      SIGNOFF OPEN, 29 passed;    not run again (FAIL in      no
 (grade)                 open: mutants               release 1.3)
-pst_top_split_eco       SIGNOFF OPEN, 29 passed;    SIGNOFF FAIL, 30 passed;    no
+pst_top_split_eco       SIGNOFF OPEN, 30 passed;    SIGNOFF FAIL, 30 passed;    no
 (ECO)                   open: mutants               failed: mutants
 ======================  ==========================  ==========================  ==========
 
-The lock check read N/A in each run of ``make signoff``, since the clone's
-folder had no copy of the specification's lock beside it; the counts are
-release 1.3's less that check. The lock was compared afterwards in the
-same clone and passed on all six configurations (record "Release 1.4
-Sign-Off", section 1). Every check of the project's own passed in the same
+The counts are those of the second clean ``make signoff`` of the release
+commit, in a clone beside the specification's lock, where the lock check
+passed in all six runs. In the first, the clone's folder had no copy of
+the lock beside it, so the lock read N/A there and each count was one
+lower; the lock was compared afterwards in that clone and passed, and every
+other line, figure, netlist and routed DEF of the two builds is the same
+(record "Release 1.4 Sign-Off", sections 1 and 1.1). Every check of the project's own passed in the same
 ``make signoff`` on both tiles and on the four top configurations. The
 released configurations' netlists and routed layouts are byte for byte
 those of release 1.3, with their released figures. The ECO's flat timing
