@@ -263,10 +263,11 @@ E2    Taking the SRAM pin off its leaf clocks the     medium    The leaf buffer 
                                                                                                                timing met, SRAM inputs +58.72 ps setup at
                                                                                                                SS, hold +6.81 ps at FF; tile skew 4.7 /
                                                                                                                6.8 / 7.8 ps (release 1.4 build)
-E3    CI takes the derivative only through            medium    CI routes the released tile and the            CI on a clean clone of bdc693a: 29.4 min,
-      placement, but the ECO starts from its routed             derivative and runs the ECO stage with its     38 passed, 0 failed (ECO mutants open),
-      database with the released tile, so CI cannot             routed-netlist checks and equivalence          with the release build's release bars and
-      run the ECO stage                                                                                        checks running beside it; on 337afeb,
+E3    CI takes the derivative only through            medium    CI routes the released tile and the            CI alone on a clean clone of be64fa2
+      placement, but the ECO starts from its routed             derivative and runs the ECO stage with its     (release 1.4 with documents): 26.7 min,
+      database with the released tile, so CI cannot             routed-netlist checks and equivalence          38 passed, 0 failed (ECO mutants open);
+      run the ECO stage                                                                                        on bdc693a, beside the release build's
+                                                                                                               release bars, 29.4 min; on 337afeb,
                                                                                                                alone, 39.3 min before the released tops'
                                                                                                                benches and release 1.0's placement were
                                                                                                                left to make signoff

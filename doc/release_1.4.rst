@@ -51,11 +51,13 @@ hand-off SDCs              the output reference is the reference register's own 
                            ways; every configuration's SDCs reissued
 checks                     the four-state reset check watches the SRAM clock pins; the route
                            check reads the ECO's routed stage; make sram-duty and make
-                           eco-clock-report added
+                           eco-clock-report added, and make eco-enable-path after the
+                           release; the RTL checks' simulator thread count pinned
 CI                         routes the released tile and the derivative and runs the ECO's
                            stages with their checks and equivalence; mutant runs of the tile
                            and of the ECO; the released tops' benches and release 1.0's
-                           placement left to make signoff
+                           placement left to make signoff; alone on a clean clone with an
+                           empty HOME, 26.7 minutes (README)
 documents                  Design Plan section 12, Interface Specification section 14, Plan
                            Review section 7, Integration Notes sections 2.2 and 15, records
                            "SRAM Clock Gating ECO" and "Release 1.4 Sign-Off", README
