@@ -6,6 +6,7 @@ module pst_egress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         early_rst_n,
+  input  logic         port_rst_n,
 
   input  logic         record_valid,
   output logic         record_ready,
@@ -26,6 +27,7 @@ module pst_egress (
   logic         skid_valid;
   logic         push;
   logic         pop;
+  logic         valid_next;
 
   // record_ready is the inverted skid flag, so it never waits on m_axis_tready
   assign record_ready = !skid_valid;
@@ -37,21 +39,30 @@ module pst_egress (
   // Output and skid registers
   // ------------------------------------------------------------------------
 
-  // The output valid takes the reset one cycle ahead of the rest of the unit.
+  // The skid flag and place_free take the reset one cycle ahead of the rest
+  // of the unit, from the register at the west edge.
   always_ff @(posedge clk) begin
     if (!rst_n || !early_rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      skid_valid    <= 1'b0;
-      place_free    <= 1'b0;
+      skid_valid <= 1'b0;
+      place_free <= 1'b0;
     end else begin
       place_free <= pop;
       if (!m_axis_tvalid || pop) begin
-        m_axis_tvalid <= skid_valid || push;
-        skid_valid    <= 1'b0;
+        skid_valid <= 1'b0;
       end else if (push) begin
         skid_valid <= 1'b1;
       end
     end
+  end
+
+  // The output valid takes the rst_n pin itself, so that it is low from the
+  // second cycle of reset (the edge that first samples rst_n low loads 0),
+  // and the unit's reset until the unit leaves reset. The pin's reset is the
+  // last term of its next state, since its path crosses the die.
+  assign valid_next = (!m_axis_tvalid || pop) ? (skid_valid || push) : m_axis_tvalid;
+
+  always_ff @(posedge clk) begin
+    m_axis_tvalid <= port_rst_n && (rst_n && valid_next);
   end
 
   always_ff @(posedge clk) begin

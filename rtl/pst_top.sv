@@ -166,6 +166,7 @@ module pst_top (
     .clk           (clk),
     .rst_n         (rst_egress_n),
     .early_rst_n   (rst_west_n),
+    .port_rst_n    (rst_n),
     .record_valid  (record_valid),
     .record_ready  (record_ready),
     .record_data   (record_data),

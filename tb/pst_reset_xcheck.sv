@@ -141,7 +141,7 @@ module pst_reset_xcheck;
       if (s_axis_tready !== 1'b0) begin
         fail(cycle, $sformatf("s_axis_tready is %b in reset cycle %0d", s_axis_tready, cycle));
       end
-      if (cycle >= 3 && m_axis_tvalid !== 1'b0) begin
+      if (cycle >= 2 && m_axis_tvalid !== 1'b0) begin
         fail(cycle, $sformatf("m_axis_tvalid is %b in reset cycle %0d", m_axis_tvalid, cycle));
       end
       return;

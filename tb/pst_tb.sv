@@ -108,7 +108,6 @@ module pst_tb;
   // reset
   int              reset_remaining = 0;
   logic            previous_rst_n = 1;
-  logic            earlier_rst_n  = 1;
   bit              reset_low_next = 0;
   int              cycles_since_reset = 0;
   bit              ready_seen_after_reset = 1;
@@ -323,9 +322,9 @@ module pst_tb;
   task automatic monitor_step();
     bit transfer;
 
-    // m_axis is quiet from the third cycle of reset
-    if (rst_n === 1'b0 && previous_rst_n === 1'b0 && earlier_rst_n === 1'b0 && m_axis_tvalid !== 1'b0) begin
-      report_error($sformatf("m_axis_tvalid is %b in the third or later cycle of reset",
+    // m_axis is quiet once an edge has sampled rst_n low
+    if (rst_n === 1'b0 && previous_rst_n === 1'b0 && m_axis_tvalid !== 1'b0) begin
+      report_error($sformatf("m_axis_tvalid is %b in the second or later cycle of reset",
                              m_axis_tvalid));
     end
     if (rst_n === 1'b0 && previous_rst_n === 1'b0 && s_axis_tready !== 1'b0) begin
@@ -399,7 +398,6 @@ module pst_tb;
         ready_seen_after_reset = 1;
       end
     end
-    earlier_rst_n  = previous_rst_n;
     previous_rst_n = rst_n;
   endtask
 
@@ -1096,6 +1094,30 @@ module pst_tb;
     send_subread(13, 0, head, tail);
     expect_head(256, 0, 0);
     drain();
+
+    // Reset as a first-pass record or a readback reaches the output
+    // register, one delay a pass. The output may leave at the first edge
+    // that samples rst_n low, and never after it.
+    for (int delay = 0; delay <= 8; delay++) begin
+      mark = packets_sent;
+      send_unrelated(20 + delay, 1);
+      while (packets_sent == mark) begin
+        @(negedge clk);
+      end
+      wait_cycles(delay);
+      apply_reset(RESET_CYCLES);
+      drain();
+    end
+    for (int delay = 0; delay <= 8; delay++) begin
+      mark = packets_sent;
+      read_register(ADDRESS_SCORING);
+      while (packets_sent == mark) begin
+        @(negedge clk);
+      end
+      wait_cycles(delay);
+      apply_reset(RESET_CYCLES);
+      drain();
+    end
   endtask
 
   // ------------------------------------------------------------------------
