@@ -27,27 +27,35 @@ module pst_egress (
   logic         skid_valid;
   logic         push;
   logic         pop;
-  logic         valid_next;
+  logic         out_valid;
+  logic         out_valid_next;
 
   // record_ready is the inverted skid flag, so it never waits on m_axis_tready
   assign record_ready = !skid_valid;
   assign push         = record_valid && !skid_valid;
-  assign pop          = m_axis_tvalid && m_axis_tready;
+  assign pop          = out_valid && m_axis_tready;
   assign m_axis_tlast = m_axis_tvalid;
 
   // ------------------------------------------------------------------------
   // Output and skid registers
   // ------------------------------------------------------------------------
 
-  // The skid flag and place_free take the reset one cycle ahead of the rest
-  // of the unit, from the register at the west edge.
+  // The unit's copy of the output valid, the skid flag and place_free take
+  // the reset one cycle ahead of the rest of the unit, from the register at
+  // the west edge.
+  assign out_valid_next = rst_n && early_rst_n && ((!out_valid || pop) ? (skid_valid || push) : out_valid);
+
+  always_ff @(posedge clk) begin
+    out_valid <= out_valid_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !early_rst_n) begin
       skid_valid <= 1'b0;
       place_free <= 1'b0;
     end else begin
       place_free <= pop;
-      if (!m_axis_tvalid || pop) begin
+      if (!out_valid || pop) begin
         skid_valid <= 1'b0;
       end else if (push) begin
         skid_valid <= 1'b1;
@@ -55,18 +63,16 @@ module pst_egress (
     end
   end
 
-  // The output valid takes the rst_n pin itself, so that it is low from the
-  // second cycle of reset (the edge that first samples rst_n low loads 0),
-  // and the unit's reset until the unit leaves reset. The pin's reset is the
-  // last term of its next state, since its path crosses the die.
-  assign valid_next = (!m_axis_tvalid || pop) ? (skid_valid || push) : m_axis_tvalid;
-
+  // m_axis_tvalid is a copy of out_valid that also takes the rst_n pin, so
+  // that it is low from the second cycle of reset. The two differ only from
+  // then until the west register has reset out_valid. The copy drives the
+  // ports alone, and the pin's path to it crosses the die.
   always_ff @(posedge clk) begin
-    m_axis_tvalid <= port_rst_n && (rst_n && valid_next);
+    m_axis_tvalid <= port_rst_n && out_valid_next;
   end
 
   always_ff @(posedge clk) begin
-    if (!m_axis_tvalid || pop) begin
+    if (!out_valid || pop) begin
       if (skid_valid) begin
         m_axis_tdata <= skid_data;
         m_axis_tuser <= skid_user;
