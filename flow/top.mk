@@ -38,7 +38,8 @@ ifneq ($(TOP_ECO),)
 TOP_RTL     := $(patsubst rtl/%,$(TOP_BUILD)/rtl/%,$(TOP_RTL))
 endif
 
-TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/$(TOP_CONFIG).config.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl $(TOP_SDC) tools/tools.mk
+TOP_SCRIPTS := flow/top/setup.tcl flow/top/settings.tcl flow/top/$(TOP_CONFIG).config.tcl flow/top/snap.tcl flow/top/clock_balance.tcl flow/top/tile_clock.tcl \
+               flow/top/reset_path.tcl $(TOP_SDC) tools/tools.mk
 
 # ==========================================================================
 # Synthesis

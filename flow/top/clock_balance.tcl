@@ -178,6 +178,24 @@ proc pull_port_registers {window} {
     [llength $registers] $mean $moved]
 }
 
+# Useful skew on one register: a buffer between its leaf and its clock pin
+proc delay_register_clock {pattern cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} { continue }
+    set before [clock_arrival $inst]
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -net [$leaf getName] -load_pins [list "[$inst getName]/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_delay -net_name clock_delay
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    puts [format "clock delay: %s from %.1f to %.1f ps" [$inst getName] $before [clock_arrival $inst]]
+  }
+}
+
 proc report_port_arrivals {} {
   set registers [port_registers]
   set arrivals [lmap inst $registers { clock_arrival $inst }]

@@ -186,6 +186,11 @@ proc best_size {inst cells measure} {
       set best [list $cell $figure]
     }
   }
+  # Where no other size fits, the cell keeps its own.
+  if {![llength $best]} {
+    replace_cell [$inst getName] $start_cell
+    return [list $start_cell [uplevel 1 $measure]]
+  }
   replace_cell [$inst getName] [lindex $best 0]
   return $best
 }

@@ -81,6 +81,12 @@ split_clock_leaves $settings(leaf_split_limit) $settings(leaf_buffer)
 estimate_parasitics -placement
 pull_port_registers $settings(port_window)
 estimate_parasitics -placement
+
+# The output valid's port copy is taken later than its leaf, where the
+# configuration asks (settings.tcl).
+if {$settings(valid_clock_delay) ne ""} {
+  delay_register_clock $settings(valid_cells) $settings(valid_clock_delay)
+}
 report_port_arrivals
 
 bar_cells $settings(repair_slvt)

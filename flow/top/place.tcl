@@ -138,6 +138,34 @@ global_placement \
   -random_seed $settings(seed)
 
 # ==========================================================================
+# Output valid
+# ==========================================================================
+
+# The port copy of the output valid takes the rst_n pin (Design Plan,
+# section 5). The timing-driven placer pulled it up to 320 um west towards
+# the pin, and m_axis_tvalid and m_axis_tlast then missed. It is put at the
+# height of the egress's registers, valid_offset um west of the core's east
+# edge. A fence there kept every other cell out of its band.
+set valid {}
+set egress_y {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match $settings(valid_cells) $name]} {
+    lappend valid $inst
+  } elseif {[string match u_egress.* $name] && [[$inst getMaster] isSequential]} {
+    lappend egress_y [lindex [$inst getLocation] 1]
+  }
+}
+if {[llength $valid] != 1 || ![llength $egress_y]} {
+  error "output valid: [llength $valid] cells match $settings(valid_cells), where one is the register"
+}
+set valid_x [expr {[[$block getCoreArea] xMax] - round($settings(valid_offset) * $dbu)}]
+set valid_y [expr {round(double([tcl::mathop::+ {*}$egress_y]) / [llength $egress_y])}]
+puts [format "output valid: from %.1f to %.1f um, at %.1f um" [microns [lindex [[lindex $valid 0] getLocation] 0]] \
+  [microns $valid_x] [microns $valid_y]]
+[lindex $valid 0] setLocation $valid_x $valid_y
+
+# ==========================================================================
 # Scan stitch
 # ==========================================================================
 
@@ -281,9 +309,17 @@ global_connect
 # six data pins on flop inputs.
 buffer_ports -inputs -buffer_cell $settings(port_buffer)
 
+# The rst_n pin's path to the output valid (reset_path.tcl)
+if {$settings(reset_path_cell) ne ""} {
+  source [file dirname [info script]]/reset_path.tcl
+  reset_path_chain rst_n $settings(valid_cells) $settings(reset_path_cell) $settings(reset_path_spacing) \
+    $settings(port_buffer)
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
 estimate_parasitics -placement
 bar_cells $settings(repair_slvt)
 repair_timing -setup -setup_margin $settings(setup_margin)

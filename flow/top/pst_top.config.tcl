@@ -23,7 +23,7 @@ set settings(routed_balance)   0
 # SRAM clock pins join the nearest flop's leaf, however many it holds.
 set settings(sram_leaf_share)  0
 
-# Repair keeps to RVT and LVT, and the input buffer's fence holds its own
-# registers alone.
+# Repair keeps to RVT and LVT. The input buffer's fence also holds the
+# reset's first register, as in the derivative.
 set settings(repair_slvt)     0
-set settings(stream_fence_extra) {}
+set settings(stream_fence_extra) {rst_west_n$_DFF_P_}

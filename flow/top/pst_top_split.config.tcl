@@ -24,7 +24,8 @@ set settings(routed_balance)   1
 # One SRAM clock pin a leaf of the register tree (flow/top/cts.tcl).
 set settings(sram_leaf_share)  1
 
-# Repair keeps to RVT and LVT, and the input buffer's fence holds its own
-# registers alone.
+# Repair keeps to RVT and LVT. The input buffer's fence also holds the
+# reset's first register. Placed by its loads 400 um east, behind the pin's
+# own buffer beside the chain to the output valid, it missed by 39 ps.
 set settings(repair_slvt)     0
-set settings(stream_fence_extra) {}
+set settings(stream_fence_extra) {rst_west_n$_DFF_P_}

@@ -48,3 +48,14 @@ set own_settings(balance_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASA
                                    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set own_settings(trim_buffers)    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
                                    BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# The rst_n pin's chain to the output valid in SLVT, as repair may use on
+# logic cells here (reset_path.tcl)
+set own_settings(reset_path_cell) BUFx12f_ASAP7_75t_SL
+
+# The output valid's port copy stands 110 um west of the east edge, where
+# the pin's path to it is 20 ps shorter than at 60 um, and a buffer on its
+# clock pin takes it 24 ps after its leaf. It drives the two ports alone,
+# which kept 47 ps.
+set own_settings(valid_offset)      110.0
+set own_settings(valid_clock_delay) BUFx2_ASAP7_75t_L

@@ -82,6 +82,13 @@ set settings(seed)            1
 set settings(scan_chains)     4
 set settings(lockup_latch)    DLLx1_ASAP7_75t_R
 
+# Output valid's port copy and the rst_n chain to it (reset_path.tcl)
+set settings(valid_cells)        {u_egress.m_axis_tvalid$*}
+set settings(valid_offset)       60.0
+set settings(valid_clock_delay)  {}
+set settings(reset_path_cell)    BUFx12f_ASAP7_75t_L
+set settings(reset_path_spacing) 150.0
+
 # ==========================================================================
 # Repair and clock tree
 # ==========================================================================
