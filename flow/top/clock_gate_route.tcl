@@ -272,6 +272,38 @@ global_route -start_incremental
 repair_timing -setup -hold -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -setup_margin 0 -hold_margin 0
 detailed_placement
+
+# Repair leaves fixed cells alone, so a setup path of start cells alone that
+# the new clock arrivals made short stayed short. Start cells may now take a
+# larger size in place, where it fits the free sites beside them.
+set start_masters [dict create]
+foreach inst $start_cells {
+  $inst setPlacementStatus PLACED
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp -setup_margin 0
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  dict lappend row_cells [[$inst getBBox] yMin] $inst
+}
+set grown 0
+set kept 0
+foreach inst $start_cells {
+  set start_master [dict get $start_masters [$inst getName]]
+  if {[[$inst getMaster] getName] eq $start_master} { continue }
+  if {[fits $inst]} {
+    incr grown
+  } else {
+    replace_cell [$inst getName] $start_master
+    incr kept
+  }
+}
+puts "start cells resized in place: $grown, left at their size for want of room: $kept"
+foreach inst $start_cells {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
 foreach inst $start_cells {
   $inst setPlacementStatus PLACED
 }
