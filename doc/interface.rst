@@ -108,7 +108,8 @@ Bits       Field      Meaning
 [63:32]    data       write data
 =========  =========  ===============================================
 
-Every configuration packet returns one readback (section 5.2).
+Bits not listed are ignored. Every configuration packet returns one readback
+(section 5.2).
 
 4.3 Malformed packets
 ---------------------
@@ -333,6 +334,8 @@ Bits         Field      Meaning
 [63:32]      data       register value after the request (0 when error = 1)
 ===========  =========  =====================================================
 
+Bits not listed are 0.
+
 6 Alignment
 ===========
 
@@ -517,9 +520,10 @@ The outcome wherever two requests can meet on one resource is listed below.
 Resource            Outcome
 ==================  =======================================================================
 window store        A packet's windows are written in the cycle after its last beat, and
-                    the ingress takes no beat in that cycle. The next packet's read therefore
-                    always returns the words of every earlier packet, including the one
-                    just before it for the same well.
+                    s_axis may still take beats in that cycle, into the input buffer at
+                    the pins. The next packet's read therefore always returns the words
+                    of every earlier packet, including the one just before it for the
+                    same well.
 well-valid vector   Set in the same cycle as the store write, so the next header sees it.
 chain state         Read and written only by the decision, one record at a time in
                     record order.
@@ -537,8 +541,8 @@ With m_axis_tready always high and no backpressure, the following hold.
   subread per 1,024 cycles.
 * The latency from the last beat of a subread packet to its record on m_axis
   is at most 1,250 cycles, back-to-back packets included.
-* A first-pass subread or configuration request behind no waiting alignment
-  returns its output within 40 cycles of its last beat.
+* A first-pass subread or configuration request with no earlier output still
+  owed returns its output within 40 cycles of its last beat.
 
 The testbench reports two figures, defined below.
 
@@ -561,10 +565,10 @@ packet in flight, with its reserved output place, clears the well-valid vector,
 sets every configuration register and counter to its reset value and empties
 the array. The stored windows and chain states are kept but cannot be read,
 because every well is then a first pass. s_axis_tready is low from the second
-cycle in which rst_n is low until at most 16 cycles after rst_n rises.
-m_axis_tvalid is low from the third cycle of reset until the first record after
-it, because the east edge sees the reset through the register at the west
-edge.
+cycle in which rst_n is low, and is high again by the 16th rising edge that
+samples rst_n high. m_axis_tvalid is low from the second cycle of reset until
+the first record after it. A beat still valid in the first cycle holds as
+section 2 states and may be taken at the first edge that samples rst_n low.
 
 12 Scan
 =======
