@@ -91,10 +91,9 @@ step tools bash scripts/require_tools.sh
 # Function, coverage and the mutant runs of the tile and of the ECO, whose
 # draw is made on the patched RTL. The mutant runs take longest, so they run
 # beside the rest and are collected at the end. The ECO's mutants are an
-# open item. The released tops' RTL and testbench are the lock's, which the
-# lock step holds byte for byte, so their benches are left to make signoff:
-# on a clean clone of the release 1.4 work they took 184 s (derivative) and
-# 222 s (release 1.0) of a 2,355 s run.
+# open item. The released tops' testbench is the lock's, which the lock step
+# holds byte for byte; their benches run here, because their RTL is the
+# project's.
 step lock signoff lock
 step eco_rtl make TOP_CONFIG=pst_top_split_eco eco-rtl
 background - tile_mutants signoff run signoff/pst_tile.toml --only mutants -j 4 --out build/ci/signoff_tile_mutants
@@ -103,8 +102,9 @@ background pst_top_split_eco:mutants pst_top_split_eco_mutants signoff run signo
 step tile_function signoff run signoff/pst_tile.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff_tile_function
 step pst_top_split_eco_function signoff run signoff/pst_top_split_eco.toml --only lock,design,bench,coverage -j 6 \
   --out build/ci/signoff_pst_top_split_eco_function
-step pst_top_split_design signoff run signoff/pst_top_split.toml --only lock,design --out build/ci/signoff_pst_top_split_design
-step pst_top_design signoff run signoff/pst_top.toml --only lock,design --out build/ci/signoff_pst_top_design
+step pst_top_split_function signoff run signoff/pst_top_split.toml --only lock,design,bench -j 4 \
+  --out build/ci/signoff_pst_top_split_function
+step pst_top_function signoff run signoff/pst_top.toml --only lock,design,bench -j 4 --out build/ci/signoff_pst_top_function
 step grade_design bash -c "signoff run signoff/pst_tile_1500.toml --only lock,design --out build/ci/signoff_tile_1500_design && \
   signoff run signoff/pst_top_split_1500.toml --only lock,design --out build/ci/signoff_pst_top_split_1500_design"
 
