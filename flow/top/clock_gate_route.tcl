@@ -274,32 +274,57 @@ repair_timing -setup -hold -skip_cell_moves -skip_pin_swap -skip_gate_cloning -s
 detailed_placement
 
 # Repair leaves fixed cells alone, so a setup path of start cells alone that
-# the new clock arrivals made short stayed short. Start cells may now take a
-# larger size in place, where it fits the free sites beside them.
-set start_masters [dict create]
-foreach inst $start_cells {
-  $inst setPlacementStatus PLACED
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+# the new clock arrivals made short stayed short. Each start cell on such a
+# path, from the worst path on, takes the size of its kind that fits the
+# free sites beside it and gives the best worst slack, and never moves.
+proc worst_setup {} {
+  return [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
 }
-repair_timing -setup -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -skip_last_gasp -setup_margin 0
+
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^([A-Z0-9]+?)x[0-9p]+[A-Za-z]*_ASAP7_75t_(R|L)$} [$master getName] -> kind]} {
+      dict lappend sizes $kind [$master getName]
+    }
+  }
+}
 set row_cells [dict create]
 foreach inst [$block getInsts] {
   dict lappend row_cells [[$inst getBBox] yMin] $inst
 }
-set grown 0
-set kept 0
+set start_names [dict create]
 foreach inst $start_cells {
-  set start_master [dict get $start_masters [$inst getName]]
-  if {[[$inst getMaster] getName] eq $start_master} { continue }
-  if {[fits $inst]} {
-    incr grown
-  } else {
-    replace_cell [$inst getName] $start_master
-    incr kept
-  }
+  dict set start_names [$inst getName] 1
 }
-puts "start cells resized in place: $grown, left at their size for want of room: $kept"
+
+# Sizes and flavours (RVT, LVT) of the cell's kind that fit, best first
+set resized 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $start_names $name]} { continue }
+    dict unset start_names $name
+    set start_master [[$inst getMaster] getName]
+    if {![regexp {^([A-Z0-9]+?)x[0-9p]+[A-Za-z]*_ASAP7_75t_(R|L)$} $start_master -> kind]} { continue }
+    set best $start_master
+    set best_slack [worst_setup]
+    foreach cell [dict get $sizes $kind] {
+      replace_cell $name $cell
+      if {[fits $inst] && [worst_setup] > $best_slack} {
+        set best $cell
+        set best_slack [worst_setup]
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $start_master} {
+      incr resized
+    }
+  }
+  if {[worst_setup] >= 0} { break }
+}
+puts "start cells resized in place on short paths: $resized, worst setup slack [worst_setup]"
 foreach inst $start_cells {
   $inst setPlacementStatus FIRM
 }
