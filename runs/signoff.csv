@@ -29,57 +29,57 @@ pst_tile_1500,timed_endpoints,13054
 pst_tile_1500,wire_length_um,44978.8
 pst_top,bench_cycles_per_subread,1024
 pst_top,bench_latency_cycles,1176
-pst_top,cell_area_um2,6545.82
+pst_top,cell_area_um2,6534.68
 pst_top,core_area_um2,52429.9
 pst_top,die_area_um2,105567
 pst_top,excepted_endpoints,32
 pst_top,exceptions,3
-pst_top,hold_slack_ns,0.011058
+pst_top,hold_slack_ns,0.009458
 pst_top,period_ns,0.7407
-pst_top,power_mw,252.646
+pst_top,power_mw,252.961
 pst_top,setup_slack_ns,0
-pst_top,synth_cells,26290
-pst_top,timed_endpoints,40020
-pst_top,wire_length_um,549185
+pst_top,synth_cells,26257
+pst_top,timed_endpoints,40024
+pst_top,wire_length_um,544527
 pst_top_split,bench_cycles_per_subread,1024
 pst_top_split,bench_latency_cycles,1176
-pst_top_split,cell_area_um2,6650.26
+pst_top_split,cell_area_um2,6605.13
 pst_top_split,core_area_um2,28737.1
 pst_top_split,die_area_um2,81630
 pst_top_split,excepted_endpoints,32
 pst_top_split,exceptions,3
-pst_top_split,hold_slack_ns,0.008141
+pst_top_split,hold_slack_ns,0.002682
 pst_top_split,period_ns,0.7407
-pst_top_split,power_mw,314.684
+pst_top_split,power_mw,314.944
 pst_top_split,setup_slack_ns,0
-pst_top_split,synth_cells,26424
-pst_top_split,timed_endpoints,40552
-pst_top_split,wire_length_um,521499
+pst_top_split,synth_cells,26892
+pst_top_split,timed_endpoints,40556
+pst_top_split,wire_length_um,520924
 pst_top_split_1500,bench_cycles_per_subread,1024
 pst_top_split_1500,bench_latency_cycles,1176
-pst_top_split_1500,cell_area_um2,6455.09
+pst_top_split_1500,cell_area_um2,6407.98
 pst_top_split_1500,core_area_um2,28737.1
 pst_top_split_1500,die_area_um2,81630
 pst_top_split_1500,excepted_endpoints,32
 pst_top_split_1500,exceptions,3
-pst_top_split_1500,hold_slack_ns,0.003652
+pst_top_split_1500,hold_slack_ns,0.005458
 pst_top_split_1500,period_ns,0.66667
-pst_top_split_1500,power_mw,338.723
+pst_top_split_1500,power_mw,339.078
 pst_top_split_1500,setup_slack_ns,0
-pst_top_split_1500,synth_cells,25945
-pst_top_split_1500,timed_endpoints,40552
-pst_top_split_1500,wire_length_um,511695
+pst_top_split_1500,synth_cells,26073
+pst_top_split_1500,timed_endpoints,40556
+pst_top_split_1500,wire_length_um,493205
 pst_top_split_eco,bench_cycles_per_subread,1024
 pst_top_split_eco,bench_latency_cycles,1176
-pst_top_split_eco,cell_area_um2,6670.36
+pst_top_split_eco,cell_area_um2,6623.36
 pst_top_split_eco,core_area_um2,28737.1
 pst_top_split_eco,die_area_um2,81630
 pst_top_split_eco,excepted_endpoints,32
 pst_top_split_eco,exceptions,3
-pst_top_split_eco,hold_slack_ns,0.006093
+pst_top_split_eco,hold_slack_ns,0.001405
 pst_top_split_eco,period_ns,0.7407
-pst_top_split_eco,power_mw,249.094
+pst_top_split_eco,power_mw,249.383
 pst_top_split_eco,setup_slack_ns,0
-pst_top_split_eco,synth_cells,26575
-pst_top_split_eco,timed_endpoints,40588
-pst_top_split_eco,wire_length_um,522025
+pst_top_split_eco,synth_cells,26563
+pst_top_split_eco,timed_endpoints,40592
+pst_top_split_eco,wire_length_um,521373
