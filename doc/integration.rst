@@ -37,6 +37,12 @@ and the items still open are listed in section 12. The views were written
 from the same databases. Each table names the run or file that a figure
 comes from, so that the figures can be taken again from a later layout.
 
+Release 1.5 laid every top configuration out again after the reset change
+of the Design Plan, section 13. Its sign-off figures are given in the README
+and in the record "Release 1.5 Sign-Off", and section 7 below was revised
+for it. The other sections keep the figures of the runs that they name,
+which were not taken again from the release 1.5 layouts.
+
 Release 1.0 was built again from its commit on a fresh clone and judged by
 ``make signoff`` (record "Release 1.0 Sign-Off"). That build's sign-off runs
 gave the same worst setup and hold slack at every mode and corner, mean
@@ -427,20 +433,26 @@ on the worst output.
 7 Reset
 =======
 
-rst_n enters on the west edge with the subread stream and is registered
-there. It must be held low for at least 8 cycles (LEYTE-PST Interface
+rst_n enters on the west edge with the subread stream. The input buffer
+beside the west pins and the port copy of the output valid near the east
+pins take it directly, and the rest of the block takes it through a
+register at the west edge. It must be held low for at least 8 cycles (LEYTE-PST Interface
 Specification, section 11). The behaviour at the ports is listed below.
 
 =============================================  ==============================  ==========================
 Event                                          Cycle                           Source
 =============================================  ==============================  ==========================
 s_axis_tready low                              from the second cycle of reset  specification, section 11
-m_axis_tvalid low                              from the third cycle of reset   specification, section 11
-s_axis_tready first high, bench                15th rising edge with rst_n     top sign-off run D, all
-                                               high                            16 resets of the 12 runs
-s_axis_tready first high, from X               cycle 15 after reset            make check-xstate, RTL and
-                                                                               run 24 netlists
-s_axis_tready first high, limit                16 cycles after rst_n rises     specification, section 11
+m_axis_tvalid low                              from the second cycle of reset  specification, section 11;
+                                                                               bench run reset and make
+                                                                               check-xstate, release 1.5
+s_axis_tready first sampled high, bench        15th rising edge that samples   top sign-off run D, all
+                                               rst_n high                      16 resets of the 12 runs
+s_axis_tready first sampled high, from X       15th rising edge that samples   make check-xstate, RTL and
+                                               rst_n high (cycle 15 after      release 1.5 netlists
+                                               reset)
+s_axis_tready high again, limit                by the 16th rising edge that    specification, section 11
+                                               samples rst_n high
 =============================================  ==============================  ==========================
 
 The four-state check and its rules are described in the record "Link Depth
@@ -702,7 +714,7 @@ supply straps, span (y)               1.07 to 142.57 um                view LEF
 mean clock arrival, SS / TT / FF      534.8 / 390.9 / 307.7 ps         sign-off clocks check
 port skew, SS                         21.6 ps, window 37.0 ps          sign-off clocks check
 clock-pin slew, TT                    43.9 ps, limit 60 ps             sign-off clocks check
-neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps  make top-check-tile-skew
+neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps          make top-check-tile-skew
 worst hold, SS / TT / FF              +31.0 / +19.1 / +8.1 ps          sign-off slack check
 flat timing, setup SS / hold FF       +9.59 ps (flops) / +10.77 ps     make flat-timing
 strip against tiles' registers, SS    -0.4 ps flat, -3.2 ps views      make flat-timing, ECO
@@ -927,7 +939,7 @@ power, workload, TT                   249.1 mW (estimate), goal 250.0 mW       s
                                                                                tile judged
 static drop, top, VSS / VDD           2.20% / 1.25%, limit 2.6% (estimate)     sign-off ir check, tile
                                                                                judged
-neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps    make top-check-tile-skew
+neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps          make top-check-tile-skew
 flat timing, setup SS / hold FF       +7.13 ps (SRAM inputs +58.72) / +6.81    make flat-timing
 ====================================  =======================================  ========================
 

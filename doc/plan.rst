@@ -256,7 +256,15 @@ clock-pin slew                   60 ps       sign-off, at TT
 rst_n is registered at the top's west edge and reaches every tile through the
 broadcast pipeline of section 6.3, which has equal depth to every tile. Inside
 the tile it passes the receive register and a clone register, which resets
-the cells and opens their clock gates.
+the cells and opens their clock gates. The strip's units take it through the
+west register and a second register each, and the egress's output valid,
+skid flag and place_free through the west register alone. The input buffer
+beside the west pins and the egress's port copy of its output valid take the
+rst_n pin itself, so that s_axis_tready and m_axis_tvalid are low from the
+second cycle of reset (Interface Specification, section 11). The port copy
+stands near the east pins, so the pin's path to it crosses the die in one
+cycle after the pin's 330 ps input delay. Its layout is described in
+section 13.
 
 6 Strip Units
 =============
@@ -623,6 +631,12 @@ SRAM wrapper              in pst_sram_256x64, the         release 1.2's power by
                           eco/sram_clock_gate.patch on a  edge whatever ce_in does
                           copy of rtl/, for the ECO of
                           section 12 only
+egress                    a port copy of the output       Interface Specification, sections 2 and
+                          valid, which also takes the     11: m_axis_tvalid low from the second
+                          rst_n pin and drives            cycle of reset, as AXI4-Stream asks,
+                          m_axis_tvalid and m_axis_tlast  which the testbench's reset run and the
+                          alone (section 13), in every    four-state reset check hold
+                          configuration
 ========================  ==============================  ==========================================
 
 10 Derivative with Split Window-Store Banks
@@ -1063,10 +1077,12 @@ SRAM is enabled in few of its cycles. Gating each SRAM's clock by its own
 enable is therefore the one change that moves the block's power by about a
 fifth.
 
-The derivative is frozen and released. The change is made as a functional
-ECO on its routed database, in the configuration pst_top_split_eco, and the
-released configurations keep their RTL, netlists, routed databases,
-verdicts and figures.
+The change is made as a functional ECO on the derivative's routed
+database, in the configuration pst_top_split_eco. The figures in sections
+12.4 to 12.8 are those of the ECO made in release 1.4 on that release's
+derivative (record "SRAM Clock Gating ECO", attempt A6). Release 1.5
+rebuilt the derivative with the reset change of section 13 and made the ECO
+again by the same two stages. Its figures are given in section 13.4.
 
 12.2 Change
 -----------
@@ -1081,11 +1097,11 @@ enable low, an SRAM in shift mode is clocked only when the logic enables
 it, as before.
 
 The RTL change is the patch eco/sram_clock_gate.patch, which make applies
-to a copy of rtl/ in build/pst_top_split_eco/rtl. rtl/ and the derivative's
-scripts do not change, and make rebuilds the derivative's routed database
-as released (final.def, sha256 70d7f922), which is the ECO's start. The ECO
-runs as two scripted stages on that database, and neither moves or removes
-a start cell. Their steps are listed below.
+to a copy of rtl/ in build/pst_top_split_eco/rtl. make rebuilds the
+derivative's routed database (final.def, sha256 1c9d0eb5 in release 1.5),
+which is the ECO's start. The ECO runs as two scripted stages on that
+database, and neither moves or removes a start cell. Their steps are listed
+below.
 
 =================  ==================================================================
 Stage              Step
@@ -1101,6 +1117,8 @@ clock_gate_route   changed nets routed in detail and extracted
 clock_gate_route   parent drivers, leaf buffers and gates sized again on the
                    extracted wires
 clock_gate_route   repair by adding or resizing cells, with every start cell fixed
+clock_gate_route   start cells on setup paths still short resized in place, where
+                   the larger size fits the free sites beside them
 clock_gate_route   fill placed again and the final database written
 =================  ==================================================================
 
@@ -1373,3 +1391,158 @@ with the tiles counted at nothing, so those figures understate the drop
 and are not used. With the tile judged by its own run, the kept ECO's run
 reads the static drop at 1.25% on VDD and 2.20% on VSS against 2.6%, as
 estimates on the fakeram view (record "SRAM Clock Gating ECO").
+
+13 Reset at the Output Valid (release 1.5)
+==========================================
+
+13.1 Change
+-----------
+
+AXI4-Stream asks that TVALID be low during reset. m_axis_tvalid was cleared
+by the reset through the west register, one edge after the first edge that
+samples rst_n low, so a record or readback in flight could leave in the
+second cycle of reset. The egress now keeps two copies of its output valid.
+out_valid is the unit's own, reset from the west register as before, and
+drives the data registers' enables, the skid flag and place_free.
+m_axis_tvalid is out_valid's next state ANDed with the rst_n pin, and drives
+m_axis_tvalid and m_axis_tlast alone. Both copies hold the same value except
+from the first edge that samples rst_n low until the west register has
+reset out_valid, when the beat in flight is dropped (Interface
+Specification, section 11). Every configuration takes the change, the ECO
+through its patched copy of the RTL.
+
+The port copy is the one register that takes the rst_n pin across the die.
+The input buffer beside the west pins already took the pin for
+s_axis_tready. m_axis_tlast is the valid itself, and m_axis_tdata and
+m_axis_tuser count only with it.
+
+13.2 Path budget
+----------------
+
+The pin's path has the period less the 330 ps input delay, the 22 ps
+uncertainty and the register's setup. Its reference register is the one
+nearest the mean clock arrival, and the 5% derate takes about 50 ps more
+between that register's late arrival and the port copy's early one, which
+share no common path for the input delay. What is left for the wire and
+the copy's AND gate is listed below for a copy at the mean arrival.
+
+===================================  ==========  ==========
+Term                                 1.35 GHz    1.5 GHz
+===================================  ==========  ==========
+period                               740.7 ps    666.7 ps
+input delay                          330.0 ps    330.0 ps
+uncertainty and setup                about 40    about 40
+derate between the two clocks        about 50    about 50
+left for the pin's path              about 320   about 245
+===================================  ==========  ==========
+
+A buffered wire on M6 costs about 37 ps per 100 um with BUFx12f at the best
+spacing, about 140 um (layer resistance and capacitance of the kit's
+extraction rules), so the 500 um from the pin to the east end of the strip
+take about 185 ps and the AND gate 20 to 25 ps more. At 1.35 GHz that
+leaves about 100 ps. The grade leaves about 25 ps, and its port copy is
+therefore placed further west and clocked later (section 13.3).
+
+13.3 Layout
+-----------
+
+The port copy is placed after global placement at the egress's height,
+60 um west of the core's east edge (110 um in the grade). The buffers on
+rst_n are then removed, the gates that reach the copy's D pin move beside
+it, and a chain of BUFx12f (SLVT in the grade) at most 150 um apart runs
+from the pin to them. Later repair leaves the chain's inner nets alone,
+because its wire estimate, an average of the layers, would buffer them
+every 50 um again. The pin's other loads, the reset's first register and
+the input buffer, keep a port buffer, and the reset's first register is
+fenced with the input buffer in every configuration. In the grade one
+BUFx2 between the copy's leaf and its clock pin takes it 24 ps later, which
+its two outputs can spare and the port window allows. The attempts and
+their figures are in the record "Reset at the Output Valid".
+
+13.4 ECO on the rebuilt derivative
+----------------------------------
+
+The ECO's two stages ran unchanged on the rebuilt derivative but for one
+step. The new clock arrivals left one path of start cells alone 3.7 ps
+short at SS, and the final repair keeps start cells fixed, so start cells
+on setup paths that are still short may now take a larger size in place
+where it fits the free sites beside them (one cell, none moved). The SRAM
+clock figures of the routed ECO are listed below by SRAM, as in section
+12.5, from make eco-clock-report at SS, TT and FF.
+
+===================  ============  ========  ===============  =========  ==================  =========
+SRAM                 Gate          Leaf      Clock at SS, ps  Leaf's     SRAM pin to leaf's  Registers
+                                             start / ECO      sinks, ps  registers, ps,
+                                                                         start / ECO
+===================  ============  ========  ===============  =========  ==================  =========
+g_bank[0].g_half[0]  ICGx6p67DC_L  BUFx10    564.9 / 559.4    6.1        3.1 / 3.6           1
+g_bank[0].g_half[1]  ICGx6p67DC_L  BUFx12f   565.2 / 566.8    3.0        1.4 / 2.5           2
+g_bank[1].g_half[0]  ICGx8DC_L     BUFx12f   567.4 / 564.8    2.9                            0
+g_bank[1].g_half[1]  ICGx6p67DC_L  BUFx12f   566.2 / 566.6    4.9        5.9 / 1.7           1
+g_bank[2].g_half[0]  ICGx6p67DC_L  BUFx12f   572.3 / 570.1    2.7        2.6 / 2.4           2
+g_bank[2].g_half[1]  ICGx8DC_L     BUFx12f   568.3 / 578.6    21.9                           0
+g_bank[3].g_half[0]  ICGx8DC_L     BUFx12f   572.7 / 571.4    9.2                            0
+g_bank[3].g_half[1]  ICGx6p67DC_L  BUFx12f   566.9 / 574.5    16.1       1.1 / 2.5           2
+g_bank[4].g_half[0]  ICGx6p67DC_L  BUFx12f   570.8 / 584.1    25.2       9.6 / 3.5           3
+g_bank[4].g_half[1]  ICGx6p67DC_L  BUFx12f   566.7 / 566.2    3.4        5.3 / 2.2           2
+g_bank[5].g_half[0]  ICGx6p67DC_L  BUFx6f    573.4 / 565.9    3.5        10.2 / 1.1          8
+g_bank[5].g_half[1]  ICGx6p67DC_L  BUFx12f   567.3 / 567.3    3.0        2.4 / 0.6           1
+g_bank[6].g_half[0]  ICGx8DC_L     BUFx12f   558.9 / 551.7    5.1        5.6 / 1.8           3
+g_bank[6].g_half[1]  ICGx8DC_L     BUFx12f   559.6 / 561.2    3.9                            0
+g_bank[7].g_half[0]  ICGx6p67DC_L  BUFx6f    561.3 / 560.2    2.5        5.4 / 8.4           5
+g_bank[7].g_half[1]  ICGx8DC_L     BUFx12f   563.3 / 562.0    3.9                            0
+g_chain[0]           ICGx5_L       BUFx4f    553.7 / 558.9    2.0                            0
+g_chain[1]           ICGx8DC_L     BUFx8     553.3 / 539.0    2.9                            0
+===================  ============  ========  ===============  =========  ==================  =========
+
+The budgets are not met. One SRAM pin lies more than 5 ps from its old
+leaf's registers (bank 7 half 0, 6.3 ps at SS, 7.3 ps at TT, 8.4 ps at FF),
+and the other sinks of 15 old leaves at SS (16 at TT, 15 at FF) moved by
+more than 2 ps, the worst 25.2 ps at bank 4 half 0. The worst enable slack
+of the eighteen gates is +272.1 ps at SS (make eco-enable-path), at bank 0
+half 0.
+
+The ECO's clock change takes the register u_feeder.select_q_tail 20.5 ps
+later at SS (555.5 to 576.1 ps), since it sits on an old leaf whose other
+sinks moved. Its path to u_feeder.group_q_base[3][0], +19.6 ps on the
+derivative, runs through start cells alone, and the sizes that fit beside
+them brought it from -3.7 to -0.8 ps in the flow's timing. The sign-off
+command's slack check passes, and flat timing reads -0.97 ps at SS in
+functional mode, which stays open.
+
+The ECO's whole sign-off run in release 1.5 reads 249.38 mW against its
+power goal of 250.0 mW (an estimate on the fakeram view), setup met and
+hold +1.4 ps at FF, and keeps every [frozen] item. Its one open sign-off
+item is its mutants, 21 of 30 as before.
+
+13.5 Clock gating
+-----------------
+
+The requirements ask for clock gating throughout. The block does not meet
+that, and the miss stays open. What is gated and what is not is listed
+below, with the register counts of the release 1.5 netlists.
+
+=====================================  ==============================================
+Part                                   Clock
+=====================================  ==============================================
+array cells, stage and shadow          gated, 18 clock gates a tile (288 in the
+registers                              block), 2,916 of each tile's 3,194 registers
+tile's receive, clone and reduce       free clock, 278 registers a tile
+registers
+strip registers (input buffer,         free clock, with enables that recirculate
+ingress, feeder, broadcast, reduce,    through a multiplexer; 8,397 registers in
+decide, egress, window store)          release 1.0
+SRAMs of release 1.0, the derivative   free clock; ce_in selects an access
+and the grade
+SRAMs of pst_top_split_eco             gated by each SRAM's own enable (section 12)
+=====================================  ==============================================
+
+Synthesis keeps clock-gate cells out of the strip and inserts none. On the
+bench's workload at TT, release 1.0's ten SRAMs take 37.64 mW of
+Liberty power out of the block's 252.96 mW (an estimate on the
+fakeram view, make power-classes on the release 1.5 sign-off runs), although
+each SRAM is enabled in a small share of its cycles. Gating the SRAM clocks
+of every configuration and the strip's enabled registers would change the
+netlist and clock tree of every configuration and needs a new layout and
+sign-off of each. It was not done in release 1.5, whose change is the reset
+of the output valid alone.

@@ -156,4 +156,41 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       1500      lock compared
 74    top       second release 1.4 build,  sign-off      0.0         0          +6.1      0         0       6,670        Release 1.4 Sign-Off
       eco       lock compared
+75    top       valid, skid flag and       ECO stage     -23.5       --         --        --        --      --           Reset at the Output Valid
+                place_free on the pin
+75    top       the same                   ECO stage     -48.1       --         --        --        --      --           Reset at the Output Valid
+      split
+75    top       the same                   ECO stage     -19.3       --         --        --        --      --           Reset at the Output Valid
+      1500
+76    top       valid alone on the pin,    ECO stage     -30.4       --         --        --        --      --           Reset at the Output Valid
+      1500      placed freely
+77    top       valid in a fence band at   sign-off      -32.2       --         --        --        --      --           Reset at the Output Valid
+      1500      the east edge, chain       slack
+78    top       fence band 80 um west      ECO stage     -119.9      --         --        --        --      --           Reset at the Output Valid
+      1500
+79    top       valid placed 110 um west   ECO stage     -8.1        --         --        --        --      --           Reset at the Output Valid
+      1500
+80    top       60 um west, clock 24 ps    ECO stage     -6.5        --         --        --        --      --           Reset at the Output Valid
+      1500      later
+81    top       port copy of the valid     ECO stage     -20.0       --         --        --        --      --           Reset at the Output Valid
+      1500
+82    top       copy 150 um west           ECO stage     -15.4       --         --        --        --      --           Reset at the Output Valid
+      1500
+83    top       chain before repair        ECO stage     -6.5        --         --        --        --      --           Reset at the Output Valid
+      1500
+84    top       copy 110 um west, clock    sign-off      0.0         0          +5.5      --        --      --           Reset at the Output Valid
+      1500      24 ps later (kept)         slack
+85    top       copy 150 um west, clock    sign-off      0.0         0          -2.1      --        --      --           Reset at the Output Valid
+      1500      24 ps later                slack
+86    tile      release 1.5 build          sign-off      +27.7       0          +10.6     0         0       1,961        Release 1.5 Sign-Off
+87    tile      release 1.5 build          sign-off      +23.3       0          +10.1     0         0       1,952        Release 1.5 Sign-Off
+      1500
+88    top       release 1.5 build,         sign-off      0.0         0          +9.5      --        0       6,535        Release 1.5 Sign-Off
+                with --record
+89    top       release 1.5 build,         sign-off      0.0         0          +2.7      --        0       6,605        Release 1.5 Sign-Off
+      split     with --record
+90    top       release 1.5 build,         sign-off      0.0         0          +5.5      --        0       6,408        Release 1.5 Sign-Off
+      1500      with --record
+91    top       release 1.5 build,         sign-off      0.0         0          +1.4      --        0       6,623        Release 1.5 Sign-Off
+      eco       with --record
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================
