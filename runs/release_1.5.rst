@@ -91,8 +91,10 @@ failed the ECO's route check on the flow's -0.8 ps (37 passed, 1 failed).
 ``make handoff`` wrote the views of every configuration with the manifest,
 and all 36 stand-alone SDC checks passed (16:08 UTC). That manifest named
 commit 5deaa9e with uncommitted documents, and release 1.0's and the ECO's
-sign-off runs were still running then, so the manifest was written again
-once the documents were committed (below).
+sign-off runs were still running then, so ``make handoff`` ran again at
+commit 839b599 with a clean work tree (17:01 UTC, 42 s, the views and
+checks unchanged). Its manifest names that commit and the six sign-off
+verdicts (tiles PASS, tops OPEN), and all 36 SDC checks read ok.
 
 6 Not Run
 =========
