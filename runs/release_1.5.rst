@@ -84,6 +84,8 @@ in 1,920 s (38 passed, 0 failed, the ECO's mutants open as listed), beside
 the sign-off runs of section 1, so the time is that of a loaded machine.
 Its run on ff46415, before the pending rows of the ECO's flow slack,
 failed the ECO's route check on the flow's -0.8 ps (37 passed, 1 failed).
+On a clean clone of 5e0234d (the release documents) with an empty HOME and
+nothing else running, it passed in 1,216 s (38 passed, 0 failed).
 
 5 Hand-Off
 ==========
