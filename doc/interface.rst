@@ -509,7 +509,9 @@ only when all of the following hold.
 While an admission waits, the two-beat input buffer at the pins takes at most
 two further beats, and s_axis_tready is then low. A configuration request
 waits in the same way until no subread is waiting to launch. A first-pass
-subread is admitted at once.
+subread is admitted at once: it waits for none of the conditions above, only
+for the packets ahead of it. A subread whose header calls for alignment waits
+for admission even when a later beat shows it malformed.
 
 9.3 Resources where requests meet
 ---------------------------------
@@ -566,7 +568,8 @@ sets every configuration register and counter to its reset value and empties
 the array. The stored windows and chain states are kept but cannot be read,
 because every well is then a first pass. s_axis_tready is low from the second
 cycle in which rst_n is low, and is high again by the 16th rising edge that
-samples rst_n high. m_axis_tvalid is low from the second cycle of reset until
+samples rst_n high. A beat taken at the first edge that samples rst_n low is
+dropped with its packet. m_axis_tvalid is low from the second cycle of reset until
 the first record after it. A beat still valid in the first cycle holds as
 section 2 states and may be taken at the first edge that samples rst_n low.
 

@@ -1398,10 +1398,8 @@ estimates on the fakeram view (record "SRAM Clock Gating ECO").
 13.1 Change
 -----------
 
-AXI4-Stream asks that TVALID be low during reset. m_axis_tvalid was cleared
-by the reset through the west register, one edge after the first edge that
-samples rst_n low, so a record or readback in flight could leave in the
-second cycle of reset. The egress now keeps two copies of its output valid.
+AXI4-Stream asks that TVALID be low during reset. The egress keeps two
+copies of its output valid.
 out_valid is the unit's own, reset from the west register as before, and
 drives the data registers' enables, the skid flag and place_free.
 m_axis_tvalid is out_valid's next state ANDed with the rst_n pin, and drives

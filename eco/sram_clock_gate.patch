@@ -1,4 +1,4 @@
-SRAM clock-gating ECO of the derivative (Design Plan, section 15): each
+SRAM clock-gating ECO of the derivative (Design Plan, section 12): each
 fakeram_256x64 wrapper gains one clock gate behind the clock-gate wrapper,
 enabled by the macro's ce_in, with its test enable held low. make applies
 this patch to a copy of rtl/ in build/pst_top_split_eco (flow/eco.mk).

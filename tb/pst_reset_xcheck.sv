@@ -166,11 +166,11 @@ module pst_reset_xcheck;
   // Known outputs
   // ------------------------------------------------------------------------
 
-  // Control outputs are checked from the third cycle of reset on, when the
+  // Control outputs are checked from the second cycle of reset on, when the
   // rules above hold them low. The beat's data and user bits only count
   // while m_axis_tvalid is high.
   task automatic check_known(int cycle);
-    if (cycle < 3) begin
+    if (cycle < 2) begin
       return;
     end
     if ($isunknown(s_axis_tready)) begin
