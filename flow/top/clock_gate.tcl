@@ -11,7 +11,7 @@ read_db $::env(ECO_START)/final.odb
 bar_cells
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+set_routing_layers -signal $settings(signal_layers) -clock $settings(eco_clock_layers)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -250,15 +250,17 @@ foreach macro $srams {
 # Gates
 # --------------------------------------------------------------------------
 
-# The gate's clock tap: "parent" (the leaf's input net) or "leaf" (the
-# leaf's own net). GATE_TAP in the environment overrides the setting for a
+# The gate's clock tap: "parent" (the leaf's input net), "leaf" (the leaf's
+# own net) or "driver" (a driver of the gates' own, a copy of the parent's
+# driver beside it on the same input net, so that no parent net gains a
+# pin). GATE_TAP in the environment overrides the setting for a
 # trial in a build folder of its own.
 set gate_tap $settings(gate_tap)
 if {[info exists ::env(GATE_TAP)] && $::env(GATE_TAP) ne ""} {
   set gate_tap $::env(GATE_TAP)
 }
-if {$gate_tap ni {parent leaf}} {
-  error "gate tap is $gate_tap, not parent or leaf"
+if {$gate_tap ni {parent leaf driver}} {
+  error "gate tap is $gate_tap, not parent, leaf or driver"
 }
 puts "gate tap: $gate_tap"
 
@@ -271,6 +273,14 @@ foreach macro $srams {
   set pin_box [[$macro findITerm clk] getBBox]
   set band_low  [expr {min($band_low, [$pin_box yMin] - ($settings(gate_distance) + 1) * $dbu)}]
   set band_high [expr {max($band_high, [$pin_box yMax] + ($settings(gate_distance) + 1) * $dbu)}]
+}
+# With drivers of their own, the band also holds the parents' drivers.
+if {$gate_tap eq "driver"} {
+  foreach macro $srams {
+    set box [[[$sram([$macro getName],parent) getFirstOutput] getInst] getBBox]
+    set band_low  [expr {min($band_low, [$box yMin] - ($settings(driver_distance) + 1) * $dbu)}]
+    set band_high [expr {max($band_high, [$box yMax] + ($settings(driver_distance) + 1) * $dbu)}]
+  }
 }
 set occupied {}
 foreach inst [$block getInsts] {
@@ -287,6 +297,49 @@ set tie_sites  [expr {[$tie_master getWidth] / [[$tie_master getSite] getWidth]}
 proc sites_of {cell} {
   set master [[ord::get_db] findMaster $cell]
   return [expr {[$master getWidth] / [[$master getSite] getWidth]}]
+}
+
+# The gates' own driver of a parent: the parent's driver copied, on its
+# input net, in the free sites nearest it that also take the widest size of
+# its kind, so that the routed stage may size it. One serves every gate of
+# the parent.
+proc gate_driver_net {name} {
+  global sram block settings gate_driver dbu
+  set parent_net $sram($name,parent)
+  set key [$parent_net getName]
+  if {[info exists gate_driver($key)]} {
+    return $gate_driver($key)
+  }
+  set parent_driver [[$parent_net getFirstOutput] getInst]
+  set master [$parent_driver getMaster]
+  set flavour [lindex [split [$master getName] _] end]
+  set widest 0
+  foreach size $settings(driver_cells) {
+    if {[[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour] ne "NULL"} {
+      set widest [expr {max($widest, [sites_of ${size}_ASAP7_75t_$flavour])}]
+    }
+  }
+  set box [$parent_driver getBBox]
+  set spots [free_spots [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    $widest $settings(driver_distance)]
+  if {![llength $spots]} {
+    error "no $widest free sites for the gates' driver of $key within $settings(driver_distance) um"
+  }
+  lassign [lindex $spots 0] distance row left
+  set driver [odb::dbInst_create $block $master [$parent_driver getName]_gates]
+  place_at $driver $row $left
+  set site_width [[$row getSite] getWidth]
+  set driver_box [$driver getBBox]
+  lappend ::occupied [list [$driver_box xMin] [$driver_box yMin] [expr {[$driver_box xMin] + $widest * $site_width}] [$driver_box yMax]]
+  set net [odb::dbNet_create $block ${key}_gates]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [[$parent_driver findITerm A] getNet]
+  [$driver findITerm Y] connect $net
+  set gate_driver($key) $net
+  puts [format "driver %s (%s) at (%.3f, %.3f) um, %.2f um from %s, room for %d sites, on %s" [$driver getName] \
+    [$master getName] [microns [lindex [$driver getLocation] 0]] [microns [lindex [$driver getLocation] 1]] $distance \
+    [$parent_driver getName] $widest [[[$parent_driver findITerm A] getNet] getName]]
+  return $net
 }
 
 foreach macro $srams {
@@ -330,8 +383,8 @@ foreach macro $srams {
     [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]] $distance \
     $sram($name,gate_width) $tie_distance]
 
-  # Connect: clock from the tap (the leaf's input net, or with the leaf tap
-  # the leaf's own net), enable from ce_in, test enable low, gated clock to
+  # Connect: clock from the tap (the leaf's input net, the leaf's own net or
+  # the gates' own driver), enable from ce_in, test enable low, gated clock to
   # the macro
   set gated [odb::dbNet_create $block ${prefix}macro_clk]
   $gated setSigType CLOCK
@@ -340,6 +393,8 @@ foreach macro $srams {
   $clock disconnect
   if {$gate_tap eq "leaf"} {
     [$gate findITerm CLK]  connect $leaf_net
+  } elseif {$gate_tap eq "driver"} {
+    # connected once every gate has its sites
   } else {
     [$gate findITerm CLK]  connect $sram($name,parent)
   }
@@ -350,6 +405,12 @@ foreach macro $srams {
   $clock connect $gated
   set sram($name,gate) $gate
   set sram($name,gate_distance) $distance
+}
+if {$gate_tap eq "driver"} {
+  foreach macro $srams {
+    set name [$macro getName]
+    [$sram($name,gate) findITerm CLK] connect [gate_driver_net $name]
+  }
 }
 global_connect
 check_placement -verbose

@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage clock_gate $settings(repair_corners)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+set_routing_layers -signal $settings(signal_layers) -clock $settings(eco_clock_layers)
 set block [ord::get_db_block]
 source $build/clock_gate_start.tcl
 
@@ -119,8 +119,10 @@ proc report_srams {label} {
     set skew   [leaf_skew $name]
     set slew   [slew_of $name/clk]
     set enable [get_property [get_pins [$gate getName]/ENA] slack_max]
-    puts [format "%s %s: gate %s, leaf %s, its sinks within %.1f ps; clk %.1f ps SS (was %.1f), %.1f ps FF (was %.1f), slew %.1f ps; %d registers of its old leaf within %.1f ps (were %.1f); skew to all %d registers changed by at most %.1f ps; enable slack %.1f ps" \
-      $label $name [[$gate getMaster] getName] [[$sram($name,leaf) getMaster] getName] $shift $late $start_late $early \
+    set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    puts [format "%s %s: driver %s (%s), gate %s, leaf %s, its sinks within %.1f ps; clk %.1f ps SS (was %.1f), %.1f ps FF (was %.1f), slew %.1f ps; %d registers of its old leaf within %.1f ps (were %.1f); skew to all %d registers changed by at most %.1f ps; enable slack %.1f ps" \
+      $label $name [$driver getName] [[$driver getMaster] getName] [[$gate getMaster] getName] \
+      [[$sram($name,leaf) getMaster] getName] $shift $late $start_late $early \
       $start_early $slew [llength $sram($name,leaf_registers)] $skew [start_leaf_skew $name] \
       [llength $sram($name,registers)] $change $enable]
     if {$shift > $::settings(leaf_tolerance) || $skew > $::settings(skew_tolerance) || $enable < 0} {
@@ -217,9 +219,42 @@ foreach parent_name [lsort [array names parent]] {
     [$driver getName] $start_master $cell [llength $others] $shift $before_shift]
 }
 
-# Two passes: a gate that grows loads its parent, so each leaf is sized
-# again against the gates of the first pass.
+# The gates' own drivers, where the gate stage made them, by the SRAMs that
+# each serves
+set gate_drivers [dict create]
+foreach macro $srams {
+  set name [$macro getName]
+  set clock_net [[$sram($name,gate) findITerm CLK] getNet]
+  if {[string match *_gates [$clock_net getName]]} {
+    dict lappend gate_drivers [[$clock_net getFirstOutput] getInst] $name
+  }
+}
+
+# An SRAM pin against the registers of its old leaf, or where that leaf
+# holds none of them, against its own start arrival
+proc sram_skew {name} {
+  global sram
+  if {[llength $sram($name,leaf_registers)]} {
+    return [leaf_skew $name]
+  }
+  return [pins_shift [list $name/clk]]
+}
+
+proc drivers_skew {names} {
+  set worst 0.0
+  foreach name $names {
+    set worst [expr {max($worst, [sram_skew $name])}]
+  }
+  return $worst
+}
+
+# Two passes: a gate that grows loads its parent or its driver, so each
+# driver and leaf is sized again against the gates of the first pass.
 foreach pass {1 2} {
+  dict for {driver names} $gate_drivers {
+    lassign [best_size $driver $settings(driver_cells) {drivers_skew $names}] cell skew
+    puts [format "pass %d, driver %s: %s, its %d SRAMs within %.1f ps" $pass [$driver getName] $cell [llength $names] $skew]
+  }
   foreach macro $srams {
     set name [$macro getName]
     best_size $sram($name,leaf) $settings(leaf_cells) {sink_shift $name}
@@ -235,7 +270,7 @@ foreach pass {1 2} {
         replace_cell [$gate getName] $start_cell
         continue
       }
-      set skew [leaf_skew $name]
+      set skew [sram_skew $name]
       if {[slew_of $name/clk] > $settings(gate_slew_ss)} {
         continue
       }
@@ -273,58 +308,6 @@ repair_timing -setup -hold -skip_cell_moves -skip_pin_swap -skip_gate_cloning -s
   -skip_last_gasp -setup_margin 0 -hold_margin 0
 detailed_placement
 
-# Repair leaves fixed cells alone, so a setup path of start cells alone that
-# the new clock arrivals made short stayed short. Each start cell on such a
-# path, from the worst path on, takes the size of its kind that fits the
-# free sites beside it and gives the best worst slack, and never moves.
-proc worst_setup {} {
-  return [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
-}
-
-set sizes [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^([A-Z0-9]+?)x[0-9p]+[A-Za-z]*_ASAP7_75t_(R|L)$} [$master getName] -> kind]} {
-      dict lappend sizes $kind [$master getName]
-    }
-  }
-}
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  dict lappend row_cells [[$inst getBBox] yMin] $inst
-}
-set start_names [dict create]
-foreach inst $start_cells {
-  dict set start_names [$inst getName] 1
-}
-
-# Sizes and flavours (RVT, LVT) of the cell's kind that fit, best first
-set resized 0
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  foreach point [get_property $path_end points] {
-    set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![dict exists $start_names $name]} { continue }
-    dict unset start_names $name
-    set start_master [[$inst getMaster] getName]
-    if {![regexp {^([A-Z0-9]+?)x[0-9p]+[A-Za-z]*_ASAP7_75t_(R|L)$} $start_master -> kind]} { continue }
-    set best $start_master
-    set best_slack [worst_setup]
-    foreach cell [dict get $sizes $kind] {
-      replace_cell $name $cell
-      if {[fits $inst] && [worst_setup] > $best_slack} {
-        set best $cell
-        set best_slack [worst_setup]
-      }
-    }
-    replace_cell $name $best
-    if {$best ne $start_master} {
-      incr resized
-    }
-  }
-  if {[worst_setup] >= 0} { break }
-}
-puts "start cells resized in place on short paths: $resized, worst setup slack [worst_setup]"
 foreach inst $start_cells {
   $inst setPlacementStatus FIRM
 }
