@@ -43,6 +43,10 @@ and in the record "Release 1.5 Sign-Off", and section 7 below was revised
 for it. The other sections keep the figures of the runs that they name,
 which were not taken again from the release 1.5 layouts.
 
+Release 1.6 made the SRAM clock-gating ECO again on release 1.5's
+derivative. Section 15 and the ECO's rows in section 2 give its figures
+from the release 1.6 layout and runs.
+
 Release 1.0 was built again from its commit on a fresh clone and judged by
 ``make signoff`` (record "Release 1.0 Sign-Off"). That build's sign-off runs
 gave the same worst setup and hold slack at every mode and corner, mean
@@ -150,9 +154,9 @@ pst_top_split       FF      8507       302.46  281.49            323.43
 pst_top_split_1500  SS      8507       450.60  419.62            481.58
 pst_top_split_1500  TT      8507       339.43  316.21            362.65
 pst_top_split_1500  FF      8507       276.22  257.93            294.50
-pst_top_split_eco   SS      8507       532.44  495.02            569.85
-pst_top_split_eco   TT      8507       386.96  360.06            413.86
-pst_top_split_eco   FF      8507       303.38  282.99            323.77
+pst_top_split_eco   SS      8508       516.43  479.56            553.29
+pst_top_split_eco   TT      8508       375.98  350.10            401.86
+pst_top_split_eco   FF      8508       295.34  275.10            315.57
 ==================  ======  =========  ======  ================  ================
 
 At SS on pst_top_split, for example, the 330 ps input budget of s_axis
@@ -188,8 +192,9 @@ on a routed build (the grade's routed DEFs match those of release 1.3), and
 for the ECO. ``make handoff`` in the release 1.4 build issued all six
 configurations' views again with the manifest, and all 36 checks passed
 (worst gap 1.37 ps, on the ECO). Their worst slacks are listed below as
-working / stand-alone (ps); the ECO's come from the release 1.4 build, the
-others from the first issue. The top's functional inner setup of 0.00 ps is that of
+working / stand-alone (ps); the ECO's come from its release 1.6 layout
+(``make TOP_CONFIG=pst_top_split_eco handoff-top``, all six checks passed,
+worst gap 1.36 ps), the others from the first issue. The top's functional inner setup of 0.00 ps is that of
 the scan lockup latches, whose D pins borrow time.
 
 ==================  =====  ======  =================  =================  =================  =================
@@ -225,12 +230,12 @@ pst_top_split_1500  func   FF      0.00 / 0.00        4.47 / 4.27        164.00 
 pst_top_split_1500  shift  SS      277.95 / 277.71    15.30 / 15.67      2748.96 / 2749.20  116.13 / 115.76
 pst_top_split_1500  shift  TT      344.14 / 344.01    7.58 / 8.03        2811.86 / 2811.99  83.85 / 83.40
 pst_top_split_1500  shift  FF      381.45 / 380.84    4.47 / 4.27        2845.18 / 2845.79  62.44 / 62.64
-pst_top_split_eco   func   SS      0.00 / 0.00        25.75 / 25.75      96.04 / 97.40      90.93 / 91.30
-pst_top_split_eco   func   TT      0.00 / 0.00        19.36 / 19.36      171.28 / 172.14    59.54 / 59.67
-pst_top_split_eco   func   FF      0.00 / 0.00        6.81 / 6.81        213.96 / 214.36    41.48 / 41.50
-pst_top_split_eco   shift  SS      239.93 / 238.57    25.75 / 25.75      2714.40 / 2715.77  90.93 / 91.30
-pst_top_split_eco   shift  TT      323.42 / 322.56    19.36 / 19.36      2793.85 / 2794.71  59.54 / 59.67
-pst_top_split_eco   shift  FF      368.20 / 367.79    6.81 / 6.81        2838.23 / 2838.64  41.48 / 41.50
+pst_top_split_eco   func   SS      0.00 / 0.00        24.55 / 24.55      61.88 / 63.24      122.69 / 123.11
+pst_top_split_eco   func   TT      0.00 / 0.00        13.95 / 14.14      161.56 / 161.49    82.71 / 82.06
+pst_top_split_eco   func   FF      0.00 / 0.00        4.09 / 4.18        217.98 / 218.17    58.95 / 58.73
+pst_top_split_eco   shift  SS      262.63 / 261.28    24.55 / 24.55      2651.18 / 2652.54  122.69 / 123.11
+pst_top_split_eco   shift  TT      334.96 / 335.02    13.95 / 14.14      2750.86 / 2750.79  82.71 / 82.06
+pst_top_split_eco   shift  FF      374.53 / 374.34    4.09 / 4.18        2807.28 / 2807.47  58.95 / 58.73
 ==================  =====  ======  =================  =================  =================  =================
 
 3 Outline and Orientation
@@ -890,13 +895,13 @@ Item                       pst_top_split                    pst_top_split_eco
 SRAM clock                 from a leaf of the strip's       through one clock gate a SRAM,
                            register tree                    enabled by its ce_in, test
                                                             enable low
-cells added                                                 18 clock gates, 18 TIELOx1, 115
-                                                            hold buffers
-cells resized                                               13 SRAM leaf buffers, 2 parent
-                                                            drivers (BUFx12f to BUFx16f)
-SRAM clock at SS           567.2 to 588.8 ps                563.5 to 600.7 ps
-SRAM clock-pin slew, TT    27.6 to 35.6 ps                  22.3 to 38.3 ps, limit 60 ps
-power, workload, TT        314.7 mW (estimate)              249.1 mW (estimate), goal
+cells added                                                 18 clock gates, 18 TIELOx1, 12
+                                                            drivers of the gates' clocks,
+                                                            18 hold buffers
+cells resized                                               18 SRAM leaf buffers
+SRAM clock at SS           553.3 to 573.4 ps                554.1 to 573.1 ps
+SRAM clock-pin slew, TT    27.7 to 38.4 ps                  23.6 to 44.8 ps, limit 60 ps
+power, workload, TT        314.9 mW (estimate)              249.4 mW (estimate), goal
                                                             250.0 mW
 hand-off folder            build/handoff/pst_top_split      build/handoff/pst_top_split_eco
 =========================  ===============================  ===============================
@@ -922,32 +927,28 @@ sign-off verdicts and figures, and their views.
 15.3 Figures of the views
 -------------------------
 
-The figures of the ECO's whole sign-off run on its kept database, with the
+The figures of the ECO's whole sign-off run in release 1.6, with the
 released tile judged by its own run in the same build, are listed below
-(record "SRAM Clock Gating ECO", section 5.2; the clean build of record
-"Release 1.4 Sign-Off" reproduced them).
+(record "SRAM Clock Gating ECO", section 6.4).
 
 ====================================  =======================================  ========================
 Figure                                Value                                    Source
 ====================================  =======================================  ========================
-mean clock arrival, SS / TT / FF      536.4 / 392.0 / 308.6 ps                 sign-off clocks check
-port skew, SS                         26.6 ps, window 37.0 ps                  sign-off clocks check
-clock-pin slew, TT                    27.4 ps, limit 60 ps                     sign-off clocks check
-SRAM clock-pin slew, TT               22.3 to 38.3 ps, limit 60 ps             make eco-clock-report
-worst hold, SS / TT / FF              +26.4 / +19.1 / +6.1 ps                  sign-off slack check
-power, workload, TT                   249.1 mW (estimate), goal 250.0 mW       sign-off power check,
+mean clock arrival, SS / TT / FF      523.9 / 383.4 / 302.4 ps                 sign-off clocks check
+port skew, SS                         21.6 ps, window 37.0 ps                  sign-off clocks check
+clock-pin slew, TT                    32.8 ps, limit 60 ps                     sign-off clocks check
+SRAM clock-pin slew, TT               23.6 to 44.8 ps, limit 60 ps             make eco-clock-report
+worst hold, SS / TT / FF              +24.2 / +11.8 / +2.7 ps                  sign-off slack check
+power, workload, TT                   249.4 mW (estimate), goal 250.0 mW       sign-off power check,
                                                                                tile judged
 static drop, top, VSS / VDD           2.20% / 1.25%, limit 2.6% (estimate)     sign-off ir check, tile
                                                                                judged
-neighbouring-tile skew, SS / TT / FF  4.7 / 6.8 / 7.8 ps, limit 15 ps          make top-check-tile-skew
-flat timing, setup SS / hold FF       +7.13 ps (SRAM inputs +58.72) / +6.81    make flat-timing
+neighbouring-tile skew, SS / TT / FF  7.2 / 9.7 / 11.1 ps, limit 15 ps         make top-check-tile-skew
+flat timing, setup SS / hold FF       +5.37 ps (SRAM inputs +80.32) / +4.18    make flat-timing
 ====================================  =======================================  ========================
 
 The run's verdict was SIGNOFF OPEN with one open item, the mutants: 21 of
 30 caught and 19 of 20 control mutants, as on the derivative, whose
 survivors it shares. The frozen check kept every item with no exception.
-A first run on attempt A4 had counted the tiles with nothing in power and
-in the static drop, since no run of the tile had judged its GDS in that
-build; its figures are not used. The power rests on the fakeram view,
-which charges nothing for a gated clock edge, so a real macro saves less
-than it shows.
+The power rests on the fakeram view, which charges nothing for a gated
+clock edge, so a real macro saves less than it shows.

@@ -1079,10 +1079,9 @@ fifth.
 
 The change is made as a functional ECO on the derivative's routed
 database, in the configuration pst_top_split_eco. The figures in sections
-12.4 to 12.8 are those of the ECO made in release 1.4 on that release's
-derivative (record "SRAM Clock Gating ECO", attempt A6). Release 1.5
-rebuilt the derivative with the reset change of section 13 and made the ECO
-again by the same two stages. Its figures are given in section 13.4.
+12.4 to 12.8 are those of the ECO made in release 1.6 on the derivative
+that release 1.5 rebuilt for the reset change of section 13 (record "SRAM
+Clock Gating ECO", section 6).
 
 12.2 Change
 -----------
@@ -1109,16 +1108,17 @@ Stage              Step
 clock_gate         fill taken out and start arrivals recorded on extracted wires
 clock_gate         each gate placed in the free sites nearest its SRAM's clock pin,
                    within 10 um, with a TIELOx1 beside it for its test enable
-clock_gate         CLK driven from the input net of the SRAM's old leaf buffer, and
-                   ENA from ce_in
+clock_gate         for each parent net of the old leaves, its driver copied into
+                   the free sites nearest it, on the same input net, to drive
+                   that parent's gates alone (the gates' own driver)
+clock_gate         CLK driven from the gates' own driver, and ENA from ce_in
 clock_gate         gates and leaf buffers sized on the placement estimate and
                    judged at global route
-clock_gate_route   changed nets routed in detail and extracted
-clock_gate_route   parent drivers, leaf buffers and gates sized again on the
-                   extracted wires
+clock_gate_route   changed nets routed in detail and extracted, clock nets on
+                   M5 to M7
+clock_gate_route   parent drivers, the gates' own drivers, leaf buffers and gates
+                   sized again on the extracted wires
 clock_gate_route   repair by adding or resizing cells, with every start cell fixed
-clock_gate_route   start cells on setup paths still short resized in place, where
-                   the larger size fits the free sites beside them
 clock_gate_route   fill placed again and the final database written
 =================  ==================================================================
 
@@ -1165,22 +1165,24 @@ The intended gate was ICGx8DC (about 50 ps with 53 ps of slew at SS, 33 ps of
 slew at TT), which needs 48 free sites. With fill taken out, the gate
 stage found 48 free sites between 2.7 and 3.5 um from the clock pin at each
 of the sixteen window-store halves. The two chain-state SRAMs stand side by
-side at the east end of the strip, and neither has 48 free sites within
-10 um of its clock pin, so their gates take 22 sites, at 8.00 um from the
-pin at g_chain[0] and 5.99 um at g_chain[1]. Each gate is then sized among
+side at the east end of the strip. g_chain[0] has no 48 free sites within
+10 um of its clock pin, so its gate takes 22 sites at 3.15 um from the
+pin, and g_chain[1]'s gate takes 48 sites at 7.59 um. Each gate is then sized among
 the candidates that fit its place, for the least skew to the registers of
 its old leaf, with at most 80 ps of slew at SS, first on the placement
 estimate and again on the extracted wires among every size that fits the
-free sites beside it. The routed ECO holds seven ICGx8DC, nine ICGx6p67DC
-and two ICGx5 (at the chain-state SRAMs), listed by SRAM in section 12.5.
-Their SRAM clock pins have 22.3 to 38.3 ps of slew at TT against the 60 ps
-limit, and 33.3 to 56.0 ps at SS (make eco-clock-report).
+free sites beside it; an SRAM whose old leaf holds none of its registers
+is sized for the least change of its own arrival. The routed ECO holds
+three ICGx8DC, four ICGx6p67DC, four ICGx5 and seven ICGx4, listed by SRAM
+in section 12.5. Their SRAM clock pins have 23.6 to 44.8 ps of slew at TT
+against the 60 ps limit, and 34.6 to 66.5 ps at SS (make
+eco-clock-report).
 
 A trial with an ICGx5 at every SRAM read the SRAM clock pins 20 to 30 ps
 later than the start on the placement estimate, with 64 to 69 ps of slew
-(record "SRAM Clock Gating ECO"). The gates are therefore as wide as their
-free sites allow, and gates, leaves and parents are sized again on
-extracted wires.
+(record "SRAM Clock Gating ECO"). Each gate's place is therefore taken for
+the widest gate that fits, and gates, their drivers, leaves and parents are
+sized again on extracted wires.
 
 12.5 SRAM clock arrival
 -----------------------
@@ -1211,80 +1213,84 @@ neighbouring tiles                  within 15 ps, read again on the ECO database
 The figures of the routed ECO are listed below by SRAM, from make
 eco-clock-report at SS, TT and FF. The clock arrival is that of the SRAM
 pin at SS, the shifts are the worst of the three corners, and the count is
-that of the registers of the old leaf on the SRAM's paths.
+that of the registers of the old leaf on the SRAM's paths. The driver is
+the gates' own driver of the SRAM's parent net, in RVT.
 
-===================  ============  ========  ===============  =========  ==================  =========
-SRAM                 Gate          Leaf      Clock at SS, ps  Leaf's     SRAM pin to leaf's  Registers
-                                             start / ECO      sinks, ps  registers, ps,
-                                                                         start / ECO
-===================  ============  ========  ===============  =========  ==================  =========
-g_bank[0].g_half[0]  ICGx6p67DC_L  BUFx6f    582.0 / 578.8    6.0        2.4 / 2.0           2
-g_bank[0].g_half[1]  ICGx6p67DC_L  BUFx6f    578.7 / 576.8    3.6        1.7 / 2.2           6
-g_bank[1].g_half[0]  ICGx8DC_R     BUFx10    569.0 / 569.4    2.2        1.2 / 3.7           6
-g_bank[1].g_half[1]  ICGx8DC_L     BUFx6f    581.7 / 571.7    3.9                            0
-g_bank[2].g_half[0]  ICGx6p67DC_L  BUFx6f    584.1 / 577.5    2.3        2.8 / 5.7           1
-g_bank[2].g_half[1]  ICGx6p67DC_L  BUFx12f   588.8 / 600.7    23.9       6.5 / 4.6           2
-g_bank[3].g_half[0]  ICGx6p67DC_L  BUFx6f    584.8 / 578.7    3.5        2.9 / 4.2           5
-g_bank[3].g_half[1]  ICGx8DC_R     BUFx10    584.6 / 583.5    3.7        6.4 / 3.9           9
-g_bank[4].g_half[0]  ICGx6p67DC_L  BUFx12f   584.0 / 578.9    6.3        4.1 / 6.4           1
-g_bank[4].g_half[1]  ICGx8DC_L     BUFx6f    581.2 / 569.4    3.0                            0
-g_bank[5].g_half[0]  ICGx6p67DC_L  BUFx12f   579.6 / 580.3    5.4        1.1 / 2.1           7
-g_bank[5].g_half[1]  ICGx6p67DC_L  BUFx6f    580.2 / 573.3    4.0        2.9 / 5.9           7
-g_bank[6].g_half[0]  ICGx6p67DC_L  BUFx6f    575.2 / 568.7    3.8        5.8 / 4.5           3
-g_bank[6].g_half[1]  ICGx8DC_L     BUFx12f   567.2 / 565.5    3.1                            0
-g_bank[7].g_half[0]  ICGx8DC_L     BUFx12f   567.9 / 563.5    1.9                            0
-g_bank[7].g_half[1]  ICGx8DC_R     BUFx10    571.1 / 570.5    3.5        2.8 / 2.7           3
-g_chain[0]           ICGx5_L       BUFx8     567.8 / 573.2    1.7                            0
-g_chain[1]           ICGx5_L       BUFx8     568.4 / 572.0    2.3        2.1 / 5.6           1
-===================  ============  ========  ===============  =========  ==================  =========
+===================  ============  =========  ========  ===============  =========  ==================  =========
+SRAM                 Gate          Driver     Leaf      Clock at SS, ps  Leaf's     SRAM pin to leaf's  Registers
+                                                        start / ECO      sinks, ps  registers, ps,
+                                                                                    start / ECO
+===================  ============  =========  ========  ===============  =========  ==================  =========
+g_bank[0].g_half[0]  ICGx8DC_R     BUFx8_R    BUFx5     564.9 / 563.9    1.5        3.1 / 1.1           1
+g_bank[0].g_half[1]  ICGx6p67DC_L  BUFx5_R    BUFx4f    565.2 / 560.0    2.6        1.4 / 3.3           2
+g_bank[1].g_half[0]  ICGx5_R       BUFx8_R    BUFx8     567.4 / 567.3    2.5                            0
+g_bank[1].g_half[1]  ICGx6p67DC_L  BUFx5_R    BUFx12    566.2 / 560.2    4.3        5.9 / 1.1           1
+g_bank[2].g_half[0]  ICGx5_L       BUFx4_R    BUFx5     572.3 / 568.8    3.0        2.6 / 1.3           2
+g_bank[2].g_half[1]  ICGx6p67DC_L  BUFx12_R   BUFx10    568.3 / 565.1    2.7                            0
+g_bank[3].g_half[0]  ICGx4_L       BUFx4_R    BUFx2     572.7 / 573.1    3.2                            0
+g_bank[3].g_half[1]  ICGx6p67DC_L  BUFx12_R   BUFx12    566.9 / 563.2    4.7        1.1 / 0.5           2
+g_bank[4].g_half[0]  ICGx8DC_L     BUFx12_R   BUFx12    570.8 / 566.6    5.0        9.6 / 3.0           3
+g_bank[4].g_half[1]  ICGx4_L       BUFx5_R    BUFx4f    566.7 / 566.2    3.2        5.3 / 3.4           2
+g_bank[5].g_half[0]  ICGx8DC_R     BUFx12_R   BUFx6f    573.4 / 562.7    4.6        10.2 / 2.6          8
+g_bank[5].g_half[1]  ICGx5_L       BUFx5_R    BUFx12    567.3 / 562.6    3.0        2.4 / 1.2           1
+g_bank[6].g_half[0]  ICGx4_L       BUFx3_R    BUFx4f    558.9 / 556.6    2.2        5.6 / 1.9           3
+g_bank[6].g_half[1]  ICGx4_L       BUFx5_R    BUFx4     559.6 / 560.6    2.5                            0
+g_bank[7].g_half[0]  ICGx4_L       BUFx2_R    BUFx4f    561.3 / 557.8    2.6        5.4 / 2.2           5
+g_bank[7].g_half[1]  ICGx4_L       BUFx5_R    BUFx5     563.3 / 561.8    1.4                            0
+g_chain[0]           ICGx5_R       BUFx10_R   BUFx4f    553.7 / 554.1    2.1                            0
+g_chain[1]           ICGx4_L       BUFx4f_R   BUFx8     553.3 / 554.6    2.0                            0
+===================  ============  =========  ========  ===============  =========  ==================  =========
 
-Every leaf was a BUFx12f at the start, and the leaves stay RVT. The budgets
-are not met. The 2 ps budget holds at every corner for two leaves only, and
-the 5 ps budget for fourteen SRAMs, five of which have no register of their
-old leaf on their paths; the worst SRAM pin lies 6.4 ps from its leaf's
-registers at SS (g_bank[4].g_half[0]). The routed stage's own judgement at
-SS and FF puts 14 of the 18 SRAMs outside their budgets. The leaf of
-g_bank[2].g_half[1] keeps its BUFx12f, and its other sinks moved by 23.1 to
-23.9 ps. Three SRAM pins already lay more than 5 ps from their leaf's
-registers at the start. Of the twelve parent drivers, those of
-clknet_7_1__f_clk and clknet_7_25__f_clk were resized from BUFx12f to
-BUFx16f. The gates are sized on the extracted wires among every size that
-fits the free sites beside them, and leaves and gates in two passes; an
-earlier form that allowed no gate wider than the placed one left
-g_bank[6].g_half[0] on an ICGx5 at 11.6 ps (record "SRAM Clock Gating
-ECO", attempts A4 and A6, and the clock-tap attempt A5).
+Every leaf was a BUFx12f at the start, and the leaves stay RVT. Every SRAM
+pin lies within 5 ps of its old leaf's registers at SS, TT and FF (worst
+3.4, 3.1 and 3.0 ps); six pins lay further at the start. The 2 ps budget
+of the old leaves' other sinks is not met: they moved more than 2 ps at 8
+of 18 leaves at SS, 13 at TT and 13 at FF, the worst 4.6 ps at SS
+(g_bank[5].g_half[0]) and 5.0 ps at FF (g_bank[4].g_half[0]). Each leaf
+lost its SRAM pin and steps in whole sizes, and each gates' driver loads
+the input net of its parent's driver, which is routed again, so the
+parents under it come 1 to 2 ps later, and up to 5 ps where that net's
+route changed (clkbuf_8_27__f_clk and clkbuf_8_28__f_clk). The ECO's
+stages route the clock nets that they change on M5 to M7, as the start's
+trunks run; on M4 to M7 the router laid those nets along the pin rows on
+M4 and M2, and a parent came 10 ps later. The parents' own drivers keep
+their cells, and no parent net gains a pin (record "SRAM Clock Gating
+ECO", section 6).
 
 The budgets stand for the hold and setup of the SRAMs' own paths, which
-are judged directly. After sizing on the extracted wires, the ECO read a
-hold miss at FF at the scan input of u_ingress.store_well[32] (-12.80 ps in
-attempt A4). The repair added 115 hold buffers, after which the routed ECO
-reads setup met (0.00 ps, the lockup latches' borrowing) and hold +25.58 ps
-at SS and +6.83 ps at FF, the latter at addr_in[4] of g_bank[5].g_half[0].
-The extracted start had read hold +31.13 ps at SS and +9.12 ps at FF.
+are judged directly. After sizing on the extracted wires, the routed stage
+read setup 1.17 ps short at SS into u_egress.m_axis_tdata[74] from
+m_axis_tready, and hold met. Its repair found no size for that path and
+added 18 buffers where hold was narrow; once the changed nets were routed
+again, it reads setup met (0.00 ps, the lockup latches' borrowing) and hold
++24.55 ps at SS and +4.11 ps at FF, the latter at wd_in[48] of
+g_bank[4].g_half[0]. Flat timing reads that input path +21.94 ps.
 
-The ECO's sign-off run (record "SRAM Clock Gating ECO", section 5.2) meets
-setup and hold in both modes at every corner. Its worst slacks are
-compared with the derivative's release 1.2 run below.
+The ECO's whole sign-off run in release 1.6 (record "SRAM Clock Gating
+ECO", section 6.4) meets setup and hold in both modes at every corner. Its
+worst slacks are compared with the derivative's release 1.5 run below.
 
 ======================  ==========================  ==========================
 Figure                  Derivative                  ECO
 ======================  ==========================  ==========================
 setup, func, SS         0.00 ps                     0.00 ps
-hold, SS / TT / FF      +31.0 / +19.1 / +8.1 ps     +26.40 / +19.10 / +6.09 ps
-port skew, SS           21.6 ps                     26.63 ps
+hold, SS / TT / FF      +20.7 / +9.5 / +2.7 ps      +24.18 / +11.78 / +2.74 ps
+port skew, SS           21.6 ps                     21.56 ps
 ======================  ==========================  ==========================
 
 Setup reads 0.00 ps because the scan lockup latches borrow time. The worst
-hold at FF is the ECO's own, from u_ingress.store_well[41] to addr_in[4] of
-g_bank[5].g_half[0], and it holds in both modes with 6.09 ps to spare.
-Flat timing (make flat-timing on the ECO in the release 1.4 build) meets
+hold at FF, +2.74 ps, is that of scan_in[3] into its lockup latch, the
+derivative's worst hold path too (+2.68 ps there).
+
+Flat timing (make flat-timing on the ECO in the release 1.6 build) meets
 setup and hold at every mode and corner: the worst setup into SRAM inputs
-is +58.72 ps at SS (+66.61 ps on the derivative), the worst flop and input
-setup +7.13 ps (+9.59 ps), and the worst hold +6.81 ps at FF, again into
-addr_in[4] of g_bank[5].g_half[0]. The neighbouring-tile skew reads 4.7,
-6.8 and 7.8 ps at SS, TT and FF (make top-check-tile-skew), as on the
-derivative, and the strip's registers come 1.2 ps after the tiles' at SS
-and 7.7 ps before them at TT.
+is +80.32 ps at SS, the worst flop setup +5.37 ps (+12.7 ps on the
+derivative), input setup +21.94 ps and output setup +60.89 ps, and the
+worst hold +4.18 ps at FF, again into wd_in[48] of g_bank[4].g_half[0].
+The neighbouring-tile skew reads 7.2, 9.7 and 11.1 ps at SS, TT and FF
+(make top-check-tile-skew; the derivative's 6.9, 9.4 and 10.9 ps), and
+the strip's registers come 5.0 ps after the tiles' at SS and 3.4 ps
+before them at TT.
 
 12.6 Enable
 -----------
@@ -1292,14 +1298,13 @@ and 7.7 ps before them at TT.
 The gate latches its enable while clk is low, so ce_in must reach the
 gate's ENA before the gate's own rising edge, about 57 ps before the
 macro's own check, and by the gate's setup before that. The enable
-registers stand beside the SRAM pins in the channels (section 10.6). The
-stage reads the slack at each ENA pin at SS on the routed ECO. Every gate
-meets it, the worst by +122.1 ps at g_bank[4].g_half[1] (ICGx8DC; +148.1
-ps with the ICGx4 of attempt A4, the difference being the ICGx8DC's own
-enable setup, 66.6 against 42.9 ps at SS for a falling enable at 40 ps
-slews in the kit's Liberty; record "SRAM Clock Gating ECO", section 3),
-the next by +226.9 ps at g_bank[2].g_half[1], and the other sixteen by
-+235.5 ps or more.
+registers stand beside the SRAM pins in the channels (section 10.6). make
+eco-enable-path reads the slack at each ENA pin at SS on the routed ECO.
+Every gate meets it, the worst by +258.2 ps at g_bank[0].g_half[0]
+(ICGx8DC), the next by +282.4 ps at g_bank[5].g_half[0] (ICGx8DC) and the
+other sixteen by +296.8 ps or more. An ICGx8DC needs the most enable
+setup, 66.6 ps at SS for a falling enable at 40 ps slews in the kit's
+LVT Liberty against 42.9 ps for an ICGx4.
 
 12.7 Frozen items
 -----------------
@@ -1317,23 +1322,24 @@ outline     die and core, 568.296 x 143.640 um
 placement   the place of every cell of the start's netlist
 ==========  ==================================================================
 
-The gate stage takes out all 22,481 fill cells (FILLER_*) to free sites
-for the gates, and 22,402 are placed again after repair. The fill cells
+The gate stage takes out all 23,794 fill cells (FILLER_*) to free sites
+for the gates and their drivers, and 23,800 are placed again after repair. The fill cells
 are physical cells outside the netlist, and the placement item compares
 the cells of the netlist. An exception for FILLER_* was first named for
 the refill, and the ECO's sign-off run found every kept item unchanged and
 failed only because that exception matched no change, so the configuration
-names none. The same check counts the changes listed below (the kept
-attempt A6, whole run with --record).
+names none. The same check counts the changes listed below (the release
+1.6 whole run with --record).
 
 ==============  =====  ==================================================
 Figure          Count  Cells
 ==============  =====  ==================================================
-cells added     151    18 gates, 18 ties (TIELOx1) and 115 hold buffers
-cells resized   15     13 leaf buffers and 2 parent drivers
+cells added     66     18 gates, 18 ties (TIELOx1), 12 gates' drivers and
+                       18 hold buffers
+cells resized   18     18 leaf buffers
 cells moved     0
 cells removed   0
-nets rerouted   382
+nets rerouted   276
 ==============  =====  ==================================================
 
 12.8 Power goal
@@ -1362,13 +1368,13 @@ goal, power_mw                at most                                     250.0 
 Every figure that includes the SRAMs is an estimate resting on the
 fakeram view, which charges nothing for a gated edge and as much for a
 deselected edge as for an access, so a real macro would save less than
-this view shows. A first sign-off run (attempt A4) read power_mw at 96.19
-mW with the tiles counted at nothing, because no run of the tile had judged
-its GDS in that build (its levels check failed). With each tile at its own
-run's 9.556 mW, as in release 1.2, the kept ECO's whole run (attempt A6,
-with --record) takes 249.09 mW against the goal of 250.0 mW. The classes
-are listed below at TT on the same workload, from that run's power figures
-(scripts/power_classes.py on its run folder).
+this view shows. A sign-off run counts the tiles at nothing unless a run
+of the tile has judged the GDS that the top merges (its levels check then
+fails). With each tile at its own run's 9.556 mW, the ECO's whole run in
+release 1.6 takes 249.37 mW against the goal of 250.0 mW. The classes are
+listed below at TT on the same workload, from the power figures of that
+run and of the derivative's release 1.5 run (scripts/power_classes.py on
+their run folders).
 
 ======================================  ==========  ==========  ==========
 Class (mW)                              Derivative  ECO         Difference
@@ -1376,21 +1382,19 @@ Class (mW)                              Derivative  ECO         Difference
 SRAMs, Liberty power (estimate)         67.75       2.42        -65.33
 SRAMs, power.macro_mw added (estimate)  72.00       72.00       0.00
 tiles, from the tile's run              152.90      152.90      0.00
-clock network                           7.09        6.83        -0.26
-registers                               13.80       13.80       0.00
-combinational                           1.14        1.14        0.00
-total (estimate)                        314.68      249.09      -65.59
+clock network                           7.40        7.16        -0.24
+registers                               13.76       13.76       0.00
+combinational                           1.12        1.12        0.00
+total (estimate)                        314.94      249.37      -65.58
 ======================================  ==========  ==========  ==========
 
-The clock network holds the eighteen gates, which take 0.02 mW in all by
-the run's instance list, and reads 0.26 mW less than the derivative's, so
-the 0.6 mW allowed for the gates, ties and resized buffers was not needed.
-The 4 mW allowance a SRAM stays.
-The A4 run read the static drop at 0.85% on VDD and 1.21% on VSS, but
-with the tiles counted at nothing, so those figures understate the drop
-and are not used. With the tile judged by its own run, the kept ECO's run
-reads the static drop at 1.25% on VDD and 2.20% on VSS against 2.6%, as
-estimates on the fakeram view (record "SRAM Clock Gating ECO").
+The clock network holds the eighteen gates and the twelve gates' drivers,
+which take 0.01 and 0.11 mW by the run's instance list, and reads 0.24 mW
+less than the derivative's, so the 0.6 mW allowed for the gates, ties and
+resized buffers was not needed. The 4 mW allowance a SRAM stays. With the
+tile judged by its own run, the ECO's run reads the static drop at 1.25%
+on VDD and 2.20% on VSS against 2.6%, as estimates on the fakeram view
+(record "SRAM Clock Gating ECO").
 
 13 Reset at the Output Valid (release 1.5)
 ==========================================
@@ -1460,58 +1464,8 @@ their figures are in the record "Reset at the Output Valid".
 13.4 ECO on the rebuilt derivative
 ----------------------------------
 
-The ECO's two stages ran unchanged on the rebuilt derivative but for one
-step. The new clock arrivals left one path of start cells alone 3.7 ps
-short at SS, and the final repair keeps start cells fixed, so start cells
-on setup paths that are still short may now take a larger size in place
-where it fits the free sites beside them (one cell, none moved). The SRAM
-clock figures of the routed ECO are listed below by SRAM, as in section
-12.5, from make eco-clock-report at SS, TT and FF.
-
-===================  ============  ========  ===============  =========  ==================  =========
-SRAM                 Gate          Leaf      Clock at SS, ps  Leaf's     SRAM pin to leaf's  Registers
-                                             start / ECO      sinks, ps  registers, ps,
-                                                                         start / ECO
-===================  ============  ========  ===============  =========  ==================  =========
-g_bank[0].g_half[0]  ICGx6p67DC_L  BUFx10    564.9 / 559.4    6.1        3.1 / 3.6           1
-g_bank[0].g_half[1]  ICGx6p67DC_L  BUFx12f   565.2 / 566.8    3.0        1.4 / 2.5           2
-g_bank[1].g_half[0]  ICGx8DC_L     BUFx12f   567.4 / 564.8    2.9                            0
-g_bank[1].g_half[1]  ICGx6p67DC_L  BUFx12f   566.2 / 566.6    4.9        5.9 / 1.7           1
-g_bank[2].g_half[0]  ICGx6p67DC_L  BUFx12f   572.3 / 570.1    2.7        2.6 / 2.4           2
-g_bank[2].g_half[1]  ICGx8DC_L     BUFx12f   568.3 / 578.6    21.9                           0
-g_bank[3].g_half[0]  ICGx8DC_L     BUFx12f   572.7 / 571.4    9.2                            0
-g_bank[3].g_half[1]  ICGx6p67DC_L  BUFx12f   566.9 / 574.5    16.1       1.1 / 2.5           2
-g_bank[4].g_half[0]  ICGx6p67DC_L  BUFx12f   570.8 / 584.1    25.2       9.6 / 3.5           3
-g_bank[4].g_half[1]  ICGx6p67DC_L  BUFx12f   566.7 / 566.2    3.4        5.3 / 2.2           2
-g_bank[5].g_half[0]  ICGx6p67DC_L  BUFx6f    573.4 / 565.9    3.5        10.2 / 1.1          8
-g_bank[5].g_half[1]  ICGx6p67DC_L  BUFx12f   567.3 / 567.3    3.0        2.4 / 0.6           1
-g_bank[6].g_half[0]  ICGx8DC_L     BUFx12f   558.9 / 551.7    5.1        5.6 / 1.8           3
-g_bank[6].g_half[1]  ICGx8DC_L     BUFx12f   559.6 / 561.2    3.9                            0
-g_bank[7].g_half[0]  ICGx6p67DC_L  BUFx6f    561.3 / 560.2    2.5        5.4 / 8.4           5
-g_bank[7].g_half[1]  ICGx8DC_L     BUFx12f   563.3 / 562.0    3.9                            0
-g_chain[0]           ICGx5_L       BUFx4f    553.7 / 558.9    2.0                            0
-g_chain[1]           ICGx8DC_L     BUFx8     553.3 / 539.0    2.9                            0
-===================  ============  ========  ===============  =========  ==================  =========
-
-The budgets are not met. One SRAM pin lies more than 5 ps from its old
-leaf's registers (bank 7 half 0, 6.3 ps at SS, 7.3 ps at TT, 8.4 ps at FF),
-and the other sinks of 15 old leaves at SS (16 at TT, 15 at FF) moved by
-more than 2 ps, the worst 25.2 ps at bank 4 half 0. The worst enable slack
-of the eighteen gates is +272.1 ps at SS (make eco-enable-path), at bank 0
-half 0.
-
-The ECO's clock change takes the register u_feeder.select_q_tail 20.5 ps
-later at SS (555.5 to 576.1 ps), since it sits on an old leaf whose other
-sinks moved. Its path to u_feeder.group_q_base[3][0], +19.6 ps on the
-derivative, runs through start cells alone, and the sizes that fit beside
-them brought it from -3.7 to -0.8 ps in the flow's timing. The sign-off
-command's slack check passes, and flat timing reads -0.97 ps at SS in
-functional mode, which stays open.
-
-The ECO's whole sign-off run in release 1.5 reads 249.38 mW against its
-power goal of 250.0 mW (an estimate on the fakeram view), setup met and
-hold +1.4 ps at FF, and keeps every [frozen] item. Its one open sign-off
-item is its mutants, 21 of 30 as before.
+The rebuilt derivative is the start of the SRAM clock-gating ECO, which
+is made on it by the stages of section 12; section 12 gives its figures.
 
 13.5 Clock gating
 -----------------

@@ -305,3 +305,179 @@ mutants                        21 of 30 caught (26 needed), 19 of 20
 
 The record check was not compared in this run, since it wrote the row.
 
+
+6 Drivers of the Gates' Own (Release 1.6)
+=========================================
+
+6.1 Cause
+---------
+
+Release 1.5 rebuilt the derivative (final.def sha256 1c9d0eb5) and made
+the ECO again by the stages of attempt A6, with one step added: start
+cells on setup paths still short after repair took the size of their kind
+that fits beside them (three cells). Its clock gates took their clock from
+each old leaf's input net, so each of the twelve parent nets gained one to
+three gate pins and was routed again. Their drivers could not grow where
+they stand, and the parents came later: clkbuf_8_17__f_clk went from 5 to
+7 loads and 10.8 ps later, which took u_feeder.select_q_tail from 555.5 to
+576.1 ps at SS and left its path to u_feeder.group_q_base[3][0] -0.97 ps
+in flat timing and -0.8 ps in the flow's final report. make
+eco-clock-report read one SRAM pin more than 5 ps from the registers of
+its old leaf at every corner (6.3, 7.3 and 8.4 ps at SS, TT and FF), and
+the other sinks of 15, 16 and 15 old leaves more than 2 ps from their
+start (worst 25.2, 19.9 and 16.8 ps).
+
+6.2 Attempts
+------------
+
+Each attempt ran both stages on the same start in a trial folder of its
+own, with eight threads; its figures are from make eco-clock-report's
+script on that folder at SS, TT and FF ("pins" counts SRAM pins more than
+5 ps from the registers of their old leaf, "leaves" old leaves whose other
+sinks moved more than 2 ps), and hold from the routed stage's own report.
+
+====  ==========================================  ================================  ================================  =======
+No.   Attempt                                     Pins over 5 ps, SS / TT / FF      Leaves over 2 ps, SS / TT / FF    Hold
+                                                  (worst, ps)                       (worst, ps)
+====  ==========================================  ================================  ================================  =======
+B1    release 1.5: gates on the parents' nets,    1 / 1 / 1 (6.3 / 7.3 / 8.4)       15 / 16 / 15 (25.2 / 19.9 /       +5.26
+      start cells sized in place                                                    16.8)
+B2    each parent's driver copied beside it on    2 / 2 / 1 (9.3 / 7.7 / 7.5)       11 / 9 / 12 (6.1 / 9.6 / 10.8)    +1.49
+      the same input net, driving that parent's
+      gates alone; clock nets routed on M4-M7
+B3    as B2, with the clock nets that the ECO     0 / 0 / 0 (3.4 / 3.1 / 3.0)       8 / 13 / 13 (4.6 / 4.9 / 5.0)     +4.11
+      routes again on M5-M7 (kept)
+B4    as B3, each driver sized for the larger     3 / 1 / 1 (10.9 / 8.0 / 6.9)      7 / 11 / 14 (3.4 / 4.8 / 5.3)     +0.41
+      share of both budgets, its old leaves'
+      sinks included
+B5    as B3, drivers no larger than BUFx8 and     1 / 0 / 0 (7.8 / 4.3 / 3.1)       8 / 14 / 16 (3.7 / 4.8 / 5.4)     +4.11
+      leaves sized in RVT and LVT
+====  ==========================================  ================================  ================================  =======
+
+B2 took the gates off the parent nets, yet the parent clknet_8_12__f_clk's
+other registers still came up to 14.7 ps late. The copies' input pins made
+the grandparent nets dirty, and the router laid them again along the pin
+rows on M4 with M2 jogs where the start had M6 and M7 trunks:
+clknet_7_1_0_clk went from 115.1 um (0.3 um of M4, none of M2) to 130.9 um
+with 16.2 um of M4 and 11.0 um of M2, and clkbuf_8_12__f_clk's input came
+9.8 ps later. With the ECO's clock nets held to M5-M7 (B3) the same net
+took 120.9 um, 0.8 um of M4 and 0.6 um of M2, and that parent's other
+registers moved 2.8 ps at most. B4 sized the copies smaller to spare the
+grandparent nets, and the gates of the three SRAMs that share
+clkbuf_8_24__f_clk_gates then missed their registers by up to 10.9 ps; B5's
+BUFx8 bound left bank 4 half 0 at 7.8 ps, and LVT leaves gave no better
+shift. B3 is kept: its final.def (sha256 3a6f3f47) came out byte for byte
+the same from make in the build folder, at commit d63044c. In it, no setup
+path of start cells is short, so the start-cell sizing of B1 sizes nothing
+and left the stage for flow/top/retired/.
+
+What is left of the 2 ps budget has three causes, none of which sizing
+removes: each leaf lost its 25 fF SRAM pin; the copies load the
+grandparent nets and make them dirty, so every parent under them moves by
+1 to 2 ps (clknet_7_0_0_clk's ten parents), and up to 5 ps at the inputs
+of clkbuf_8_27__f_clk and clkbuf_8_28__f_clk, where clknet_7_4_0_clk's
+route changed; and the leaves step in whole sizes.
+
+6.3 Result
+----------
+
+The kept database against the start, from ``make TOP_CONFIG=pst_top_split_eco
+eco-clock-report`` on extracted wires, one session a corner; columns as in
+section 3, with the gate's driver.
+
+==============================  ===========  ===============  =================  =====  ======  =============  =============  =============
+SRAM                            Driver       Gate             Arrival SS         Slew   Leaf    Regs SS        Regs TT        Regs FF
+                                                              (start)            TT     SS
+==============================  ===========  ===============  =================  =====  ======  =============  =============  =============
+bank 0, half 0                  BUFx8_R      ICGx8DC_R        563.9 (564.9)      25.7   1.1     1.1 / 3.1      0.3 / 3.0      0.8 / 2.9
+bank 0, half 1                  BUFx5_R      ICGx6p67DC_L     560.0 (565.2)      25.7   1.3     3.3 / 1.4      2.3 / 1.3      1.7 / 1.3
+bank 1, half 0                  BUFx8_R      ICGx5_R          567.3 (567.4)      42.2   0.9     none           none           none
+bank 1, half 1                  BUFx5_R      ICGx6p67DC_L     560.2 (566.2)      25.7   2.4     0.9 / 5.9      1.1 / 5.8      0.8 / 5.6
+bank 2, half 0                  BUFx4_R      ICGx5_L          568.8 (572.3)      35.9   2.2     1.2 / 2.6      1.3 / 2.4      1.1 / 2.3
+bank 2, half 1                  BUFx12_R     ICGx6p67DC_L     565.1 (568.3)      26.1   1.6     none           none           none
+bank 3, half 0                  BUFx4_R      ICGx4_L          573.1 (572.7)      42.3   3.2     none           none           none
+bank 3, half 1                  BUFx12_R     ICGx6p67DC_L     563.2 (566.9)      27.0   2.7     0.1 / 1.1      0.5 / 1.0      0.5 / 0.9
+bank 4, half 0                  BUFx12_R     ICGx8DC_L        566.6 (570.8)      23.6   3.6     1.8 / 9.6      2.4 / 9.2      3.0 / 8.9
+bank 4, half 1                  BUFx5_R      ICGx4_L          566.2 (566.7)      42.2   1.9     3.4 / 5.3      3.1 / 5.1      2.4 / 4.9
+bank 5, half 0                  BUFx12_R     ICGx8DC_R        562.7 (573.4)      25.9   4.6     2.6 / 10.2     2.5 / 9.8      2.6 / 9.5
+bank 5, half 1                  BUFx5_R      ICGx5_L          562.6 (567.3)      35.5   1.6     0.8 / 2.4      0.9 / 2.2      1.2 / 2.1
+bank 6, half 0                  BUFx3_R      ICGx4_L          556.6 (558.9)      41.4   2.0     1.9 / 5.6      0.8 / 5.4      0.2 / 5.1
+bank 6, half 1                  BUFx5_R      ICGx4_L          560.6 (559.6)      41.4   2.0     none           none           none
+bank 7, half 0                  BUFx2_R      ICGx4_L          557.8 (561.3)      42.0   2.4     2.2 / 5.4      1.6 / 5.2      1.0 / 4.9
+bank 7, half 1                  BUFx5_R      ICGx4_L          561.8 (563.3)      43.2   1.4     none           none           none
+chain 0                         BUFx10_R     ICGx5_R          554.1 (553.7)      41.8   2.1     none           none           none
+chain 1                         BUFx4f_R     ICGx4_L          554.6 (553.3)      44.8   1.0     none           none           none
+==============================  ===========  ===============  =================  =====  ======  =============  =============  =============
+
+No SRAM pin lies more than 5 ps from the registers of its old leaf at any
+corner, where five did at the start. The other sinks of 8 of 18 old leaves
+moved more than 2 ps at SS, 13 at TT and 13 at FF (worst 4.6, 4.9 and 5.0
+ps); within 2 ps at every corner are three leaves (bank 0 half 0, bank 7
+half 1, chain 1). The clock-pin slew is at most 44.8 ps at TT against 60 ps
+(66.5 ps at SS, at the ICGx4 gates). make eco-enable-path reads every
+gate's enable met, the worst by +258.2 ps at bank 0 half 0 (ICGx8DC_R).
+The routed stage's repair added 18 hold buffers where hold was narrow
+(115 in release 1.5), and its final report reads setup 0.00 ps and hold
++4.11 ps; the router's count after the last detailed route is 0.
+
+Flat timing (``make TOP_CONFIG=pst_top_split_eco flat-timing``) passed, 6
+of 6, after the two pending rows of release 1.5's path were taken out;
+with them still listed it had failed on "nothing fails, but
+signoff/pending still lists pst_top_split_eco_flat_timing". Functional
+setup at SS reads 0.00 ps (the lockup latches), flops +5.37 ps, SRAM inputs
++80.32 ps, inputs +21.94 ps and outputs +60.89 ps. In the flow's timing
+on extracted wires at SS, u_feeder.select_q_tail is clocked at 552.5 ps
+(555.5 ps on the derivative, 576.1 ps in release 1.5) and its path to
+u_feeder.group_q_base[3][0] has +22.9 ps (+19.6 ps on the derivative).
+The worst hold is +4.18 ps at FF,
+into wd_in[48] of bank 4 half 0. scripts/check_route.py passed 3 of 3.
+
+6.4 Sign-off run
+----------------
+
+``signoff run signoff/pst_top_split_eco.toml -j 8 --record`` judged the
+kept database in the project's build folder, with the released tile's
+release 1.5 run in the same build::
+
+    SIGNOFF OPEN pst_top_split_eco (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+A first whole run of the same layout had failed its levels check ("pst_tile:
+no run of its own has judged this GDS") and counted the tiles at nothing
+in power (96.47 mW). make had written the tile's GDS again, since its rule
+goes by dates and this checkout gave flow/gds.py a new date, and the GDS
+writer stamps the time, so the bytes no longer matched the tile's run. The
+GDS that the tile's run had judged (sha256 cc95f3b2, kept in the hand-off
+folder) was put back, the ECO's GDS merged again on it, and the run above
+made anew; the first run's rows of runs/signoff.csv were not kept.
+
+=============================  ===========================================
+Item                           Figure
+=============================  ===========================================
+frozen                         5 of 5 kept; cells_added 66 (18 gates, 18
+                               ties, 12 gates' drivers, 18 hold buffers),
+                               cells_removed 0, cells_resized 18 (leaves),
+                               cells_moved 0, nets_rerouted 276
+hold, SS / TT / FF             +24.18 / +11.78 / +2.74 ps in both modes
+                               (at FF scan_in[3] into its lockup latch)
+setup, func                    0 ps at every corner (lockup latches);
+                               output setup +62.5 ps at SS
+port skew, SS / TT / FF        21.56 / 13.78 / 10.24 ps against 37.0 ps
+clock-pin slew, TT             32.8 ps against 60 ps
+power, workload, TT            249.37 mW against the 250.0 mW goal
+                               (estimate; each tile at the 9.556 mW of its
+                               own run)
+static drop, VDD / VSS         1.25 / 2.20% against 2.6% (estimate)
+goals                          4 of 4 (power_mw 249.37, die 81,630 um2,
+                               1,024 cycles a subread, latency 1,176)
+mutants                        21 of 30 caught (26 needed), 19 of 20
+                               control: open, listed in signoff/pending
+=============================  ===========================================
+
+The project's other checks ran on the same database, one make at a time:
+make eco-clock-report, eco-enable-path, check-xstate (RTL and routed
+netlist, PASS, the 18 SRAM clocks watched), top-check-tile-skew (7.2, 9.7
+and 11.1 ps at SS, TT and FF against 15 ps), check-floorplan-top,
+top-check-fanout, check-slvt, check-loop-depth-top, scan-shift-top,
+check-invariants and check-power-sources all passed, and ``make
+TOP_CONFIG=pst_top_split_eco handoff-top`` issued its views with all six
+SDC checks passed (worst gap 1.36 ps).

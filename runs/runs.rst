@@ -193,4 +193,14 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       1500      with --record
 91    top       release 1.5 build,         sign-off      0.0         0          +1.4      --        0       6,623        Release 1.5 Sign-Off
       eco       with --record
+92    top       gates' own drivers,        ECO route     0.0         0          +1.5      --        0       --           SRAM Clock Gating ECO
+      eco       clock nets on M4-M7
+93    top       gates' own drivers,        ECO route     0.0         0          +4.1      --        0       --           SRAM Clock Gating ECO
+      eco       clock nets on M5-M7 (kept)
+94    top       drivers sized for both     ECO route     0.0         0          +0.4      --        0       --           SRAM Clock Gating ECO
+      eco       budgets
+95    top       drivers up to BUFx8, LVT   ECO route     0.0         0          +4.1      --        0       --           SRAM Clock Gating ECO
+      eco       leaves
+96    top       release 1.6 ECO, with      sign-off      0.0         0          +2.7      --        0       6,615        SRAM Clock Gating ECO
+      eco       --record
 ====  ========  =========================  ============  ==========  =========  ========  ========  ======  ===========  =================================

@@ -71,15 +71,15 @@ pst_top_split_1500,timed_endpoints,40556
 pst_top_split_1500,wire_length_um,493205
 pst_top_split_eco,bench_cycles_per_subread,1024
 pst_top_split_eco,bench_latency_cycles,1176
-pst_top_split_eco,cell_area_um2,6623.36
+pst_top_split_eco,cell_area_um2,6615.35
 pst_top_split_eco,core_area_um2,28737.1
 pst_top_split_eco,die_area_um2,81630
 pst_top_split_eco,excepted_endpoints,32
 pst_top_split_eco,exceptions,3
-pst_top_split_eco,hold_slack_ns,0.001405
+pst_top_split_eco,hold_slack_ns,0.002741
 pst_top_split_eco,period_ns,0.7407
-pst_top_split_eco,power_mw,249.383
+pst_top_split_eco,power_mw,249.368
 pst_top_split_eco,setup_slack_ns,0
 pst_top_split_eco,synth_cells,26563
 pst_top_split_eco,timed_endpoints,40592
-pst_top_split_eco,wire_length_um,521373
+pst_top_split_eco,wire_length_um,521343
