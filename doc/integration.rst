@@ -189,9 +189,9 @@ and the grade's functional SS SDC among them reads an output setup of
 The SDCs were issued again for all five released configurations, each by
 make TILE_CONFIG=CONFIG handoff-tile or make TOP_CONFIG=CONFIG handoff-top
 on a routed build (the grade's routed DEFs match those of release 1.3), and
-for the ECO. ``make handoff`` in the release 1.4 build issued all six
+for the ECO. ``make handoff`` in the release 1.6 build issued all six
 configurations' views again with the manifest, and all 36 checks passed
-(worst gap 1.37 ps, on the ECO). Their worst slacks are listed below as
+(worst gap 1.36 ps, on the ECO). Their worst slacks are listed below as
 working / stand-alone (ps); the ECO's come from its release 1.6 layout
 (``make TOP_CONFIG=pst_top_split_eco handoff-top``, all six checks passed,
 worst gap 1.36 ps), the others from the first issue. The top's functional inner setup of 0.00 ps is that of
