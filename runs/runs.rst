@@ -195,8 +195,8 @@ No.   Level     Change                     Stage         WNS (ps)    TNS (ps)   
       eco       with --record
 92    top       gates' own drivers,        ECO route     0.0         0          +1.5      --        0       --           SRAM Clock Gating ECO
       eco       clock nets on M4-M7
-93    top       gates' own drivers,        ECO route     0.0         0          +4.1      --        0       --           SRAM Clock Gating ECO
-      eco       clock nets on M5-M7 (kept)
+93    top       gates' own drivers, clock  ECO route     0.0         0          +4.1      --        0       --           SRAM Clock Gating ECO
+      eco       nets on M5-M7 (kept)
 94    top       drivers sized for both     ECO route     0.0         0          +0.4      --        0       --           SRAM Clock Gating ECO
       eco       budgets
 95    top       drivers up to BUFx8, LVT   ECO route     0.0         0          +4.1      --        0       --           SRAM Clock Gating ECO
