@@ -432,6 +432,16 @@ u_feeder.group_q_base[3][0] has +22.9 ps (+19.6 ps on the derivative).
 The worst hold is +4.18 ps at FF,
 into wd_in[48] of bank 4 half 0. scripts/check_route.py passed 3 of 3.
 
+Both checks were also run before the mend, with the two rows already out
+of signoff/pending. The stages of commit b1bac20 (release 1.5), run again
+on the same start in a trial folder, gave release 1.5's final.def
+(sha256 9fd22bc6) byte for byte. On it scripts/check_route.py failed ("FAIL
+pst_top_split_eco_flow_setup_slack worst setup slack -0.8 ps at SS in the
+flow's final report", 2 passed, 1 failed), and make flat-timing with
+TOP_BUILD and FLAT set to trial folders failed ("FAIL func SS: setup slack
+-0.97 ps, 1 endpoints failing", 5 passed, 1 failed, on
+u_feeder.select_q_tail to u_feeder.group_q_base[3][0]).
+
 6.4 Sign-off run
 ----------------
 
